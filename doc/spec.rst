@@ -1,0 +1,601 @@
+.. ============================================================================
+.. spec.rst -- LAMBALLE-DME block specification
+.. ============================================================================
+
+==========================
+LAMBALLE-DME Specification
+==========================
+
+1. Design
+=========
+
+LAMBALLE-DME estimates the branch delay and the memory-polynomial mismatch of
+a dual-input Doherty power amplifier. It captures aligned 1,024-sample
+snapshots of the main drive, the peaking drive and the observation receiver.
+A complex recursive least-squares (RLS) estimator of 12 memory-polynomial
+terms then runs over every eighth sample, and one clamped Newton step per
+snapshot refines the fractional delay of the peaking branch. After each
+adapted snapshot the 12 coefficients and the new delay are written to the
+digital front-end (DFE).
+
+The block is one flat partition, ``lamballe_dme``, closed in ASAP7 at
+1.0 GHz. It holds three capture SRAMs (``fakeram_256x128``) and two matrix
+register files (``fakeregfile_128x64``). The DFE applies the estimates. Four
+instances in the SoC each serve four chains in turn, and software switches
+the chain through the configuration ring.
+
+Ports, registers and the outcome of colliding requests are given in the
+interface document (LAMBALLE-DME Interface). This document gives the
+function, the arithmetic, the schedule and the physical plan.
+
+2. Clocks, resets and modes
+===========================
+
+2.1 Clocks
+----------
+
+The clocks are listed below.
+
+========== ========== ============================================================
+Clock      Frequency  Use
+========== ========== ============================================================
+core_clk   1.0 GHz    capture, estimator, registers, DFE outputs
+ring_clk   100 MHz    configuration ring node, asynchronous to ``core_clk``
+========== ========== ============================================================
+
+Timing is closed at SS (0.63 V, 100 C) for setup and at SS and FF for hold,
+with 30 ps setup and 8 ps hold uncertainty and 5% derate on every cell and
+net. The SRAM macros have typical views only, so their arcs carry a 10%
+derate and every figure that rests on them is an estimate.
+
+2.2 Modes
+---------
+
+In ``func`` both clocks run at their own rate and ``scan_en`` and
+``test_mode`` are 0. In ``shift`` the tester drives both clock pins from one
+100 MHz source, so the two clocks are timed in phase, and ``scan_en`` and
+``test_mode`` are 1. Eight scan chains run from ``scan_in[c]`` to
+``scan_out[c]``. Chain 7 starts with the ``ring_clk`` flops and enters the
+``core_clk`` flops through one lockup latch.
+
+2.3 Reset synchronizers
+-----------------------
+
+``core_rst_n`` and ``ring_rst_n`` are active low and asserted
+asynchronously. Each passes a reset synchronizer of four stages in its own
+domain. The first two stages are cleared asynchronously and release on the
+clock. The last two stages have no asynchronous clear, so their output
+changes only on a clock edge in both directions. Every synchronous reset,
+every clock-gate enable and the core-ready level are taken from the fourth
+stage. All registers of a domain therefore enter and leave reset on the same
+edge, whatever the phase of the pin. With ``test_mode`` at 1 the
+synchronizer output follows the reset pin directly, so that the tester
+controls the reset. Every other register has a synchronous reset, because
+the ASAP7 scan flip-flops have no asynchronous clear.
+
+2.4 Reset of one domain alone
+-----------------------------
+
+A core reset clears every ``core_clk`` register to the value listed in the
+interface document. The stream ``tready`` outputs and ``m_coef_valid`` fall
+while the core is in reset, and ``m_delay_valid`` stays low. The capture in
+progress, the adaptation and any pending coefficient writes are discarded,
+and the configuration registers return to their defaults. The core-ready
+level to the ring node falls, so the node rejects frames and withdraws a
+request in flight (section 8.4). The matrix banks have no reset, so when the
+reset ends the restart sequence of section 5.3 runs before the estimator can
+be armed.
+
+A ring reset clears every ``ring_clk`` register. The node drops any frame in
+progress and then discards bytes until it has sampled the input strobe low
+once after the reset (section 8.2). A request in flight to the core is
+withdrawn. The core side sees the request fall, lowers its acknowledge and
+applies nothing that it had not already applied. The estimator, its
+registers and the DFE outputs are not affected.
+
+2.5 Minimum reset lengths
+-------------------------
+
+A core reset must reach every core register, open every clock gate for at
+least one edge, and be seen by the ring node. The synchronizer passes the
+assertion to its output in at most 2 ``core_clk`` edges, the registers need
+one more edge, and the clock gates open one edge before that, which gives
+4 ns. The core-ready level crosses to the ring domain through a two-flop
+synchronizer. To be sampled low on at least two ``ring_clk`` edges it must
+stay low for three ring periods plus the 4 ns above. ``core_rst_n`` must
+therefore be held low for at least 34 ns, and 40 ns is specified.
+
+A ring reset must reach every ring register and withdraw a request in flight.
+The synchronizer passes the assertion in at most 2 ``ring_clk`` edges, and the
+registers need one more. A pin asserted just after an edge sees its third
+edge 30 ns later, plus setup. ``ring_rst_n`` must therefore be held low for
+at least 4 ``ring_clk`` periods, 40 ns. The core side clears its
+acknowledge within 3 ``core_clk`` cycles of the request falling, which the
+40 ns cover.
+
+================ =========== =================================================
+Reset            Minimum     Set by
+================ =========== =================================================
+core_rst_n       40 ns       3 ring periods for the ready level, 4 core cycles
+ring_rst_n       40 ns       4 ring periods for the synchronizer and the logic
+================ =========== =================================================
+
+3. Data flow and units
+======================
+
+The streams enter on the south edge and are written into the capture banks.
+During adaptation the basis generator reads the banks, delays the peaking
+drive and forms the terms. The MAC lanes run the two matrix passes against
+the matrix banks, and the gain unit forms the gain and the coefficient
+update. The delay unit accumulates its gradient beside the passes. The DFE
+output unit sends the results from its own copy. The units are listed below,
+one module each.
+
+=================== ===============================================================
+Module              Function
+=================== ===============================================================
+dme_capture         three channels, mark alignment, packing, energy sums
+dme_sram_capture    wrapper of one ``fakeram_256x128``
+dme_basis           snapshot reads, the 12 terms and the 6 derivative terms
+dme_farrow          cubic Lagrange interpolator in Farrow form and its derivative
+dme_lane            complex 24x16 multiply-accumulate, ``LANES`` instances
+dme_matrix          the two matrix banks, address sequencing, write buffers
+dme_sram_matrix     wrapper of one ``fakeregfile_128x64``
+dme_gain            normalizer, gain vector, a priori error, coefficient update
+dme_recip           24-bit reciprocal with a shift exponent
+dme_delay           gradient, curvature, clamped Newton step, branch delay
+dme_sequencer       snapshot states, update steps, restart, halt
+dme_dfe_out         coefficient writes and delay strobe from an own copy
+dme_ring_node       ring protocol, hop addressing, the register handshake
+dme_regs            configuration and status registers
+dme_clock_gate      wrapper of ``ICGx1_ASAP7_75t_R``
+dme_sync            two-flop synchronizer
+dme_reset_sync      four-stage reset synchronizer
+=================== ===============================================================
+
+4. Arithmetic
+=============
+
+4.1 Notation
+------------
+
+All values are two's complement integers unless marked unsigned. A format
+Qa.b has a integer bits, the sign included, and b fraction bits, so an
+integer v stands for v * 2^-b. A complex value has a real and an imaginary
+part of the same format, and every operation below is applied to each part.
+
+Every narrowing rounds half up and then saturates. For an exact rational x
+and a target LSB of 2^-b, the rounded integer is floor(x * 2^b + 1/2),
+which is then limited to the range of the target width. ``rnd(v, k)`` is
+floor((v + 2^(k-1)) / 2^k) for an integer v and k >= 1, and ``satN(v)``
+limits v to [-2^(N-1), 2^(N-1) - 1]. Accumulators are wide enough that no
+sum inside a pass can overflow, so the order of accumulation is free.
+
+4.2 Formats
+-----------
+
+The formats are listed below.
+
+=========================== ======== ======= ==========================================
+Quantity                    Width    Format  Note
+=========================== ======== ======= ==========================================
+samples x, observation y    16       Q1.15   {Q, I} in each 32-bit transfer
+basis terms phi, g          16       Q1.15
+Farrow weights W, V         16       Q2.14
+P entry as stored (P32)     32       Q8.24   exact Hermitian, 64-bit word
+P entry in the lanes (P24)  24       Q8.16   rnd(P32, 8)
+correlation pi              45       Q14.31  exact sum of 12 products
+pi for the normalizer       24       Q8.16   sat24(rnd(pi, 15))
+pi for the update (pi16)    16       block   sat16(rnd(pi, E)), one E per update
+normalizer A                45       Q14.31  unsigned, at least 2^30
+reciprocal R                24       Q1.23   unsigned, [2^22, 2^23]
+gain k                      24       Q8.16
+coefficients w              24       Q4.20
+a priori error e            16       Q1.15
+delay derivative D24 / D16  24 / 16  Q4.20 / Q1.15
+gradient G, curvature C     48       LSB 2^-35
+energy sums                 41       LSB 2^-30, unsigned
+branch delay tau            12       U2.10   unsigned, integer part 0 to 3
+=========================== ======== ======= ==========================================
+
+The 45-bit correlation accumulator follows the word-growth rule of the
+reference documents (Doulos, FIR filter reference model; Low-pass FIR filter
+for ECG denoising in VHDL): a 41-bit complex product part plus log2 of the
+12 terms summed.
+
+4.3 Farrow weights
+------------------
+
+The branch delay tau is split into an integer part d = tau[11:10] and a
+fraction u = tau[9:0], with mu = u / 1024. It is constant over a snapshot, so
+the four interpolation weights and the four derivative weights are computed
+once, when adaptation starts. They are the cubic Lagrange weights on the
+points t = -1, 0, 1, 2 and their derivatives in mu, scaled by 2^14 and
+rounded half up. The numerators and denominators below are exact integers.
+
+====== ================ ================================ ========= =====================================
+Weight Sample           Numerator of W                   Denom.    Numerator of V (denominator)
+====== ================ ================================ ========= =====================================
+a      x[m - d + 1]     -u (u - 1024) (u - 2048)         393216    -(3u^2 - 6144u + 2097152)  (384)
+b      x[m - d]         (u + 1024) (u - 1024) (u - 2048) 131072    3u^2 - 4096u - 1048576     (128)
+c      x[m - d - 1]     -(u + 1024) u (u - 2048)         131072    -(3u^2 - 2048u - 2097152)  (128)
+d      x[m - d - 2]     (u + 1024) u (u - 1024)          393216    3u^2 - 1048576             (384)
+====== ================ ================================ ========= =====================================
+
+Each weight is floor(N / Dn + 1/2) for numerator N and denominator Dn, and
+fits 16 bits without saturation. The interpolated peaking sample and its
+derivative with respect to the delay are, for each part,
+
+    z[m]  = sat16(rnd(Wa x[m-d+1] + Wb x[m-d] + Wc x[m-d-1] + Wd x[m-d-2], 14))
+
+    dz[m] = sat16(rnd(Va x[m-d+1] + Vb x[m-d] + Vc x[m-d-1] + Vd x[m-d-2], 14))
+
+so z[m] approximates x(m - tau) and dz[m] its derivative in tau, per sample.
+
+4.4 Basis terms
+---------------
+
+For a complex 16-bit value v, the cubic term is
+
+    mag(v)  = min(65535, rnd(vr^2 + vi^2, 15))        (unsigned, Q1.16 scale 2^-15)
+
+    cube(v) = sat16(rnd(vr * mag(v), 15)) + j sat16(rnd(vi * mag(v), 15))
+
+and for the interpolated sample z with derivative dz, the derivative of
+cube(z) in tau is formed from
+
+    p = rnd(3 zr^2 + zi^2, 15),   q = rnd(2 zr zi, 15),   r = rnd(zr^2 + 3 zi^2, 15)
+
+    dcube(z, dz) = sat16(rnd(p dzr + q dzi, 15)) + j sat16(rnd(q dzr + r dzi, 15))
+
+which is 2 |z|^2 dz + z^2 conj(dz) before rounding. The update at sample n
+uses the terms below, where xm, xp and xo are the main, peaking and
+observation snapshots.
+
+====== =================== ====== ===================
+Term   Value               Term   Value
+====== =================== ====== ===================
+phi0   xm[n]               phi6   z[n]
+phi1   xm[n-1]             phi7   z[n-1]
+phi2   xm[n-2]             phi8   z[n-2]
+phi3   cube(xm[n])         phi9   cube(z[n])
+phi4   cube(xm[n-1])       phi10  cube(z[n-1])
+phi5   cube(xm[n-2])       phi11  cube(z[n-2])
+====== =================== ====== ===================
+
+The derivative terms are g0 = dz[n], g1 = dz[n-1], g2 = dz[n-2],
+g3 = dcube(z[n], dz[n]), g4 = dcube(z[n-1], dz[n-1]) and
+g5 = dcube(z[n-2], dz[n-2]). The observation is y = xo[n].
+
+A snapshot runs 127 updates, at n = 8, 16, ... 1016. The reads of an update
+then lie in samples n - d - 4 to n + 1, which is within 1 to 1,017 for every
+d from 0 to 3, so no read wraps to the other end of the snapshot.
+
+4.5 One update
+--------------
+
+An update takes the terms phi, g and y, the coefficients w, the matrix P,
+the forgetting exponent m and the hold flag H. Lambda is 1 - 2^-m, or 1 while
+H is set. Products below are exact, sums are exact, and only the marked
+narrowings round.
+
+1. A priori error. s = sum over k of conj(w_k) phi_k, with LSB 2^-35.
+   e = sat16(rnd(2^20 y - s, 20)).
+2. Delay derivative. D = sum over k = 6..11 of conj(w_k) g_(k-6), with LSB
+   2^-35. D24 = sat24(rnd(D, 15)) and D16 = sat16(rnd(D, 20)). Then
+   G = G + e.re D24.re + e.im D24.im and C = C + D24.re D16.re + D24.im D16.im.
+3. Correlation. pi_i = sum over j of P24_ij phi_j for i = 0..11, exact in 45
+   bits, where P24 = rnd(P32, 8) for each part.
+4. Normalizer. pi24_i = sat24(rnd(pi_i, 15)). A = L0 + sum over i of
+   (phi_i.re pi24_i.re + phi_i.im pi24_i.im), with L0 = 2^31 - 2^(31-m), or
+   2^31 while H is set. If A < 2^30 then A = 2^30.
+5. Reciprocal. L is the bit length of A, so 2^(L-1) <= A < 2^L and L >= 31.
+   Mn = rnd(A, L - 24). If Mn = 2^24 then Mn = 2^23 and L = L + 1. The seed
+   index is i8 = floor(Mn / 2^15) - 256, and the seed is
+   X0 = T[i8] * 2^14 with T[i] = floor(2^18 / (513 + 2i) + 1/2). Two Newton
+   steps follow, each t = rnd(Mn X, 23), then X = rnd(X (2^24 - t), 23).
+   R = min(2^23, max(2^22, X)). Then 1/alpha is R * 2^(9-L).
+6. Block exponent. E is the least e >= 0 for which every part v of every
+   pi_i lies in [-2^(15+e), 2^(15+e)). pi16_i = sat16(rnd(pi_i, E)), or pi_i
+   itself when E = 0.
+7. Gain. k_i = sat24(rnd(R pi16_i, L + 6 - E)) for each part. L + 6 - E is
+   at least 8.
+8. Update pass, for i = 0..11 and j = i..11. q = k_i conj(pi16_j), with LSB
+   2^(E-47). Q = rnd(q, 23 - E), or q * 2^(E-23) when E >= 23. X = P32_ij - Q.
+   Y = X + rnd(X, m) + rnd(X, 2m), or Y = X while H is set. P32_ij becomes
+   Y limited to [-(2^31 - 129), 2^31 - 129] in each part, with a zero
+   imaginary part when i = j, and P32_ji becomes its conjugate.
+9. Hold flag. H for the next update is set when any new diagonal entry has
+   P32_ii.re > 2^30 (half scale), and cleared otherwise.
+10. Coefficients. w_i = sat24(w_i + rnd(k_i conj(e), 11)).
+
+Step 8 computes only the 78 entries with j >= i and writes the 66
+off-diagonal results twice, so P stays exactly Hermitian in its 32-bit
+parts. Rounding both halves on their own would let their difference grow by
+1/lambda at every update. The symmetric limit keeps the conjugate in range.
+
+The multiplication by 1/lambda is taken as 1 + 2^-m + 2^-2m, which differs
+from 1/lambda by less than 2^-3m.
+
+The hold flag of step 9 stops P from growing in directions that the drives
+do not excite. With a single unmodulated tone only one of the 12 directions
+is excited, and the others would grow by 1/lambda at every update. Once a
+diagonal entry passes half scale the next update runs with lambda = 1, in
+which P cannot grow, so P stays below full scale and positive definite.
+
+The 8 fraction bits below the lane operand keep the forgetting factor in
+effect at m = 12. An entry of p LSB of P24 grows by p / 4096 per update,
+which is below half an LSB for p < 2048, so without them the rounding would
+cancel the growth and the gain would stop tracking a falling drive.
+
+4.6 Snapshot results
+--------------------
+
+The capture channels sum I^2 + Q^2 of the main and the peaking snapshot over
+all 1,024 samples, exactly, with LSB 2^-30. A snapshot is adapted only if
+both sums are at least ENERGY_MIN * 2^17. A snapshot that is not adapted
+changes nothing, sends nothing and sets STATUS.skipped.
+
+After the 127 updates of an adapted snapshot the delay unit takes one Newton
+step if C > 0 and C >= CURV_FLOOR * 2^16:
+
+    step = floor((2048 G + C) / (2 C))  limited to [-64, 64]
+
+    tau  = tau + step  limited to [0, 4095]
+
+which is 1024 G / C rounded half up and clamped to plus or minus 1/16
+sample. Otherwise tau is kept and STATUS.flat is set. The 12 coefficients and
+tau are then handed to the DFE output unit.
+
+4.7 Restart
+-----------
+
+A restart loads P = 2^s I, with P32_ii = 2^(24+s), clears w, loads tau from
+INIT_DELAY and clears H. The exponent s is RESTART_EXP taken as a signed
+4-bit value and limited to at most 6, so the restart value is at most half
+scale and H stays clear after it. The forgetting exponent m is LAMBDA_EXP
+limited to [6, 12].
+
+5. Snapshot sequence
+====================
+
+5.1 States
+----------
+
+The sequencer states are listed below. STATUS.state reads the code.
+
+===== ========= ==================================================================
+Code  State     Action
+===== ========= ==================================================================
+0     IDLE      halted (CONTROL.enable is 0)
+1     RESTART   72 write cycles on each matrix bank
+2     ARMED     waits for a main mark
+3     CAPTURE   the three channels fill their banks
+4     ADAPT     127 updates
+5     STEP      Newton step of the delay unit
+6     OUTPUT    waits until the DFE output unit is idle, then hands over
+===== ========= ==================================================================
+
+While CONTROL.enable is 1 the sequencer runs ARMED, CAPTURE, ADAPT, STEP and
+OUTPUT in a loop, and a skipped snapshot goes from CAPTURE to ARMED. After
+the hand-over it arms again at once, while the DFE output unit sends.
+
+5.2 Capture
+-----------
+
+An arm takes effect at the next main transfer with ``tuser`` at 1, at cycle
+c0. That transfer is sample 0 of the main snapshot. The peaking and
+observation channels each start at their first transfer with ``tuser`` at 1
+in cycles c0 to c0 + MARK_WINDOW, and that transfer is their sample 0. Marks
+before c0 are ignored. If either channel has not started by cycle
+c0 + MARK_WINDOW, the capture is aborted, nothing is kept, and the capture
+arms again for the next main mark. Each channel then stores the next 1,024
+transfers of its stream. A mark inside a channel's window is stored as an
+ordinary sample. Samples outside a capture window are accepted and dropped.
+Sample k is written to word k div 4 of the channel's bank, in bits
+32 (k mod 4) + 31 to 32 (k mod 4). The capture ends when all three channels
+hold 1,024 samples.
+
+5.3 Restart and halt
+--------------------
+
+A restart runs when the core reset ends and when CONTROL.restart is written
+with 1. It waits for the update in progress to finish its matrix writes,
+abandons the snapshot in progress, loads the values of section 4.7 and then
+arms again if CONTROL.enable is 1. The DFE output unit is not affected and
+goes on sending from its own copy.
+
+Writing CONTROL.enable with 0 halts the estimator. A capture in progress is
+aborted at once. An adaptation stops once the update in progress has
+finished its matrix writes, and its snapshot is discarded. The DFE output
+unit finishes what it was handed. STATUS.output_idle is 1 when the sequencer
+is idle and the DFE output unit has nothing left to send. To switch chains,
+software clears enable, waits for output_idle, selects the next chain in the
+DFE, and writes CONTROL with restart and enable both 1.
+
+6. Update schedule
+==================
+
+6.1 Cycle budget
+----------------
+
+The matrix banks give one read and one write per cycle each. At two lanes the
+correlation pass reads both banks at once, lane b taking the rows of bank b.
+The update pass issues one entry per cycle and writes it through a short
+buffer in front of each bank, since a mirrored pair whose rows have the same
+parity lands in one bank. The table below gives the budget, counted from the
+first correlation read to the last matrix write.
+
+=================================================== ======== ======== ========
+Step                                                1 lane   2 lanes  3 lanes
+=================================================== ======== ======== ========
+Correlation pass (144 reads)                        144      72       72
+Lane drain (operand, multiply 3, accumulate, round) 6        6        6
+Normalizer tail (multiply 4, accumulate, round)     6        6        6
+Reciprocal (normalize, seed, two Newton steps 8, 2) 12       12       12
+First gain entry (multiply 4, round)                5        5        5
+Update pass (78 entries, one per cycle)             78       78       78
+Write drain and sequencing                          4        4        4
+Total                                               255      183      183
+Limit                                               370      200      190
+=================================================== ======== ======== ========
+
+The a priori error, the delay derivative and the normalizer products share
+the gain unit's complex multiplier during the correlation pass, so they add
+no cycles. The gain entries and the coefficient update follow the reciprocal
+on the same multiplier and overlap the update pass. The basis generator forms
+the next update's terms while the current one runs. The next correlation
+pass starts at row 0 while the last writes drain. It reaches rows 10 and 11,
+which hold the last writes, about 60 cycles later, so no read meets an
+outstanding write to its address. The RTL asserts this.
+
+A third lane would need a third read port, since the two banks already bound
+both passes, so ``LANES`` is built for 1 and 2, and 3 is rejected when the
+design is elaborated. A snapshot at two lanes adapts in 127 updates of at
+most 200 cycles, about 23,000 to 25,400 cycles.
+
+6.2 Matrix layout
+-----------------
+
+Bank b holds the rows i with i mod 2 = b, entry (i, j) at word
+12 (i div 2) + j. The 64-bit word holds P32.re in bits 63 to 32 and P32.im
+in bits 31 to 0. Words 72 to 127 are not used.
+
+7. DFE output
+=============
+
+At the hand-over the DFE output unit copies the 12 coefficients and tau.
+It then sends coefficients 0 to 11 in order on ``m_coef_*`` with a
+valid/ready handshake, one per cycle while ``m_coef_ready`` is 1. Once raised,
+``m_coef_valid`` stays at 1 with the same index and data until the transfer,
+and it falls only after coefficient 11 or in a core reset. In the cycle after
+the transfer of coefficient 11 it raises ``m_delay_valid`` for one cycle with
+``m_delay_value`` equal to the copied tau. ``m_delay_value`` then holds that
+value. Because the unit sends from its own copy, a restart or a halt while
+``m_coef_ready`` is held low changes neither the values sent nor the
+handshake.
+
+8. Configuration ring
+=====================
+
+8.1 Bytes and frames
+--------------------
+
+The ring is a daisy chain of nodes, one in each instance. Each byte on
+``ring_in_data`` is qualified by ``ring_in_strobe``. A frame is a run of
+bytes with the strobe at 1, and frames are separated by at least one cycle
+with the strobe at 0. Every node forwards each byte to ``ring_out_*`` one
+``ring_clk`` cycle later. Byte 0 of a frame is the hop count. Each node
+forwards it decremented by one, modulo 256, and the node that receives 0 is
+addressed.
+
+========= ============================================================== =======
+Command   Bytes                                                          Length
+========= ============================================================== =======
+write     hop, 0x01, address, data[23:16], data[15:8], data[7:0]         6
+read      hop, 0x02, address, 4 turnaround bytes, status, 3 data bytes   11
+========= ============================================================== =======
+
+A frame is applied only if its length matches its command, and a frame with
+any other command byte is forwarded and ignored. The addressed node applies
+a write when the strobe falls after the sixth byte. For a read, the master
+sends any values in bytes 3 to 10, and the addressed node replaces bytes 7
+to 10 with the status byte and the register's value as it forwards them.
+Four turnaround bytes cover the request, the two-flop synchronizer into the
+core, the register read and the acknowledge back, which take at most 4 ring
+cycles, so the data is ready two cycles before it is sent.
+
+The status byte is listed below.
+
+===== ============================================================
+Bit   Meaning
+===== ============================================================
+7:4   0xA
+3     0
+2     a write was dropped since the last read status
+1     the core is ready
+0     1 if the data bytes hold the register, 0 if they hold 0xEE
+===== ============================================================
+
+8.2 Frame errors
+----------------
+
+A node that leaves reset, or that sees the strobe fall before the end of a
+frame whose command it knows, drops the rest of that frame. While dropping it
+forwards nothing, holds ``ring_out_strobe`` at 0 and applies nothing. It
+stops dropping once it has sampled ``ring_in_strobe`` at 0 on a ``ring_clk``
+edge after the reset, so a frame that is in progress when a reset ends is
+never taken as a new one.
+
+8.3 Register handshake
+----------------------
+
+A register access crosses to ``core_clk`` through a four-phase request and
+acknowledge handshake. The ring side holds the write flag, address and data
+stable and raises its request. The core side synchronizes it in two flops,
+performs the access once, loads the read data and raises its acknowledge,
+which crosses back through two flops. The ring side then lowers the request,
+and the core side lowers the acknowledge. Every crossing path is bounded to
+one ``core_clk`` period.
+
+8.4 Core not ready
+------------------
+
+The fourth stage of the core reset synchronizer crosses to the ring domain
+as the core-ready level. While the core is not ready, or while a transfer is
+pending, the node rejects frames. A rejected write is dropped and sets the
+dropped flag, and a rejected read returns status bit 0 at 0 and 0xEE in its
+data bytes. When the ready level falls the ring side withdraws its request.
+A transfer in flight is therefore either completed once or dropped, and
+never applied twice.
+
+9. Floorplan
+============
+
+9.1 Outline
+-----------
+
+The outline is a rectangle of about 2:1 with the long edge south. At the RTL
+freeze it is set so that the synthesized cells and the macros fill 54% of the
+core. The first floorplan follows the data flow from west to east. The
+capture banks stand as columns flush with the north edge and leave a strip
+along the south edge. MAIN (mirrored, pins east) and PEAK (pins west) face
+each other across one channel that holds both packers and the Farrow front
+end. OBS (mirrored, pins east) faces the basis generator. The matrix banks
+stand flush with the north edge further east and face each other across the
+lanes. The gain, delay and output units sit south-east of them, near their
+pins. Routes across the capture banks use M5 to M7.
+
+9.2 Pins
+--------
+
+The south edge carries the wide interfaces in the DFE's port order, and the
+capture banks take the same order from west to east. The order is kept in
+the DFE port list of the flow.
+
+====== =================================================================
+Edge   Pins, in order
+====== =================================================================
+South  s_main_*, s_peak_*, s_obs_*, core_clk, core_rst_n, m_coef_*, m_delay_*
+West   ring_*, ring_clk, ring_rst_n
+East   scan_en, test_mode, scan_in, scan_out
+====== =================================================================
+
+9.3 Power and clocks
+--------------------
+
+The grid uses the M1 and M2 rails, straps on M5, M6 and M7, and straps on M8
+and M9 at the top's pitch, which carry the block's power pins. Signals use M1
+to M7. Static drop is judged at 3% per rail, with 2 mW for each capture bank
+and 1.5 mW for each matrix bank.
+
+The ``core_clk`` tree starts at its south-edge pin. The SRAM clock pins are
+hung on the register tree after it is built. Unit clock gates (ICGx1, test
+enable from ``test_mode`` or ``scan_en``) sit on the capture channels, the
+basis generator, the lanes, the gain unit and the delay unit, and each
+gate's enable includes its domain's reset. The ``ring_clk`` tree stays near
+the west edge.
+
+Registers and clock buffers are RVT. Synthesis maps to RVT and LVT, and
+repair may use SLVT. The leakage-recovery step later brings SLVT to at most
+28% of the cells and RVT to at least 35%.
