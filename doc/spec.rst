@@ -194,7 +194,7 @@ coefficients w              24       Q4.20
 a priori error e            16       Q1.15
 delay derivative D24 / D16  24 / 16  Q4.20 / Q1.15
 gradient G, curvature C     48       LSB 2^-35
-energy sums                 41       LSB 2^-30, unsigned
+energy sums                 42       LSB 2^-30, unsigned
 branch delay tau            12       U2.10   unsigned, integer part 0 to 3
 =========================== ======== ======= ==========================================
 

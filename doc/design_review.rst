@@ -1,0 +1,151 @@
+.. ============================================================================
+.. design_review.rst -- LAMBALLE-DME design review findings
+.. ============================================================================
+
+=============================
+LAMBALLE-DME Design Review
+=============================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements for ordinary operation, for
+limits, errors and mode changes, and against its budgets. Each row gives the
+failing case that was shown, its severity, the fix now in the specification,
+and the test or run that covers it. Bench runs are named by their plusargs
+(``test=NAME``) in the top-level testbench, and model runs are recorded in
+``runs/``.
+
+DR-1. Matrix loses Hermitian symmetry (high)
+   *Case.* The update pass computed all 144 entries independently, rounding
+   (i, j) and (j, i) on their own. The anti-Hermitian part is not damped by
+   the data and grows by 1/lambda per update, and w diverged within a few
+   snapshots at m = 6.
+   *Fix.* Only the 78 entries with j >= i are computed. The conjugate is
+   written to (j, i) and the diagonal gets a zero imaginary part
+   (LAMBALLE-DME Specification, section 4.5, step 8).
+   *Cover.* Long model runs of 20 snapshots at m = 6 and m = 12 that assert
+   exact symmetry, bounds and convergence, with the independent variant for
+   contrast (runs, model long runs). Bench runs ``test=workload`` (m = 6,
+   6 snapshots) and ``test=mrange``, bit-exact against the model.
+
+DR-2. Capture arm races skewed marks (high)
+   *Case.* An arm between the main mark and the observation mark of one
+   window paired main and peak of window N+1 with observation of window N.
+   *Fix.* An arm takes effect at a main mark. Peak and observation start at
+   their first mark within MARK_WINDOW cycles, and a missed mark aborts and
+   re-arms (Specification, section 5.2).
+   *Cover.* Bench run ``test=marks``: mark skew, an arm in each cycle between
+   the marks, a missing mark and a repeated mark, each followed by a checked
+   snapshot.
+
+DR-3. Reads outside the snapshot (high)
+   *Case.* Updates at n = 0 and n = 1,023 read samples -7 and 1,024, which
+   wrap to the other end of the snapshot.
+   *Fix.* 127 updates at n = 8 to 1,016, which read samples 1 to 1,017 for
+   every integer delay (Specification, section 4.4).
+   *Cover.* Bench run ``test=delays`` at delays 0, 4095/1024 and across an
+   integer boundary, bit-exact, and an RTL assertion on the read address
+   range in ``dme_basis``.
+
+DR-4. Reciprocal missing from the cycle budget (high)
+   *Case.* The reciprocal's 11 to 19 cycles were not in the budget, which
+   put three lanes at up to 191 cycles against 190.
+   *Fix.* The reciprocal has its own 12-cycle row and the write drain
+   overlaps the next correlation pass (Specification, section 6.1).
+   *Cover.* ``test=workload`` prints ``FIGURE update_cycles``, which the
+   locked goal bench_update_cycles holds to 200. The sizing record in
+   ``runs/`` gives the margin at the chosen lane count.
+
+DR-5. Matrix windup on an idle drive (medium)
+   *Case.* With the peaking drive at zero, P's peaking block grows by
+   1/lambda per update and saturates within three snapshots at m = 6.
+   *Fix.* Energy sums gate the adaptation and a curvature floor gates the
+   Newton step (Specification, section 4.6).
+   *Cover.* Bench run ``test=idle``: three snapshots with a zero peaking
+   drive, then normal ones, bit-exact. Long model run at m = 6.
+
+DR-6. Core reset alone leaves stale state behind closed clock gates (high)
+   *Case.* A core reset in mid update pass gave closed gates no edge, so
+   their synchronous resets did not act.
+   *Fix.* Every gate's enable includes the domain's reset, and the restart
+   sequence runs when the reset ends (Specification, sections 2.4 and 5.3).
+   *Cover.* Bench run ``test=core_reset``: a core reset in capture, early,
+   mid and late in adaptation and in output, each followed by a snapshot
+   checked against the model.
+
+DR-7. Ring node leaving reset in mid-frame (high)
+   *Case.* A node whose ring reset ended while a frame passed took a data
+   byte as a hop count and applied a write nobody sent.
+   *Fix.* Frame gaps, drop until the strobe is sampled low, and a length
+   check for every command (Specification, section 8.2).
+   *Cover.* Bench run ``test=ring_reset``: the ring reset released in each
+   byte of a frame, then a checked write and read.
+
+DR-8. Ring handshake while the core is in reset (medium)
+   *Case.* A write during a long core reset was applied after it, and a
+   short core reset let the ring side miss the acknowledge and apply a
+   restart twice.
+   *Fix.* The core-ready level, rejection of frames while not ready or
+   pending, and a minimum core reset of 40 ns (Specification, sections 2.5
+   and 8.4).
+   *Cover.* Bench run ``test=crossing``: ring writes and reads during a core
+   reset, and a core reset starting in each cycle of a register transfer.
+
+DR-9. Chain switch while coefficients are being output (high)
+   *Case.* With ``m_coef_ready`` held low, a restart for the next chain let
+   the old chain's coefficients land on the new chain, withdrew valid, or
+   sent the cleared w.
+   *Fix.* ``dme_dfe_out`` sends from its own copy and never withdraws valid,
+   and STATUS.output_idle orders the switch (Specification, sections 5.3
+   and 7).
+   *Cover.* Bench run ``test=ready``: ready held low across a halt and a
+   restart, checking the handshake and the values sent.
+
+DR-10. Timing table figures (low)
+   *Case.* The capture input path has about 490 ps after setup, uncertainty
+   and derates, not 540, and the SRAM clock to output is 240 ps with its
+   derate.
+   *Fix.* The figures were corrected in the timing budget.
+   *Cover.* None beyond the timing runs.
+
+2. Findings of the second review
+================================
+
+A second reading of the plan against the requirements gave three more
+cases. Each held for the plan as it stood, and each is fixed in the
+specification and the model.
+
+DR-11. Energy gate does not stop windup from a tone (high)
+   *Case.* At m = 6 with an unmodulated tone on both drives only one of P's
+   12 directions is excited, yet both energies pass the threshold. The
+   other 11 directions grow by 64/63 per update, saturate in the fourth
+   snapshot, and P loses positive definiteness.
+   *Fix.* When a new diagonal entry exceeds half scale the next update runs
+   with lambda = 1, and the restart value 2^s is limited to half scale
+   (Specification, section 4.5, step 9, and section 4.7).
+   *Cover.* Model run with the hold flag off and on (runs, model long runs),
+   and bench run ``test=regs`` on the ``tone`` case, bit-exact, with
+   STATUS.hold checked.
+
+DR-12. Rounding P to 24 bits cancels the forgetting factor at m = 12 (medium)
+   *Case.* An entry of p LSB grows by p/4096 per update, below half an LSB
+   for p < 2048, so rounding removes the growth and the gain stays too small
+   after a 20 dB drop in drive.
+   *Fix.* P is stored with 32-bit parts, and the lanes multiply the parts
+   rounded to 24 bits (Specification, sections 4.2 and 4.5).
+   *Cover.* Model run at m = 12 with 24-bit and 32-bit parts after a 20 dB
+   drop (runs, model long runs), and ``test=mrange`` on the ``m12`` case.
+
+DR-13. Reset synchronizer outputs change between clock edges (high)
+   *Case.* The synchronizers' asynchronously cleared flops drove the
+   synchronous resets directly, so a reset that fell just before an edge
+   reached some registers before the edge and others after it. A DFE port
+   could then show valid with index and data already cleared.
+   *Fix.* Two flops without asynchronous clear follow each synchronizer,
+   and every synchronous reset, gate enable and the ready level are taken
+   from the second (Specification, section 2.3).
+   *Cover.* The sign-off crossings check, which holds the raw resets to the
+   synchronizer chains, and the setup and hold checks on the paths from the
+   fourth stage. RTL simulation cannot show the race, because it resets
+   every flop on one edge.

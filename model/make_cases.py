@@ -1,0 +1,179 @@
+#!/usr/bin/env python3
+# =============================================================================
+# make_cases.py -- generates the testbench cases under tests/cases
+# =============================================================================
+
+import argparse
+import os
+import sys
+from dataclasses import dataclass
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from dme_model import Config, Estimator, pack_sample, to_unsigned  # noqa: E402
+from workload import MARK_PERIOD, Multitone, Scene, Silent, Tone  # noqa: E402
+
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(REPOSITORY, "tests", "cases")
+COMMAND = "python3 model/make_cases.py"
+EXPECT_WORDS = 32
+
+# Drive defaults
+TONES = 24
+BAND = 0.35
+RMS = 0.28
+
+
+@dataclass
+class Case:
+    name: str
+    config: Config
+    snapshots: list
+
+
+def modulated(seed, delay, rms=RMS, band=BAND, noise=1e-4):
+    return Scene(Multitone(seed, TONES, band, rms), Multitone(seed + 1, TONES, band, rms),
+                 delay=delay, noise=noise, seed=seed)
+
+
+def frames(scene, count, first=0):
+    return [(scene, first + index) for index in range(count)]
+
+
+# =============================================================================
+# Case table
+# =============================================================================
+
+def saturating_scenes():
+    # A full-scale main drive saturates the cubes, and a small peaking drive
+    # with a gain of 12 drives w6 to its limit. The third snapshot inverts
+    # the observation so that the a priori error saturates.
+    main = Multitone(901, 8, 0.05, 0.9)
+    peak = Multitone(902, TONES, BAND, 0.03)
+    coefficients = (0.5, 0, 0, -0.2, 0, 0, 12.0, 0, 0, 0, 0, 0)
+    inverted = tuple(-c for c in coefficients)
+    settled = Scene(main, peak, coefficients=coefficients, delay=1.0, noise=1e-3,
+                    seed=903, clip=1.0)
+    flipped = Scene(main, peak, coefficients=inverted, delay=1.0, noise=1e-3,
+                    seed=903, clip=1.0)
+    return frames(settled, 2) + frames(flipped, 1, first=2)
+
+
+def tone_scene():
+    main = Tone(0.0625, 0.5)
+    peak = Tone(0.0625, 0.4, phase=0.7)
+    return Scene(main, peak, delay=1.02, noise=1e-4, seed=801)
+
+
+def case_table():
+    workload = modulated(101, 1.03)
+    idle = modulated(301, 1.0)
+    idle_peak = Scene(idle.main, Silent(), delay=1.0, noise=1e-4, seed=302)
+    return [
+        Case("workload_m6", Config(lambda_exp=6), frames(workload, 6)),
+        Case("m12", Config(lambda_exp=12), frames(modulated(111, 1.03), 4)),
+        Case("m_low", Config(lambda_exp=3), frames(modulated(121, 1.03), 2)),
+        Case("m_high", Config(lambda_exp=15), frames(modulated(131, 1.03), 2)),
+        Case("peak_idle", Config(lambda_exp=6),
+             frames(idle_peak, 3) + frames(idle, 2, first=3)),
+        Case("delay_zero", Config(lambda_exp=6, init_delay=0),
+             frames(modulated(401, -0.02), 2)),
+        Case("delay_max", Config(lambda_exp=6, init_delay=4095),
+             frames(modulated(411, 4095 / 1024 + 0.02), 2)),
+        Case("delay_cross", Config(lambda_exp=6, init_delay=1020),
+             frames(modulated(421, 1080 / 1024), 2)),
+        Case("clamp_pos", Config(lambda_exp=6), frames(modulated(501, 3.6), 2)),
+        Case("clamp_neg", Config(lambda_exp=6), frames(modulated(511, 0.6), 2)),
+        Case("tone", Config(lambda_exp=6), frames(tone_scene(), 6)),
+        Case("saturate", Config(lambda_exp=6), saturating_scenes()),
+        Case("restart_exp_high", Config(lambda_exp=6, restart_exp=7),
+             frames(modulated(601, 1.03), 2)),
+        Case("restart_exp_low", Config(lambda_exp=6, restart_exp=0x8),
+             frames(modulated(611, 1.03), 2)),
+    ]
+
+
+# =============================================================================
+# Files
+# =============================================================================
+
+def hex_lines(words):
+    return "".join(f"{word:08x}\n" for word in words)
+
+
+def expect_block(result):
+    block = [result.flags]
+    for re, im in result.w:
+        block += [to_unsigned(re, 24), to_unsigned(im, 24)]
+    block.append(result.tau)
+    block += [0] * (EXPECT_WORDS - len(block))
+    return block
+
+
+def generate(case):
+    estimator = Estimator(case.config)
+    samples = []
+    expect = []
+    results = []
+    for scene, index in case.snapshots:
+        streams = scene.snapshot(index)
+        for stream in streams:
+            samples += [pack_sample(v) for v in stream]
+        result = estimator.run(*streams)
+        results.append(result)
+        expect += expect_block(result)
+    writes = case.config.writes()
+    files = {
+        "header.hex": hex_lines([len(case.snapshots), len(writes), MARK_PERIOD, 0]),
+        "config.hex": hex_lines([address << 24 | (data & 0xFFFFFF) for address, data in writes]),
+        "samples.hex": hex_lines(samples),
+        "expect.hex": hex_lines(expect),
+    }
+    return files, results
+
+
+def notice(cases):
+    lines = [
+        f"Every case directory here is generated by `{COMMAND}`",
+        "from the reference model, and is never edited by hand.",
+        "",
+    ]
+    for case in cases:
+        lines.append(f"{case.name:<18} {len(case.snapshots)} snapshots")
+    return "\n".join(lines) + "\n"
+
+
+def write_cases(directory, names=None):
+    cases = [case for case in case_table() if names is None or case.name in names]
+    os.makedirs(directory, exist_ok=True)
+    summary = {}
+    for case in cases:
+        files, results = generate(case)
+        folder = os.path.join(directory, case.name)
+        os.makedirs(folder, exist_ok=True)
+        for name, text in files.items():
+            with open(os.path.join(folder, name), "w") as handle:
+                handle.write(text)
+        summary[case.name] = results
+    if names is None:
+        with open(os.path.join(directory, "GENERATED"), "w") as handle:
+            handle.write(notice(cases))
+    return summary
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Generate the testbench cases.")
+    parser.add_argument("--out", default=CASES, help="output directory")
+    parser.add_argument("--only", nargs="*", help="case names to generate")
+    parser.add_argument("--verbose", action="store_true", help="print each snapshot result")
+    arguments = parser.parse_args()
+    summary = write_cases(arguments.out, arguments.only)
+    for name, results in summary.items():
+        print(f"{name:<18} {len(results)} snapshots")
+        if arguments.verbose:
+            for index, result in enumerate(results):
+                print(f"  {index}  flags {result.flags:x}  tau {result.tau:4d}  step {result.step}")
+
+
+if __name__ == "__main__":
+    main()

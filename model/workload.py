@@ -1,0 +1,131 @@
+# =============================================================================
+# workload.py -- drive and observation synthesis for model runs
+# =============================================================================
+
+import cmath
+import math
+import random
+from dataclasses import dataclass
+
+from dme_model import SNAPSHOT_SAMPLES, sat
+
+MARK_PERIOD = 36000
+FULL_SCALE = 1 << 15
+
+# Coefficients w of y = sum conj(w_k) phi_k, main terms first
+TRUE_COEFFICIENTS = (
+    0.55 + 0.10j, 0.06 - 0.04j, -0.02 + 0.01j,
+    -0.12 + 0.05j, 0.03 - 0.02j, 0.00 + 0.01j,
+    0.48 - 0.20j, -0.05 + 0.03j, 0.02 - 0.01j,
+    -0.09 - 0.04j, 0.02 + 0.01j, -0.01 + 0.00j,
+)
+
+
+# =============================================================================
+# Drives
+# =============================================================================
+
+class Multitone:
+    """Sum of equal tones at random frequencies, evaluated at any real time."""
+
+    def __init__(self, seed, tones, band, rms, offset=0.0):
+        generator = random.Random(seed)
+        amplitude = rms / math.sqrt(tones)
+        self.offset = offset
+        self.tones = []
+        for _ in range(tones):
+            frequency = offset + generator.uniform(-band, band)
+            phase = generator.uniform(0.0, 2.0 * math.pi)
+            self.tones.append((frequency, amplitude * cmath.exp(1j * phase)))
+
+    def __call__(self, t):
+        total = 0j
+        for frequency, amplitude in self.tones:
+            total += amplitude * cmath.exp(2j * math.pi * frequency * t)
+        return total
+
+    def scaled(self, gain):
+        copy = object.__new__(Multitone)
+        copy.offset = self.offset
+        copy.tones = [(frequency, gain * amplitude) for frequency, amplitude in self.tones]
+        return copy
+
+
+class Tone(Multitone):
+
+    def __init__(self, frequency, amplitude, phase=0.0):
+        self.offset = frequency
+        self.tones = [(frequency, amplitude * cmath.exp(1j * phase))]
+
+
+class Silent(Multitone):
+
+    def __init__(self):
+        self.offset = 0.0
+        self.tones = []
+
+
+def quantize(value):
+    re = sat(math.floor(value.real * FULL_SCALE + 0.5), 16)
+    im = sat(math.floor(value.imag * FULL_SCALE + 0.5), 16)
+    return (re, im)
+
+
+def float_cube(v):
+    return v * abs(v) ** 2
+
+
+# =============================================================================
+# Observation
+# =============================================================================
+
+@dataclass
+class Scene:
+    """Drives, true coefficients, true branch delay and receiver noise."""
+    main: Multitone
+    peak: Multitone
+    coefficients: tuple = TRUE_COEFFICIENTS
+    delay: float = 1.0
+    noise: float = 1e-4
+    seed: int = 1
+    clip: float = None
+
+    def sample(self, signal, t):
+        value = signal(t)
+        if self.clip is not None:
+            value = complex(max(-self.clip, min(self.clip, value.real)),
+                            max(-self.clip, min(self.clip, value.imag)))
+        return value
+
+    def snapshot(self, index):
+        start = index * MARK_PERIOD
+        generator = random.Random(self.seed * 1000003 + index)
+        main = [self.sample(self.main, start + k) for k in range(-2, SNAPSHOT_SAMPLES)]
+        peak = [self.sample(self.peak, start + k) for k in range(SNAPSHOT_SAMPLES)]
+        delayed = [self.sample(self.peak, start + k - self.delay) for k in range(-2, SNAPSHOT_SAMPLES)]
+        obs = []
+        for k in range(SNAPSHOT_SAMPLES):
+            drive = [main[k + 2 - tap] for tap in range(3)]
+            peaking = [delayed[k + 2 - tap] for tap in range(3)]
+            phi = drive + [float_cube(v) for v in drive] + peaking + [float_cube(v) for v in peaking]
+            y = sum(c.conjugate() * p for c, p in zip(self.coefficients, phi))
+            y += complex(generator.gauss(0.0, self.noise), generator.gauss(0.0, self.noise))
+            obs.append(quantize(y))
+        return ([quantize(v) for v in main[2:]], [quantize(v) for v in peak], obs)
+
+
+def coefficient_error_db(w, coefficients=TRUE_COEFFICIENTS):
+    error = 0.0
+    reference = 0.0
+    for (re, im), c in zip(w, coefficients):
+        error += abs(complex(re, im) / (1 << 20) - c) ** 2
+        reference += abs(c) ** 2
+    if error == 0.0:
+        return -math.inf
+    return 10.0 * math.log10(error / reference)
+
+
+def delay_target(scene):
+    return scene.delay * 1024.0
+
+
