@@ -1,0 +1,33 @@
+// ============================================================================
+// dme_sram_matrix.sv -- one matrix bank behind its read and write ports
+// ============================================================================
+
+module dme_sram_matrix (
+  input  logic        clk,
+  input  logic        rd_en,
+  input  logic [6:0]  rd_addr,
+  output logic [63:0] rd_data,
+  input  logic        wr_en,
+  input  logic [6:0]  wr_addr,
+  input  logic [63:0] wr_data
+);
+
+  fakeregfile_128x64 u_macro (
+    .rclk      (clk),
+    .ren_in    (rd_en),
+    .raddr_in  (rd_addr),
+    .rdata_out (rd_data),
+    .wclk      (clk),
+    .wen_in    (wr_en),
+    .waddr_in  (wr_addr),
+    .wdata_in  (wr_data),
+    .wmask_in  ({64{1'b1}})
+  );
+
+  // port collision check
+  always @(posedge clk) begin
+    if (rd_en && wr_en)
+      assert (rd_addr != wr_addr) else $error("matrix bank read and written at one address");
+  end
+
+endmodule
