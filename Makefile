@@ -1,0 +1,95 @@
+# ==============================================================================
+# Makefile -- LAMBALLE-DME implementation flow
+# ==============================================================================
+
+export FLOW_HOME ?= /opt/orfs/flow
+PYTHON      ?= python3
+PYTHON_EXE  ?= python3
+YOSYS       ?= yosys
+OPENROAD    ?= openroad
+SIGNOFF     ?= signoff
+DESIGN_JSON ?= design.json
+THREADS     ?= 8
+
+export BUILD_DIR := build/lamballe_dme
+export THREADS
+export OMP_NUM_THREADS := $(THREADS)
+
+LOGS   := $(BUILD_DIR)/logs
+CONFIG := signoff/lamballe_dme.toml
+
+# ------------------------------------------------------------------------------
+# Sources from design.json
+# ------------------------------------------------------------------------------
+
+design_key = $(shell $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])).get(sys.argv[2]) or []; print(" ".join(d if isinstance(d, list) else [f"{k}={v}" for k, v in d.items()]))' $(DESIGN_JSON) $(1))
+
+ifneq ($(wildcard $(DESIGN_JSON)),)
+export VERILOG_FILES   := $(call design_key,files)
+export VERILOG_INCLUDE := $(call design_key,inc)
+export VERILOG_DEFINES := $(call design_key,defines)
+endif
+
+# ------------------------------------------------------------------------------
+# Stage inputs
+# ------------------------------------------------------------------------------
+
+COMMON    := flow/settings.tcl flow/load.tcl flow/constraints/lamballe_dme.sdc
+SYNTH_IN  := $(DESIGN_JSON) $(VERILOG_FILES) flow/synth.tcl flow/settings.tcl
+FLOOR_IN  := $(BUILD_DIR)/1_synth.v flow/floorplan.tcl flow/scan_swap.tcl flow/dfe_ports.txt $(COMMON)
+PDN_IN    := $(BUILD_DIR)/2_floorplan.odb flow/pdn.tcl $(COMMON)
+PLACE_IN  := $(BUILD_DIR)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(COMMON)
+
+# A stage runs again only when the hash of its inputs' contents differs from
+# the one stamped at its last good run; file dates are not used.
+# $(call stage,name,output,inputs,command)
+define stage
+	@mkdir -p $(LOGS)
+	@hash=$$(cat $(3) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(2) ] && [ "$$(cat $(BUILD_DIR)/$(1).stamp 2>/dev/null)" = "$$hash" ]; then \
+		echo "$(1): inputs unchanged, $(2) kept"; \
+	else \
+		rm -f $(BUILD_DIR)/$(1).stamp; \
+		start=$$(date +%s); \
+		echo "$(1): running, log in $(LOGS)/$(1).log"; \
+		( $(4) ) > $(LOGS)/$(1).log 2>&1 || { tail -n 30 $(LOGS)/$(1).log; echo "$(1): FAILED"; exit 1; }; \
+		echo $$hash > $(BUILD_DIR)/$(1).stamp; \
+		echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD_DIR)/times.txt; \
+	fi
+endef
+
+OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
+
+# ------------------------------------------------------------------------------
+# Flow
+# ------------------------------------------------------------------------------
+
+.PHONY: synth floorplan pdn place early check-floorplan ci clean
+
+synth:
+	@test -n "$(VERILOG_FILES)" || { echo "synth: $(DESIGN_JSON) lists no files"; exit 1; }
+	$(call stage,synth,$(BUILD_DIR)/1_synth.v,$(SYNTH_IN),$(YOSYS) -c flow/synth.tcl)
+
+floorplan: synth
+	$(call stage,floorplan,$(BUILD_DIR)/2_floorplan.odb,$(FLOOR_IN),$(OPENROAD_RUN) flow/floorplan.tcl)
+
+pdn: floorplan
+	$(call stage,pdn,$(BUILD_DIR)/3_pdn.odb,$(PDN_IN),$(OPENROAD_RUN) flow/pdn.tcl)
+
+place: pdn
+	$(call stage,place,$(BUILD_DIR)/4_place.odb,$(PLACE_IN) flow/place_image.py,$(OPENROAD_RUN) flow/place.tcl && $(PYTHON_EXE) flow/place_image.py $(BUILD_DIR)/4_place.def $(BUILD_DIR)/place.png)
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+early: place
+	$(SIGNOFF) run $(CONFIG) --early $(BUILD_DIR)/4_place.odb
+
+check-floorplan: place
+	CHECK_DB=$(BUILD_DIR)/4_place.odb $(OPENROAD_RUN) flow/check_floorplan.tcl
+
+ci: place early check-floorplan
+
+clean:
+	rm -rf $(BUILD_DIR)

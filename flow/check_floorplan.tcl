@@ -1,0 +1,193 @@
+# ==============================================================================
+# check_floorplan.tcl -- placed design against the floorplan and scan targets
+# ==============================================================================
+
+source flow/settings.tcl
+source flow/load.tcl
+
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/4_place.odb"}]
+if {![file exists $database]} { fail "no database $database" }
+read_db $database
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set die   [$block getDieArea]
+set misses 0
+
+proc judge {ok item detail} {
+    global misses
+    puts [format "%-6s %-28s %s" [expr {$ok ? "pass" : "MISS"}] $item $detail]
+    if {!$ok} { incr misses }
+}
+
+proc um {value} {
+    global dbu
+    expr {double($value) / $dbu}
+}
+
+# ------------------------------------------------------------------------------
+# Utilization
+# ------------------------------------------------------------------------------
+
+set starting [odb::dbDoubleProperty_find $block starting_utilization]
+judge [expr {$starting ne "NULL" && abs([$starting getValue] - 0.54) <= 0.01 && $utilization == 0.54}] "starting utilization" \
+    [format "%.1f%% when the core was sized, target 54%%" [expr {$starting eq "NULL" ? 0 : 100 * [$starting getValue]}]]
+
+set area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER}} continue
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+}
+set now [expr {$area / [$core area]}]
+judge [expr {$now < 0.70}] "placed utilization" [format "%.1f%% of the core, cells, taps and macros" [expr {100 * $now}]]
+
+set width  [um [$core dx]]
+set height [um [$core dy]]
+judge [expr {abs($width / $height - 2.0) < 0.1}] "outline" [format "core %.2f x %.2f um, long edge south" $width $height]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+set capture [capture_banks $block]
+set matrix  [matrix_banks $block]
+set planned [dict create main MY peak R0 obs MY bank0 MY bank1 R0]
+set macros  [dict merge $capture $matrix]
+
+set previous_x -1
+dict for {role inst} $macros {
+    set box [$inst getBBox]
+    judge [expr {[$inst getOrient] eq [dict get $planned $role]}] "orientation $role" "[$inst getOrient], planned [dict get $planned $role]"
+    judge [expr {[$box yMax] == [$core yMax]}] "flush north $role" [format "top at %.3f um, core top %.3f um" [um [$box yMax]] [um [$core yMax]]]
+    judge [expr {[$box xMin] > $previous_x}] "west to east $role" [format "at x %.3f um" [um [$box xMin]]]
+    judge [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "fixed $role" [$inst getPlacementStatus]
+    set previous_x [$box xMin]
+
+    # Halo: no row and no cell within the halo of the macro.
+    set margin [expr {round($macro_halo * $dbu) - 1}]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    set intruders 0
+    foreach row [$block getRows] {
+        set rbox [$row getBBox]
+        if {[$rbox xMin] < $x1 && [$rbox xMax] > $x0 && [$rbox yMin] < $y1 && [$rbox yMax] > $y0} { incr intruders }
+    }
+    judge [expr {$macro_halo >= 1.0 && $intruders == 0}] "keep-out $role" "$intruders rows inside its $macro_halo um halo"
+}
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+set pins [dfe_pins $block]
+dict for {edge names} $pins {
+    set wrong {}
+    set keyed {}
+    foreach name $names {
+        set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+        set on_edge [dict get [dict create \
+            south [expr {[$box yMin] == [$die yMin]}] \
+            north [expr {[$box yMax] == [$die yMax]}] \
+            west  [expr {[$box xMin] == [$die xMin]}] \
+            east  [expr {[$box xMax] == [$die xMax]}]] $edge]
+        if {!$on_edge} { lappend wrong $name }
+        lappend keyed [list [expr {$edge in {south north} ? [$box xMin] : [$box yMin]}] $name]
+    }
+    set order [lmap item [lsort -integer -index 0 $keyed] { lindex $item 1 }]
+    judge [expr {![llength $wrong]}] "pin side $edge" "[llength $names] pins, [llength $wrong] elsewhere [lrange $wrong 0 3]"
+    set first [lsearch -exact -not [lmap a $order b $names { expr {$a eq $b} }] 1]
+    judge [expr {$order eq $names}] "pin order $edge" [expr {$first < 0 ? "as the DFE port list" : "[lindex $order $first] where [lindex $names $first] belongs"}]
+}
+
+foreach net {VDD VSS} {
+    set layers [lsort -unique [concat {*}[lmap bpin [[$block findBTerm $net] getBPins] {
+        lmap box [$bpin getBoxes] { [$box getTechLayer] getName }
+    }]]]
+    judge [expr {$layers eq "M9"}] "supply pins $net" "on $layers"
+}
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+
+set layer_number [dict create M1 1 M2 2 M3 3 M4 4 M5 5 M6 6 M7 7 M8 8 M9 9]
+set top [lindex $signal_layers 1]
+judge [expr {[dict get $layer_number [lindex $signal_layers 0]] >= 1 && $top eq "M7" && [lindex $clock_layers 1] eq "M7"}] \
+    "routing layers" "signals [join $signal_layers -], clocks [join $clock_layers -], top M7"
+set high {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[dict get $layer_number [[$box getTechLayer] getName]] > 7} { lappend high [$bterm getName] }
+        }
+    }
+}
+judge [expr {![llength $high]}] "signal pin layers" "[llength $high] signal pins above M7"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+set plain 0
+set scan  0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[dict exists $scan_swap $name]} { incr plain }
+    if {[string match SDFH* $name]} { incr scan }
+}
+judge [expr {$scan > 0 && $plain == 0}] "scan flops" "$scan scan flops, $plain plain flops left"
+
+# Walk each chain from scan_in through buffers, flops and the lockup latch.
+proc next_stage {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin    [[$iterm getMTerm] getName]
+        if {[string match SDFH* $master] && $pin eq "SI"} { return [list flop $inst [[$inst findITerm QN] getNet]] }
+        if {[string match DLL* $master] && $pin eq "D"} { return [list lockup $inst [[$inst findITerm Q] getNet]] }
+        if {[regexp {^(BUF|HB)} $master]} { return [list buffer $inst [[$inst findITerm Y] getNet]] }
+    }
+    return {}
+}
+
+set lengths {}
+set ring_clock [[$block findBTerm ring_clk] getNet]
+for {set chain 0} {$chain < 8} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set flops 0
+    set lockups 0
+    set domains {}
+    set ended 0
+    while {$net ne "NULL" && $flops < 100000} {
+        if {[lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] "scan_out\[$chain\]"] >= 0} { set ended 1; break }
+        lassign [next_stage $net] kind inst net
+        if {$kind eq ""} break
+        if {$kind eq "flop"} {
+            incr flops
+            set domain [expr {[[$inst findITerm CLK] getNet] eq $ring_clock ? "ring" : "core"}]
+            if {[lindex $domains end] ne $domain} { lappend domains $domain }
+        }
+        if {$kind eq "lockup"} { incr lockups; lappend domains lockup }
+    }
+    lappend lengths $flops
+    set expected [expr {$chain == 7 ? {ring lockup core} : {core}}]
+    judge [expr {$ended && $domains eq $expected}] "scan chain $chain" "$flops flops, [join $domains { then }][expr {$ended ? "" : ", not reaching scan_out"}]"
+}
+set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+judge [expr {$scan_chains == 8 && $spread <= 1 && [tcl::mathop::+ {*}$lengths] == $scan}] "scan balance" \
+    "8 chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, [tcl::mathop::+ {*}$lengths] of $scan"
+
+# ------------------------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------------------------
+
+if {$misses} {
+    puts "FLOORPLAN CHECK FAIL: $misses misses in $database"
+    exit 1
+}
+puts "FLOORPLAN CHECK PASS: $database"

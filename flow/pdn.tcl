@@ -1,0 +1,74 @@
+# ==============================================================================
+# pdn.tcl -- power grid from the rails to the M9 pins
+# ==============================================================================
+
+source flow/settings.tcl
+source flow/load.tcl
+suppress_message STA 1212
+load_stage $build_dir/2_floorplan.odb
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Supply nets
+# ------------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------
+# Core grid
+# ------------------------------------------------------------------------------
+
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch  5.40 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch  5.40 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.80 -offset 1.000
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 0.800 -pitch 21.60 -offset 2.000
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 0.800 -pitch 21.60 -offset 2.000
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# pdngen's default V6 array breaks the deck's cut spacing, and its V8 array
+# the GDS check, so both get an explicit cut pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ------------------------------------------------------------------------------
+# Macro grids
+# ------------------------------------------------------------------------------
+
+# The SRAM supply pins are M4 rails across each macro, reached by the core's
+# M5 straps that pass over it.
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo [lrepeat 4 $macro_halo]
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# ------------------------------------------------------------------------------
+# Checks and write
+# ------------------------------------------------------------------------------
+
+set open_pins {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend open_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+if {[llength $open_pins]} { fail "[llength $open_pins] supply pins are on no net, [lrange $open_pins 0 4]" }
+
+foreach net {VDD VSS} {
+    if {[catch {tee -quiet -variable text [list check_power_grid -net $net]} message]} { puts $text; fail "check_power_grid $net: $message" }
+    puts $text
+    if {[regexp -nocase -line {^.*(warning|error).*$} $text line]} { fail "check_power_grid $net: $line" }
+}
+
+write_stage $build_dir/3_pdn.odb

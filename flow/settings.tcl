@@ -1,0 +1,84 @@
+# ==============================================================================
+# settings.tcl -- kit paths and flow settings by stage
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Design and kit
+# ------------------------------------------------------------------------------
+
+set design       lamballe_dme
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+set lef_dir      $platform_dir/lef
+set build_dir    [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
+set threads      [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+set tech_lef     $lef_dir/asap7_tech_1x_201209.lef
+set macro_masters {fakeram_256x128 fakeregfile_128x64}
+
+# Liberty of one corner (SS, TT, FF) and a list of Vt tags (R, L, SL).
+proc liberty_files {corner vts} {
+    global lib_dir
+    set files {}
+    foreach vt $vts {
+        set tag [dict get {R RVT L LVT SL SLVT} $vt]
+        lappend files $lib_dir/asap7sc7p5t_AO_${tag}_${corner}_nldm_211120.lib.gz \
+                      $lib_dir/asap7sc7p5t_INVBUF_${tag}_${corner}_nldm_220122.lib.gz \
+                      $lib_dir/asap7sc7p5t_OA_${tag}_${corner}_nldm_211120.lib.gz \
+                      $lib_dir/asap7sc7p5t_SIMPLE_${tag}_${corner}_nldm_211120.lib.gz \
+                      $lib_dir/asap7sc7p5t_SEQ_${tag}_${corner}_nldm_220123.lib
+    }
+    return $files
+}
+
+# The macros have typical views only, used at every corner.
+set macro_libs [list $lib_dir/fakeram_256x128.lib $lib_dir/fakeregfile_128x64.lib]
+set macro_lefs [list $lef_dir/fakeram_256x128.lef $lef_dir/fakeregfile_128x64.lef]
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# RVT comes first, so flops and tie cells are RVT.
+set synth_vts    {R L}
+set synth_corner SS
+set clock_period 1000
+
+# DFFHQx4 has no scan twin, and the xp cells crowd the pins.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+set tie_high     {TIEHIx1_ASAP7_75t_R H}
+set tie_low      {TIELOx1_ASAP7_75t_R L}
+set abc_driver   BUFx2_ASAP7_75t_R
+set abc_load_ff  3.898
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+set place_vts      {R L SL}
+set site           asap7sc7p5t
+set utilization    0.54
+set aspect         0.5
+set macro_halo     2.0
+set channel_width  20.0
+set matrix_channel 20.0
+set tap_master     TAPCELL_ASAP7_75t_R
+set tap_distance   25
+set pin_layer_h    M4
+set pin_layer_v    M5
+set signal_layers  {M2 M7}
+set clock_layers   {M4 M7}
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+set scan_swap   {DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R}
+set scan_chains 8
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set place_density 0.62

@@ -1,0 +1,79 @@
+# ==============================================================================
+# lamballe_dme.toml -- sign-off configuration of the flat block
+# ==============================================================================
+
+include = "signoff/lamballe_dme.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/lamballe_dme/1_synth.v"
+odb   = "build/lamballe_dme/6_final.odb"
+gds   = "build/lamballe_dme/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# capture banks
+[[macro]]
+name = "fakeram_256x128"
+
+# matrix banks; the kit's model has other ports than the LEF
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/lamballe_dme.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/lamballe_dme.sdc"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# In func the chains are idle but still timed, at the budget of the other
+# core_clk ports.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_7"]
+reason = "lockup latch of chain 7 between its ring_clk and core_clk flops"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each into the reset synchronizer of its domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.reg_req", "u_regs.reg_ack", "u_core_rst_sync.stage4"]
+reason = "four-phase request and acknowledge of the register handshake, and the core-ready level, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.reg_we", "u_ring_node.reg_addr", "u_ring_node.reg_wdata", "u_regs.reg_rdata"]
+reason = "held stable from before the request until the acknowledge falls, and taken only after the synchronized request or acknowledge"
