@@ -221,8 +221,8 @@ module dme_basis (
 
   // Job 0 squares xm[n], xm[n-1] and xm[n-2] in steps 0 to 5 and cubes them
   // in steps 6 to 11, two steps per value as its mag() leaves the pipeline.
-  // Jobs 1 to 3 take z[n], z[n-1] and z[n-2] with their derivatives, each
-  // launched in the phase before its interpolated sample is complete.
+  // Jobs 1 to 3 take z[n - t] and dz[n - t], which are written in phase
+  // 22 + 16 t, and issue their first square in the phase after.
   localparam int XM_LAUNCH     = 3;
   localparam int Z_LAUNCH      = 22;
   localparam int Z_LAUNCH_STEP = 16;
@@ -265,7 +265,7 @@ module dme_basis (
   typedef enum logic [2:0] {
     A_RE  = 3'd0,
     A_IM  = 3'd1,
-    A_MAG = 3'd2,
+    A_MAGNITUDE = 3'd2,
     A_P   = 3'd3,
     A_Q   = 3'd4,
     A_R   = 3'd5
@@ -274,8 +274,8 @@ module dme_basis (
   typedef enum logic [1:0] {
     B_RE  = 2'd0,
     B_IM  = 2'd1,
-    B_DRE = 2'd2,
-    B_DIM = 2'd3
+    B_SLOPE_RE = 2'd2,
+    B_SLOPE_IM = 2'd3
   } select_b_t;
 
   cube_op_t            issue_op;
@@ -308,7 +308,7 @@ module dme_basis (
       end else begin
         value_index = 2'((cube_step - 4'd6) >> 1);
         issue_op = OP_CUBE;
-        select_a = A_MAG;
+        select_a = A_MAGNITUDE;
         if (cube_step[0]) begin
           select_b = B_IM;
         end
@@ -330,24 +330,24 @@ module dme_basis (
         end
         4'd6: begin
           issue_op = OP_CUBE;
-          select_a = A_MAG;
+          select_a = A_MAGNITUDE;
           issue_index = 4'd8 + 4'(cube_job);
         end
         4'd7: begin
           issue_op = OP_CUBE;
-          select_a = A_MAG;
+          select_a = A_MAGNITUDE;
           select_b = B_IM;
           issue_index = 4'd8 + 4'(cube_job);
         end
         4'd8: begin
           issue_op = OP_PAIR_1;
           select_a = A_P;
-          select_b = B_DRE;
+          select_b = B_SLOPE_RE;
         end
         4'd9: begin
           issue_op = OP_PAIR_2;
           select_a = A_Q;
-          select_b = B_DIM;
+          select_b = B_SLOPE_IM;
           issue_to_g = 1'b1;
           issue_index = 4'd2 + 4'(cube_job);
           issue_part = 1'b0;
@@ -355,12 +355,12 @@ module dme_basis (
         4'd10: begin
           issue_op = OP_PAIR_1;
           select_a = A_Q;
-          select_b = B_DRE;
+          select_b = B_SLOPE_RE;
         end
         4'd11: begin
           issue_op = OP_PAIR_2;
           select_a = A_R;
-          select_b = B_DIM;
+          select_b = B_SLOPE_IM;
           issue_to_g = 1'b1;
           issue_index = 4'd2 + 4'(cube_job);
           issue_part = 1'b1;
@@ -411,7 +411,7 @@ module dme_basis (
     case (select_a)
       A_RE:    operand_a = 19'(value_re);
       A_IM:    operand_a = 19'(value_im);
-      A_MAG:   operand_a = $signed({3'b000, magnitude});
+      A_MAGNITUDE:   operand_a = $signed({3'b000, magnitude});
       A_P:     operand_a = $signed({1'b0, cube_p});
       A_Q:     operand_a = 19'(cube_q);
       default: operand_a = $signed({1'b0, cube_r});
@@ -422,7 +422,7 @@ module dme_basis (
     case (select_b)
       B_RE:    operand_b = value_re;
       B_IM:    operand_b = value_im;
-      B_DRE:   operand_b = slope_re;
+      B_SLOPE_RE:   operand_b = slope_re;
       default: operand_b = slope_im;
     endcase
   end
@@ -525,7 +525,6 @@ module dme_basis (
         pair_sum <= pair_sum + product;
       end
       default: begin
-        pair_sum <= pair_sum;
       end
     endcase
   end

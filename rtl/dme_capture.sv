@@ -72,16 +72,17 @@ module dme_capture (
   logic [2:0]        full;
   logic [2:0]        take;
   logic [2:0][10:0]  count;
-  logic [2:0][127:0] pack;
+  logic [2:0][95:0]  pack;
   logic [2:0]        wr_en;
   logic [2:0][7:0]   wr_addr;
+  logic [2:0][127:0] wr_data;
 
-  logic [1:0]        square_valid;
-  logic [1:0][30:0]  corner_re;
-  logic [1:0][30:0]  corner_im;
+  logic [1:0]         square_valid;
+  logic [1:0][30:0]   corner_re;
+  logic [1:0][30:0]   corner_im;
   logic signed [16:0] cross_re [2];
   logic signed [16:0] cross_im [2];
-  logic [1:0][41:0]  energy_sum;
+  logic [1:0][41:0]   energy_sum;
 
   // --------------------------------------------------------------------------
   // Input registers
@@ -148,41 +149,39 @@ module dme_capture (
       if (!rst_n) begin
         started[c] <= 1'b0;
         count[c] <= '0;
-        wr_en[c] <= 1'b0;
-        wr_addr[c] <= '0;
-      end else begin
-        wr_en[c] <= 1'b0;
-        if (kill || finished) begin
-          started[c] <= 1'b0;
-          count[c] <= '0;
-        end else if (take[c]) begin
-          started[c] <= 1'b1;
-          count[c] <= count[c] + 11'd1;
-          wr_en[c] <= (count[c][1:0] == 2'd3);
-          wr_addr[c] <= count[c][9:2];
-        end
+      end else if (kill || finished) begin
+        started[c] <= 1'b0;
+        count[c] <= '0;
+      end else if (take[c]) begin
+        started[c] <= 1'b1;
+        count[c] <= count[c] + 11'd1;
       end
     end
 
-    // Sample k enters at the top and reaches bits 32 (k mod 4) after the
-    // fourth shift, so the word is complete in the cycle wr_en is high.
+    // Samples k - 3 to k - 1 wait in the pack register, and sample k of a
+    // word goes to the bank straight from the input register. Sample 0 never
+    // ends a word, so the write needs no term for the mark.
     always_ff @(posedge clk) begin
       if (take[c]) begin
-        pack[c] <= {in_data[c], pack[c][127:32]};
+        pack[c] <= {in_data[c], pack[c][95:32]};
       end
     end
+
+    assign wr_en[c] = in_valid[c] & started[c] & ~full[c] & (count[c][1:0] == 2'd3);
+    assign wr_addr[c] = count[c][9:2];
+    assign wr_data[c] = {in_data[c], pack[c]};
 
   end
 
   assign wr_en_main = wr_en[MAIN];
   assign wr_addr_main = wr_addr[MAIN];
-  assign wr_data_main = pack[MAIN];
+  assign wr_data_main = wr_data[MAIN];
   assign wr_en_peak = wr_en[PEAK];
   assign wr_addr_peak = wr_addr[PEAK];
-  assign wr_data_peak = pack[PEAK];
+  assign wr_data_peak = wr_data[PEAK];
   assign wr_en_obs = wr_en[OBS];
   assign wr_addr_obs = wr_addr[OBS];
-  assign wr_data_obs = pack[OBS];
+  assign wr_data_obs = wr_data[OBS];
 
   // --------------------------------------------------------------------------
   // Energy sums
@@ -201,12 +200,10 @@ module dme_capture (
     end
 
     always_ff @(posedge clk) begin
-      if (take[c]) begin
-        corner_re[c] <= {15'($signed(in_data[c][15:8]) * $signed(in_data[c][15:8])), 16'(in_data[c][7:0] * in_data[c][7:0])};
-        cross_re[c] <= $signed(in_data[c][15:8]) * $signed({1'b0, in_data[c][7:0]});
-        corner_im[c] <= {15'($signed(in_data[c][31:24]) * $signed(in_data[c][31:24])), 16'(in_data[c][23:16] * in_data[c][23:16])};
-        cross_im[c] <= $signed(in_data[c][31:24]) * $signed({1'b0, in_data[c][23:16]});
-      end
+      corner_re[c] <= {15'($signed(in_data[c][15:8]) * $signed(in_data[c][15:8])), 16'(in_data[c][7:0] * in_data[c][7:0])};
+      cross_re[c] <= $signed(in_data[c][15:8]) * $signed({1'b0, in_data[c][7:0]});
+      corner_im[c] <= {15'($signed(in_data[c][31:24]) * $signed(in_data[c][31:24])), 16'(in_data[c][23:16] * in_data[c][23:16])};
+      cross_im[c] <= $signed(in_data[c][31:24]) * $signed({1'b0, in_data[c][23:16]});
     end
 
     always_ff @(posedge clk) begin
@@ -223,7 +220,9 @@ module dme_capture (
 
   end
 
-  // Only a snapshot of full-scale corners on every sample reaches 2^41.
+  // The ports keep 41 bits. Only a snapshot of -1 - j on every sample
+  // reaches 2^41, which is held at 2^41 - 1 and still passes any threshold
+  // ENERGY_MIN * 2^17.
   assign energy_main = energy_sum[MAIN][41] ? '1 : energy_sum[MAIN][40:0];
   assign energy_peak = energy_sum[PEAK][41] ? '1 : energy_sum[PEAK][40:0];
 

@@ -46,6 +46,7 @@ module dme_farrow (
   logic [34:0]               term_value;
   logic [33:0]               addend;
   logic                      negate;
+  logic                      carry;
   logic signed [33:0]        sum;
   logic signed [33:0]        constant;
   logic signed [33:0]        scaled;
@@ -58,9 +59,10 @@ module dme_farrow (
   // Weight numerators
   // --------------------------------------------------------------------------
 
-  // Numerators expanded in u, u^2 and u^3, each with its rounding half
-  // (Dn / 2^k / 2) already added to the constant. Weights a and d then
-  // divide by 3 after the shift, which floors the same as dividing by Dn.
+  // The numerators are expanded in u, u^2 and u^3. Each constant also holds
+  // the rounding half of the shift that follows (2^16 for W, 2^6 for V, and
+  // three times that for a and d). Weights a and d are then divided by 3
+  // after the shift, which floors exactly as one division by Dn would.
   always_comb begin
     case (weight)
       3'd0:    constant = 34'sd196608;
@@ -166,7 +168,8 @@ module dme_farrow (
     endcase
   end
 
-  assign sum = base + $signed(operand) + 34'($unsigned((weight_state == W_TERMS) & negate));
+  assign carry = (weight_state == W_TERMS) & negate;
+  assign sum = base + $signed(operand) + 34'(carry);
 
   assign dividend_top = {remainder, accumulator[17]};
   assign quotient_bit = (dividend_top >= 3'd3);

@@ -484,7 +484,7 @@ module lamballe_dme_tb;
     end
   end
 
-  // Plans one window on all three streams; the mark edges must lie ahead.
+  // Plans one window on all three streams, with every mark edge ahead.
   task automatic plan_window_body(input int snapshot, input longint mark, input int skew_peak,
                                   input int skew_obs);
     if (mark <= cycle + 2)
@@ -867,7 +867,6 @@ module lamballe_dme_tb;
         ring_in_data   = idle_byte();
       end
 
-      // read results
       // A reset can cut a frame short, so a raw read counts only whole frames.
       if (ring_kind == RING_READ || ring_kind == RING_CHECK) begin
         ring_got    = rx_frames > frames_before && rx_length == 11;
@@ -1193,7 +1192,8 @@ module lamballe_dme_tb;
 
   // Feeds one window carrying snapshot s of the loaded case at the given mark
   // edge, and waits for its results.
-  int strobes_target = 0;
+  int     strobes_target = 0;
+  longint adapt_worst = 0;
 
   task automatic begin_snapshot(input int snapshot, input longint mark);
     choose_skew();
@@ -1213,6 +1213,9 @@ module lamballe_dme_tb;
       if (strobes < strobes_target)
         fail($sformatf("%s snapshot %0d: no delay strobe by edge %0d (mark %0d)", case_name,
                        snapshot, deadline, mark));
+      for (int c = 0; c < 3; c++)
+        if (last_strobe_edge - window_end[c] > adapt_worst)
+          adapt_worst = last_strobe_edge - window_end[c];
     end else begin
       wait_edges(400);
     end

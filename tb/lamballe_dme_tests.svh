@@ -134,10 +134,14 @@
     ring_read(ADDR_UPDATE_CYCLES, update_cycles);
     $display("FIGURE update_cycles %0d", update_cycles);
     $display("FIGURE snapshot_cycles %0d", snapshot_cycles_worst);
-    // 72 reads and 72 writes on each bank cannot overlap within one update
-    if (update_cycles < 144)
-      fail($sformatf("UPDATE_CYCLES %0d is below the 144 cycles of the two matrix passes",
-                     update_cycles));
+    // An update at two lanes takes at most 200 cycles. The next update starts
+    // before the last writes of one end, so 127 of the longest cover the
+    // adaptation less at most 1000 cycles of set-up, step and output.
+    if (update_cycles > 200)
+      fail($sformatf("UPDATE_CYCLES %0d, at most 200 expected at two lanes", update_cycles));
+    if (127 * longint'(update_cycles) < adapt_worst - 1000)
+      fail($sformatf("UPDATE_CYCLES %0d is too short for an adaptation of %0d cycles",
+                     update_cycles, adapt_worst));
     if (snapshot_cycles_worst == 0 || snapshot_cycles_worst >= case_period)
       fail($sformatf("snapshot took %0d cycles against a mark period of %0d",
                      snapshot_cycles_worst, case_period));
@@ -422,9 +426,9 @@
     end
   endtask
 
-  // Releases the ring reset in byte b of a frame (b < 0 is before it) and
-  // checks that the frame is either passed whole or dropped whole, and that
-  // nothing is applied.
+  // Releases the ring reset in byte b of a frame (b < 0 is before it). The
+  // monitor checks that nothing is forwarded from the release until a strobe
+  // gap, and the read back checks that nothing is applied.
   task automatic ring_release_trial(input int shape, input int b, input real phase,
                                     input real length_ns, inout logic [11:0] value);
     int  length;
@@ -822,14 +826,16 @@
 
   // Sends a frame that must not be applied, then checks LAMBDA_EXP.
   task automatic ignored_frame(input int length, input string what);
+    int errors_before;
+    errors_before = error_count;
     ring_send(length);
     ring_idle(16);
     drop_flag_free = 1'b1;
     ring_check(ADDR_LAMBDA_EXP, shadow[ADDR_LAMBDA_EXP]);
     drop_flag_free = 1'b0;
     ring_check(ADDR_LAMBDA_EXP, shadow[ADDR_LAMBDA_EXP]);
-    if (error_count > 0)
-      note($sformatf("after %s", what));
+    if (error_count > errors_before)
+      note($sformatf("failed after the %s frame", what));
   endtask
 
   task automatic test_registers();
