@@ -431,6 +431,41 @@ module dme_basis (
   // Cube multiplier
   // --------------------------------------------------------------------------
 
+  // Radix-4 Booth rows of the 19x16 product, kept in carry-save form so
+  // the carry-propagate add is left to the product stage.
+  function automatic logic [69:0] csa(input logic [34:0] x, input logic [34:0] y, input logic [34:0] z);
+    logic [33:0] carry;
+    carry = (x[33:0] & y[33:0]) | (x[33:0] & z[33:0]) | (y[33:0] & z[33:0]);
+    return {x ^ y ^ z, carry, 1'b0};
+  endfunction
+
+  function automatic logic [69:0] booth_product(input logic signed [18:0] a, input logic signed [15:0] b);
+    logic [8:0][34:0]   rows;
+    logic [5:0][34:0]   level1;
+    logic [3:0][34:0]   level2;
+    logic [2:0][34:0]   level3;
+    logic [2:0]         digit;
+    logic               zero;
+    logic               negative;
+    logic signed [34:0] multiple;
+    rows[8] = 35'd0;
+    for (int k = 0; k < 8; k++) begin
+      digit     = k == 0 ? {b[1:0], 1'b0} : b[2 * k + 1 -: 3];
+      zero      = digit == 3'b000 || digit == 3'b111;
+      negative  = digit[2] & ~zero;
+      multiple  = zero ? 35'sd0 : ((digit == 3'b011 || digit == 3'b100) ? 35'(a) <<< 1 : 35'(a));
+      rows[k]   = (negative ? ~multiple : multiple) << (2 * k);
+      rows[8][2 * k] = negative;
+    end
+    for (int g = 0; g < 3; g++)
+      {level1[2 * g], level1[2 * g + 1]} = csa(rows[3 * g], rows[3 * g + 1], rows[3 * g + 2]);
+    for (int g = 0; g < 2; g++)
+      {level2[2 * g], level2[2 * g + 1]} = csa(level1[3 * g], level1[3 * g + 1], level1[3 * g + 2]);
+    {level3[0], level3[1]} = csa(level2[0], level2[1], level2[2]);
+    level3[2] = level2[3];
+    return csa(level3[0], level3[1], level3[2]);
+  endfunction
+
   cube_op_t            op_issue;
   cube_op_t            op_partial;
   cube_op_t            op_product;
@@ -446,8 +481,8 @@ module dme_basis (
 
   logic signed [18:0]  issue_a;
   logic signed [15:0]  issue_b;
-  logic signed [27:0]  partial_low;
-  logic signed [26:0]  partial_high;
+  logic [34:0]         partial_sum;
+  logic [34:0]         partial_carry;
   logic signed [34:0]  product;
   logic [30:0]         square_re;
   logic [30:0]         square_im;
@@ -494,9 +529,8 @@ module dme_basis (
     dest_sum <= dest_product;
     issue_a <= operand_a;
     issue_b <= operand_b;
-    partial_low <= issue_a * $signed({1'b0, issue_b[7:0]});
-    partial_high <= issue_a * $signed(issue_b[15:8]);
-    product <= 35'(partial_low) + (35'(partial_high) <<< 8);
+    {partial_sum, partial_carry} <= booth_product(issue_a, issue_b);
+    product <= $signed(partial_sum + partial_carry);
   end
 
   // square, cross and pair stage, with the rounding half of rnd(., 15)

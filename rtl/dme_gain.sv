@@ -70,6 +70,7 @@ module dme_gain #(
   logic [3:0]  norm_issued;
   logic        script_active;
   logic [4:0]  script_index;
+  logic [3:0]  script_term;
   logic        grad_waiting;
   logic        curv_waiting;
   logic        derivative_ready;
@@ -228,11 +229,6 @@ module dme_gain #(
   // The first gain issues in the cycle the reciprocal is done.
   assign gain_slot = gain_active ? gain_index : 4'd0;
 
-  // w index of the script entry, which runs ERR 0 to 11 and then DER 6 to 11
-  logic [3:0] script_term;
-
-  assign script_term = 4'(script_index < 5'd12 ? script_index : script_index - 5'd6);
-
   always_comb begin
     issue_norm   = norm_waiting != 2'd0;
     issue_script = !issue_norm && script_active;
@@ -268,6 +264,7 @@ module dme_gain #(
       norm_issued   <= 4'd0;
       script_active <= 1'b0;
       script_index  <= 5'd0;
+      script_term   <= 4'd0;
       grad_waiting  <= 1'b0;
       curv_waiting  <= 1'b0;
       gain_active   <= 1'b0;
@@ -287,6 +284,7 @@ module dme_gain #(
         norm_issued   <= 4'd0;
         script_active <= 1'b1;
         script_index  <= 5'd0;
+        script_term   <= 4'd0;
         grad_waiting  <= 1'b1;
         curv_waiting  <= 1'b1;
       end else begin
@@ -295,8 +293,10 @@ module dme_gain #(
           if (norm_issued == 4'd11)
             terms_done <= 1'b1;
         end
+        // w index of the script entry, ERR 0 to 11 and then DER 6 to 11
         if (issue_script) begin
           script_index <= script_index + 5'd1;
+          script_term  <= script_term == 4'd11 ? 4'd6 : script_term + 4'd1;
           if (script_index == 5'd17)
             script_active <= 1'b0;
         end
@@ -342,7 +342,7 @@ module dme_gain #(
   logic [23:0]       recip;
   logic [5:0]        length;
 
-  // pi24 of the next row sum in the tail
+  // pi24 of each new row sum
   function automatic logic [23:0] narrow24(input logic [44:14] value);
     logic signed [30:0] rounded;
     rounded = 31'($signed(value[44:15])) + 31'({1'b0, value[14]});
@@ -353,19 +353,33 @@ module dme_gain #(
     return rounded[23:0];
   endfunction
 
+  logic [LANES-1:0][23:0] pi24_re;
+  logic [LANES-1:0][23:0] pi24_im;
+
+  generate
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_pi24
+      always_ff @(posedge clk) begin
+        if (pi_valid) begin
+          pi24_re[lane] <= narrow24(pi_re[lane][44:14]);
+          pi24_im[lane] <= narrow24(pi_im[lane][44:14]);
+        end
+      end
+    end
+  endgenerate
+
   logic [3:0]  w_index;
   logic [3:0]  phi_index;
-  logic [3:0]  norm_slot;
-  logic [44:0] norm_re;
-  logic [44:0] norm_im;
+  logic [1:0]  norm_slot;
+  logic [23:0] norm_re;
+  logic [23:0] norm_im;
 
   // The operand selects come straight from the counters rather than from
   // the arbiter, to keep the issue decode out of the mux paths.
   assign w_index   = script_term;
   assign phi_index = norm_waiting != 2'd0 ? norm_issued : script_term;
-  assign norm_slot = 4'(12 - 32'(norm_waiting));
-  assign norm_re   = chain_re[norm_slot];
-  assign norm_im   = chain_im[norm_slot];
+  assign norm_slot = 2'(LANES) - norm_waiting;
+  assign norm_re   = pi24_re[norm_slot];
+  assign norm_im   = pi24_im[norm_slot];
 
   logic [15:0] gain_pi16_re;
   logic [15:0] gain_pi16_im;
@@ -373,22 +387,26 @@ module dme_gain #(
   assign gain_pi16_re = pi16_re[gain_slot];
   assign gain_pi16_im = pi16_im[gain_slot];
 
+  // Conjugates are taken in the sum stage of the multiplier, which then
+  // adds or subtracts the cross products, so no operand is negated here.
   logic signed [24:0] op_a_re;
   logic signed [24:0] op_a_im;
-  logic signed [16:0] op_b_re;
-  logic signed [16:0] op_b_im;
+  logic signed [15:0] op_b_re;
+  logic signed [15:0] op_b_im;
   logic [2:0]         op_kind;
   logic [3:0]         op_index;
+  logic               op_conj_a;
+  logic               op_conj_b;
 
   always_ff @(posedge clk) begin
     case (issue_op)
       OP_ERR, OP_DER: begin
         op_a_re <= 25'($signed(w_re[w_index]));
-        op_a_im <= -25'($signed(w_im[w_index]));
+        op_a_im <= 25'($signed(w_im[w_index]));
       end
       OP_NORM: begin
-        op_a_re <= 25'($signed(narrow24(norm_re[44:14])));
-        op_a_im <= 25'($signed(narrow24(norm_im[44:14])));
+        op_a_re <= 25'($signed(norm_re));
+        op_a_im <= 25'($signed(norm_im));
       end
       OP_GRAD, OP_CURV: begin
         op_a_re <= 25'($signed(d24_re));
@@ -407,40 +425,40 @@ module dme_gain #(
 
   always_ff @(posedge clk) begin
     case (issue_op)
-      OP_ERR: begin
-        op_b_re <= 17'($signed(phi_re[phi_index]));
-        op_b_im <= 17'($signed(phi_im[phi_index]));
+      OP_ERR, OP_NORM: begin
+        op_b_re <= $signed(phi_re[phi_index]);
+        op_b_im <= $signed(phi_im[phi_index]);
       end
       OP_DER: begin
-        op_b_re <= 17'($signed(g_re[3'(script_index - 5'd12)]));
-        op_b_im <= 17'($signed(g_im[3'(script_index - 5'd12)]));
-      end
-      OP_NORM: begin
-        op_b_re <= 17'($signed(phi_re[phi_index]));
-        op_b_im <= -17'($signed(phi_im[phi_index]));
+        op_b_re <= $signed(g_re[3'(script_term - 4'd6)]);
+        op_b_im <= $signed(g_im[3'(script_term - 4'd6)]);
       end
       OP_CURV: begin
-        op_b_re <= 17'($signed(d16_re));
-        op_b_im <= -17'($signed(d16_im));
+        op_b_re <= $signed(d16_re);
+        op_b_im <= $signed(d16_im);
       end
       OP_GAIN: begin
-        op_b_re <= 17'($signed(gain_pi16_re));
-        op_b_im <= 17'($signed(gain_pi16_im));
+        op_b_re <= $signed(gain_pi16_re);
+        op_b_im <= $signed(gain_pi16_im);
       end
       default: begin
-        op_b_re <= 17'($signed(e_re));
-        op_b_im <= -17'($signed(e_im));
+        op_b_re <= $signed(e_re);
+        op_b_im <= $signed(e_im);
       end
     endcase
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      op_kind  <= OP_NONE;
-      op_index <= 4'd0;
+      op_kind   <= OP_NONE;
+      op_index  <= 4'd0;
+      op_conj_a <= 1'b0;
+      op_conj_b <= 1'b0;
     end else begin
-      op_kind  <= issue_op;
-      op_index <= issue_index;
+      op_kind   <= issue_op;
+      op_index  <= issue_index;
+      op_conj_a <= issue_op == OP_ERR || issue_op == OP_DER;
+      op_conj_b <= issue_op == OP_NORM || issue_op == OP_GRAD || issue_op == OP_CURV || issue_op == OP_COEF;
     end
   end
 
@@ -448,52 +466,67 @@ module dme_gain #(
   // Multiplier
   // ==========================================================================
 
-  logic signed [8:0] b_re_high;
-  logic signed [8:0] b_im_high;
-  logic signed [8:0] b_re_low;
-  logic signed [8:0] b_im_low;
+  // Each 16-bit operand part is cut into three unsigned nibbles and a signed
+  // top nibble, so the first stage holds only 25x5 products.
+  logic signed [4:0] b_re_part [4];
+  logic signed [4:0] b_im_part [4];
 
-  assign b_re_high = op_b_re[16:8];
-  assign b_im_high = op_b_im[16:8];
-  assign b_re_low  = {1'b0, op_b_re[7:0]};
-  assign b_im_low  = {1'b0, op_b_im[7:0]};
+  generate
+    for (genvar part = 0; part < 3; part++) begin : g_nibble
+      assign b_re_part[part] = $signed({1'b0, op_b_re[4 * part +: 4]});
+      assign b_im_part[part] = $signed({1'b0, op_b_im[4 * part +: 4]});
+    end
+  endgenerate
+
+  assign b_re_part[3] = 5'($signed(op_b_re[15:12]));
+  assign b_im_part[3] = 5'($signed(op_b_im[15:12]));
 
   // partial products
-  logic signed [33:0] rr_high;
-  logic signed [33:0] rr_low;
-  logic signed [33:0] ii_high;
-  logic signed [33:0] ii_low;
-  logic signed [33:0] ri_high;
-  logic signed [33:0] ri_low;
-  logic signed [33:0] ir_high;
-  logic signed [33:0] ir_low;
+  logic signed [29:0] rr [4];
+  logic signed [29:0] ii [4];
+  logic signed [29:0] ri [4];
+  logic signed [29:0] ir [4];
   logic [2:0]         m1_kind;
   logic [3:0]         m1_index;
+  logic               m1_conj_a;
+  logic               m1_conj_b;
 
   always_ff @(posedge clk) begin
-    rr_high <= op_a_re * b_re_high;
-    rr_low  <= op_a_re * b_re_low;
-    ii_high <= op_a_im * b_im_high;
-    ii_low  <= op_a_im * b_im_low;
-    ri_high <= op_a_re * b_im_high;
-    ri_low  <= op_a_re * b_im_low;
-    ir_high <= op_a_im * b_re_high;
-    ir_low  <= op_a_im * b_re_low;
+    for (int part = 0; part < 4; part++) begin
+      rr[part] <= op_a_re * b_re_part[part];
+      ii[part] <= op_a_im * b_im_part[part];
+      ri[part] <= op_a_re * b_im_part[part];
+      ir[part] <= op_a_im * b_re_part[part];
+    end
   end
 
-  // byte sums
-  logic signed [34:0] re_high;
-  logic signed [34:0] re_low;
-  logic signed [34:0] im_high;
-  logic signed [34:0] im_low;
+  // nibble sums
+  // re = rr - ii, or rr + ii for either conjugate. im = ri + ir, with ir
+  // negated for conj(a) and ri negated for conj(b).
+  logic        negate_ii;
+  logic [30:0] invert_ii;
+  logic [30:0] invert_ri;
+  logic [30:0] invert_ir;
+  logic [30:0] carry_re;
+  logic [30:0] carry_im;
+
+  assign negate_ii = !m1_conj_a && !m1_conj_b;
+  assign invert_ii = {31{negate_ii}};
+  assign invert_ri = {31{m1_conj_b}};
+  assign invert_ir = {31{m1_conj_a}};
+  assign carry_re  = 31'(negate_ii);
+  assign carry_im  = 31'(m1_conj_a | m1_conj_b);
+
+  logic signed [30:0] re_part [4];
+  logic signed [30:0] im_part [4];
   logic [2:0]         m2_kind;
   logic [3:0]         m2_index;
 
   always_ff @(posedge clk) begin
-    re_high <= 35'(rr_high) - 35'(ii_high);
-    re_low  <= 35'(rr_low) - 35'(ii_low);
-    im_high <= 35'(ri_high) + 35'(ir_high);
-    im_low  <= 35'(ri_low) + 35'(ir_low);
+    for (int part = 0; part < 4; part++) begin
+      re_part[part] <= 31'(rr[part]) + (31'(ii[part]) ^ invert_ii) + carry_re;
+      im_part[part] <= (31'(ri[part]) ^ invert_ri) + (31'(ir[part]) ^ invert_ir) + carry_im;
+    end
   end
 
   // complex product
@@ -503,25 +536,29 @@ module dme_gain #(
   logic [3:0]         m3_index;
 
   always_ff @(posedge clk) begin
-    prod_re <= (43'(re_high) <<< 8) + 43'(re_low);
-    prod_im <= (43'(im_high) <<< 8) + 43'(im_low);
+    prod_re <= (43'(re_part[3]) <<< 12) + (43'(re_part[2]) <<< 8) + (43'(re_part[1]) <<< 4) + 43'(re_part[0]);
+    prod_im <= (43'(im_part[3]) <<< 12) + (43'(im_part[2]) <<< 8) + (43'(im_part[1]) <<< 4) + 43'(im_part[0]);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      m1_kind  <= OP_NONE;
-      m1_index <= 4'd0;
-      m2_kind  <= OP_NONE;
-      m2_index <= 4'd0;
-      m3_kind  <= OP_NONE;
-      m3_index <= 4'd0;
+      m1_kind   <= OP_NONE;
+      m1_index  <= 4'd0;
+      m1_conj_a <= 1'b0;
+      m1_conj_b <= 1'b0;
+      m2_kind   <= OP_NONE;
+      m2_index  <= 4'd0;
+      m3_kind   <= OP_NONE;
+      m3_index  <= 4'd0;
     end else begin
-      m1_kind  <= op_kind;
-      m1_index <= op_index;
-      m2_kind  <= m1_kind;
-      m2_index <= m1_index;
-      m3_kind  <= m2_kind;
-      m3_index <= m2_index;
+      m1_kind   <= op_kind;
+      m1_index  <= op_index;
+      m1_conj_a <= op_conj_a;
+      m1_conj_b <= op_conj_b;
+      m2_kind   <= m1_kind;
+      m2_index  <= m1_index;
+      m3_kind   <= m2_kind;
+      m3_index  <= m2_index;
     end
   end
 
@@ -531,14 +568,26 @@ module dme_gain #(
 
   logic signed [44:0] sum_re;
   logic signed [44:0] sum_im;
+  logic               sum_enable;
   logic               sum_first;
   logic               error_final;
   logic               derivative_final;
+  logic               error_load;
+  logic               derivative_load;
 
-  assign sum_first = (m3_kind == OP_ERR && m3_index == 4'd0) || (m3_kind == OP_DER && m3_index == 4'd6);
+  // The accumulate controls are decoded one stage ahead, from m2.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sum_enable <= 1'b0;
+      sum_first  <= 1'b0;
+    end else begin
+      sum_enable <= m2_kind == OP_ERR || m2_kind == OP_DER;
+      sum_first  <= (m2_kind == OP_ERR && m2_index == 4'd0) || (m2_kind == OP_DER && m2_index == 4'd6);
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (m3_kind == OP_ERR || m3_kind == OP_DER) begin
+    if (sum_enable) begin
       sum_re <= (sum_first ? 45'sd0 : sum_re) + 45'(prod_re);
       sum_im <= (sum_first ? 45'sd0 : sum_im) + 45'(prod_im);
     end
@@ -548,24 +597,33 @@ module dme_gain #(
     if (!rst_n) begin
       error_final      <= 1'b0;
       derivative_final <= 1'b0;
+      error_load       <= 1'b0;
+      derivative_load  <= 1'b0;
       derivative_ready <= 1'b0;
     end else begin
       error_final      <= m3_kind == OP_ERR && m3_index == 4'd11;
       derivative_final <= m3_kind == OP_DER && m3_index == 4'd11;
+      error_load       <= error_final;
+      derivative_load  <= derivative_final;
       if (update_start)
         derivative_ready <= 1'b0;
-      else if (derivative_final)
+      else if (derivative_load)
         derivative_ready <= 1'b1;
     end
   end
 
   // a priori error
-  // The 1 in bit 19 of the minuend rounds half up.
+  // The 1 in bit 19 of the minuend rounds half up. The difference is
+  // registered before the saturation, which takes its own cycle.
   logic signed [25:0] error_re;
   logic signed [25:0] error_im;
 
-  assign error_re = 26'((46'($signed({y_re, 1'b1, 19'd0})) - 46'(sum_re)) >>> 20);
-  assign error_im = 26'((46'($signed({y_im, 1'b1, 19'd0})) - 46'(sum_im)) >>> 20);
+  always_ff @(posedge clk) begin
+    if (error_final) begin
+      error_re <= 26'((46'($signed({y_re, 1'b1, 19'd0})) - 46'(sum_re)) >>> 20);
+      error_im <= 26'((46'($signed({y_im, 1'b1, 19'd0})) - 46'(sum_im)) >>> 20);
+    end
+  end
 
   function automatic logic [15:0] saturate16(input logic signed [25:0] value);
     if (value > 26'sd32767)
@@ -576,7 +634,7 @@ module dme_gain #(
   endfunction
 
   always_ff @(posedge clk) begin
-    if (error_final) begin
+    if (error_load) begin
       e_re <= saturate16(error_re);
       e_im <= saturate16(error_im);
     end
@@ -588,10 +646,14 @@ module dme_gain #(
   logic signed [25:0] d16_round_re;
   logic signed [25:0] d16_round_im;
 
-  assign d24_round_re = 30'((sum_re + 45'sd16384) >>> 15);
-  assign d24_round_im = 30'((sum_im + 45'sd16384) >>> 15);
-  assign d16_round_re = 26'((sum_re + 45'sd524288) >>> 20);
-  assign d16_round_im = 26'((sum_im + 45'sd524288) >>> 20);
+  always_ff @(posedge clk) begin
+    if (derivative_final) begin
+      d24_round_re <= 30'((sum_re + 45'sd16384) >>> 15);
+      d24_round_im <= 30'((sum_im + 45'sd16384) >>> 15);
+      d16_round_re <= 26'((sum_re + 45'sd524288) >>> 20);
+      d16_round_im <= 26'((sum_im + 45'sd524288) >>> 20);
+    end
+  end
 
   function automatic logic [23:0] saturate24(input logic signed [29:0] value);
     if (value > 30'sd8388607)
@@ -602,7 +664,7 @@ module dme_gain #(
   endfunction
 
   always_ff @(posedge clk) begin
-    if (derivative_final) begin
+    if (derivative_load) begin
       d24_re <= saturate24(d24_round_re);
       d24_im <= saturate24(d24_round_im);
       d16_re <= saturate16(d16_round_re);
@@ -620,33 +682,41 @@ module dme_gain #(
 
   logic signed [44:0] normalizer;
   logic [3:0]         norm_done;
+  logic               norm_started;
   logic               recip_start;
 
   // L0 is added with the first product rather than at the update start,
   // because the hold flag of the update before is settled only after its
-  // last matrix write, a few cycles into this update.
+  // last matrix write, a few cycles into this update. It is registered from
+  // the flag, which leaves it one cycle behind.
   logic signed [44:0] lambda_fixed;
-  logic signed [44:0] normalizer_base;
 
-  assign lambda_fixed    = hold ? 45'sh000080000000
-                                : 45'sh000080000000 - (45'sd1 <<< (5'd31 - {1'b0, lambda_exp}));
-  assign normalizer_base = norm_done == 4'd0 ? lambda_fixed : normalizer;
+  always_ff @(posedge clk) begin
+    if (hold)
+      lambda_fixed <= 45'sh000080000000;
+    else
+      lambda_fixed <= 45'sh000080000000 - (45'sd1 <<< (5'd31 - {1'b0, lambda_exp}));
+  end
 
   always_ff @(posedge clk) begin
     if (m3_kind == OP_NORM)
-      normalizer <= normalizer_base + 45'(prod_re);
+      normalizer <= (norm_started ? normalizer : lambda_fixed) + 45'(prod_re);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      norm_done   <= 4'd0;
-      recip_start <= 1'b0;
+      norm_done    <= 4'd0;
+      norm_started <= 1'b0;
+      recip_start  <= 1'b0;
     end else begin
       recip_start <= m3_kind == OP_NORM && norm_done == 4'd11;
-      if (update_start)
-        norm_done <= 4'd0;
-      else if (m3_kind == OP_NORM)
-        norm_done <= norm_done + 4'd1;
+      if (update_start) begin
+        norm_done    <= 4'd0;
+        norm_started <= 1'b0;
+      end else if (m3_kind == OP_NORM) begin
+        norm_done    <= norm_done + 4'd1;
+        norm_started <= 1'b1;
+      end
     end
   end
 
@@ -665,23 +735,29 @@ module dme_gain #(
   // ==========================================================================
 
   // The gain is rnd(R pi16, L+6-E) and the coefficient step rnd(k conj(e), 11).
-  // Both are shifted by one bit less here and rounded in the next stage.
+  // Both are shifted by one bit less here and rounded in the next stage. The
+  // shift is picked one stage ahead, from m2.
   logic [5:0]         gain_shift;
-  logic signed [32:0] shifted_re;
-  logic signed [32:0] shifted_im;
+  logic [5:0]         result_shift;
 
   assign gain_shift = length + 6'd5 - {1'b0, exponent};
-  assign shifted_re = 33'((m3_kind == OP_GAIN) ? (prod_re >>> gain_shift) : (prod_re >>> 10));
-  assign shifted_im = 33'((m3_kind == OP_GAIN) ? (prod_im >>> gain_shift) : (prod_im >>> 10));
+
+  always_ff @(posedge clk) begin
+    result_shift <= m2_kind == OP_GAIN ? gain_shift : 6'd10;
+  end
 
   logic signed [32:0] half_re;
   logic signed [32:0] half_im;
+  logic [23:0]        post_old_re;
+  logic [23:0]        post_old_im;
   logic [2:0]         post_kind;
   logic [3:0]         post_index;
 
   always_ff @(posedge clk) begin
-    half_re <= shifted_re;
-    half_im <= shifted_im;
+    half_re     <= 33'(prod_re >>> result_shift);
+    half_im     <= 33'(prod_im >>> result_shift);
+    post_old_re <= w_re[m3_index];
+    post_old_im <= w_im[m3_index];
   end
 
   always_ff @(posedge clk) begin
@@ -701,8 +777,8 @@ module dme_gain #(
 
   assign gain_re = 34'(half_re >>> 1) + 34'({half_re[0]});
   assign gain_im = 34'(half_im >>> 1) + 34'({half_im[0]});
-  assign coef_re = 34'($signed(w_re[post_index])) + 34'(half_re >>> 1) + 34'({half_re[0]});
-  assign coef_im = 34'($signed(w_im[post_index])) + 34'(half_im >>> 1) + 34'({half_im[0]});
+  assign coef_re = 34'($signed(post_old_re)) + 34'(half_re >>> 1) + 34'({half_re[0]});
+  assign coef_im = 34'($signed(post_old_im)) + 34'(half_im >>> 1) + 34'({half_im[0]});
 
   function automatic logic [23:0] limit24(input logic signed [33:0] value);
     if (value > 34'sd8388607)
@@ -719,13 +795,35 @@ module dme_gain #(
     end
   end
 
+  // The coefficient sum is registered before its limit, which delays the
+  // write by a cycle. No later read of w is that close.
+  logic signed [33:0] coef_sum_re;
+  logic signed [33:0] coef_sum_im;
+  logic               coef_write;
+  logic [3:0]         coef_write_index;
+
+  always_ff @(posedge clk) begin
+    coef_sum_re <= coef_re;
+    coef_sum_im <= coef_im;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      coef_write       <= 1'b0;
+      coef_write_index <= 4'd0;
+    end else begin
+      coef_write       <= post_kind == OP_COEF;
+      coef_write_index <= post_index;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || clear_w) begin
       w_re <= '0;
       w_im <= '0;
-    end else if (post_kind == OP_COEF) begin
-      w_re[post_index] <= limit24(coef_re);
-      w_im[post_index] <= limit24(coef_im);
+    end else if (coef_write) begin
+      w_re[coef_write_index] <= limit24(coef_sum_re);
+      w_im[coef_write_index] <= limit24(coef_sum_im);
     end
   end
 

@@ -2,7 +2,9 @@
 // dme_lane.sv -- complex multiply-accumulate for both matrix passes
 // ============================================================================
 
-module dme_lane (
+module dme_lane #(
+  parameter int UPDATE = 1
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -39,6 +41,24 @@ module dme_lane (
   localparam logic signed [48:0] SCALED_MAX = 49'sd68719476735;
   localparam logic signed [48:0] SCALED_MIN = -49'sd68719476736;
 
+  function automatic logic signed [36:0] clamp37(input logic signed [48:0] value);
+    if (value > SCALED_MAX)
+      return 37'(SCALED_MAX);
+    else if (value < SCALED_MIN)
+      return 37'(SCALED_MIN);
+    else
+      return value[36:0];
+  endfunction
+
+  function automatic logic [31:0] limit32(input logic signed [37:0] value);
+    if (value > LIMIT)
+      return 32'(LIMIT);
+    else if (value < -LIMIT)
+      return 32'(-LIMIT);
+    else
+      return value[31:0];
+  endfunction
+
   // ==========================================================================
   // Operand stage
   // ==========================================================================
@@ -58,8 +78,13 @@ module dme_lane (
   logic               op_first;
   logic               op_last;
 
+  // Lane 1 never takes update operands, so it builds no update datapath.
+  logic update_operand;
+
+  assign update_operand = UPDATE != 0 && upd_valid;
+
   always_ff @(posedge clk) begin
-    if (upd_valid) begin
+    if (update_operand) begin
       op_a_re <= $signed(k_re);
       op_a_im <= $signed(k_im);
       op_b_re <= 17'($signed(pi16_re));
@@ -79,8 +104,8 @@ module dme_lane (
       op_first  <= 1'b0;
       op_last   <= 1'b0;
     end else begin
-      op_valid  <= corr_valid | upd_valid;
-      op_update <= upd_valid;
+      op_valid  <= corr_valid | update_operand;
+      op_update <= update_operand;
       op_first  <= corr_valid & corr_first;
       op_last   <= corr_valid & corr_last;
     end
@@ -90,58 +115,122 @@ module dme_lane (
   // Multiplier
   // ==========================================================================
 
-  // Each 17-bit operand part is split into a signed high byte and an
-  // unsigned low byte, so every stage holds at most a 24x9 product.
-  logic signed [8:0] b_re_high;
-  logic signed [8:0] b_im_high;
-  logic signed [8:0] b_re_low;
-  logic signed [8:0] b_im_low;
+  // Radix-4 Booth rows of a 24x17 product, extended to 42 bits. A negative
+  // row is inverted here and its +1 goes into a separate correction word.
+  function automatic logic [41:0] booth_row(input logic signed [23:0] a, input logic [2:0] digit, input logic flip, input int position);
+    logic               zero;
+    logic               negative;
+    logic               double;
+    logic signed [41:0] magnitude;
+    zero      = digit == 3'b000 || digit == 3'b111;
+    negative  = (digit[2] ^ flip) & ~zero;
+    double    = digit == 3'b011 || digit == 3'b100;
+    magnitude = zero ? 42'sd0 : (double ? 42'(a) <<< 1 : 42'(a));
+    return (negative ? ~magnitude : magnitude) << (2 * position);
+  endfunction
 
-  assign b_re_high = op_b_re[16:8];
-  assign b_im_high = op_b_im[16:8];
-  assign b_re_low  = {1'b0, op_b_re[7:0]};
-  assign b_im_low  = {1'b0, op_b_im[7:0]};
+  function automatic logic [41:0] booth_correction(input logic [17:0] b, input logic flip);
+    logic [41:0] correction;
+    logic [2:0]  digit;
+    correction = 42'd0;
+    for (int k = 0; k < 9; k++) begin
+      digit = k == 0 ? {b[1:0], 1'b0} : b[2 * k + 1 -: 3];
+      correction[2 * k] = (digit[2] ^ flip) & ~(digit == 3'b000 || digit == 3'b111);
+    end
+    return correction;
+  endfunction
 
-  // partial products
-  logic signed [32:0] rr_high;
-  logic signed [32:0] rr_low;
-  logic signed [32:0] ii_high;
-  logic signed [32:0] ii_low;
-  logic signed [32:0] ri_high;
-  logic signed [32:0] ri_low;
-  logic signed [32:0] ir_high;
-  logic signed [32:0] ir_low;
-  logic               m1_valid;
-  logic               m1_update;
-  logic               m1_first;
-  logic               m1_last;
+  // Carry-save adder: sum and shifted carry of three words.
+  function automatic logic [83:0] csa(input logic [41:0] x, input logic [41:0] y, input logic [41:0] z);
+    logic [40:0] carry;
+    carry = (x[40:0] & y[40:0]) | (x[40:0] & z[40:0]) | (y[40:0] & z[40:0]);
+    return {x ^ y ^ z, carry, 1'b0};
+  endfunction
 
-  always_ff @(posedge clk) begin
-    rr_high <= op_a_re * b_re_high;
-    rr_low  <= op_a_re * b_re_low;
-    ii_high <= op_a_im * b_im_high;
-    ii_low  <= op_a_im * b_im_low;
-    ri_high <= op_a_re * b_im_high;
-    ri_low  <= op_a_re * b_im_low;
-    ir_high <= op_a_im * b_re_high;
-    ir_low  <= op_a_im * b_re_low;
+  // Twenty rows in five carry-save levels down to four words.
+  function automatic logic [167:0] reduce20(input logic [19:0][41:0] rows);
+    logic [13:0][41:0] level1;
+    logic [9:0][41:0]  level2;
+    logic [6:0][41:0]  level3;
+    logic [4:0][41:0]  level4;
+    logic [3:0][41:0]  level5;
+    for (int g = 0; g < 6; g++)
+      {level1[2 * g], level1[2 * g + 1]} = csa(rows[3 * g], rows[3 * g + 1], rows[3 * g + 2]);
+    level1[12] = rows[18];
+    level1[13] = rows[19];
+    for (int g = 0; g < 4; g++)
+      {level2[2 * g], level2[2 * g + 1]} = csa(level1[3 * g], level1[3 * g + 1], level1[3 * g + 2]);
+    level2[8] = level1[12];
+    level2[9] = level1[13];
+    for (int g = 0; g < 3; g++)
+      {level3[2 * g], level3[2 * g + 1]} = csa(level2[3 * g], level2[3 * g + 1], level2[3 * g + 2]);
+    level3[6] = level2[9];
+    for (int g = 0; g < 2; g++)
+      {level4[2 * g], level4[2 * g + 1]} = csa(level3[3 * g], level3[3 * g + 1], level3[3 * g + 2]);
+    level4[4] = level3[6];
+    {level5[0], level5[1]} = csa(level4[0], level4[1], level4[2]);
+    level5[2] = level4[3];
+    level5[3] = level4[4];
+    return level5;
+  endfunction
+
+  // Booth rows
+  // The real part takes the digits of b_im with their signs flipped, which
+  // subtracts a_im * b_im without a negation adder.
+  logic [17:0]        b_re;
+  logic [17:0]        b_im;
+  logic [19:0][41:0]  rows_re;
+  logic [19:0][41:0]  rows_im;
+
+  assign b_re = 18'(op_b_re);
+  assign b_im = 18'(op_b_im);
+
+  always_comb begin
+    for (int k = 0; k < 9; k++) begin
+      rows_re[k]     = booth_row(op_a_re, k == 0 ? {b_re[1:0], 1'b0} : b_re[2 * k + 1 -: 3], 1'b0, k);
+      rows_re[9 + k] = booth_row(op_a_im, k == 0 ? {b_im[1:0], 1'b0} : b_im[2 * k + 1 -: 3], 1'b1, k);
+      rows_im[k]     = booth_row(op_a_re, k == 0 ? {b_im[1:0], 1'b0} : b_im[2 * k + 1 -: 3], 1'b0, k);
+      rows_im[9 + k] = booth_row(op_a_im, k == 0 ? {b_re[1:0], 1'b0} : b_re[2 * k + 1 -: 3], 1'b0, k);
+    end
+    rows_re[18] = booth_correction(b_re, 1'b0);
+    rows_re[19] = booth_correction(b_im, 1'b1);
+    rows_im[18] = booth_correction(b_im, 1'b0);
+    rows_im[19] = booth_correction(b_re, 1'b0);
   end
 
-  // byte sums
-  logic signed [33:0] re_high;
-  logic signed [33:0] re_low;
-  logic signed [33:0] im_high;
-  logic signed [33:0] im_low;
-  logic               m2_valid;
-  logic               m2_update;
-  logic               m2_first;
-  logic               m2_last;
+  // first reduction
+  logic [3:0][41:0] words_re;
+  logic [3:0][41:0] words_im;
+  logic             m1_valid;
+  logic             m1_update;
+  logic             m1_first;
+  logic             m1_last;
 
   always_ff @(posedge clk) begin
-    re_high <= 34'(rr_high) - 34'(ii_high);
-    re_low  <= 34'(rr_low) - 34'(ii_low);
-    im_high <= 34'(ri_high) + 34'(ir_high);
-    im_low  <= 34'(ri_low) + 34'(ir_low);
+    words_re <= reduce20(rows_re);
+    words_im <= reduce20(rows_im);
+  end
+
+  // second reduction
+  logic [41:0] sum_re;
+  logic [41:0] carry_re;
+  logic [41:0] sum_im;
+  logic [41:0] carry_im;
+  logic [41:0] partial_sum_re;
+  logic [41:0] partial_carry_re;
+  logic [41:0] partial_sum_im;
+  logic [41:0] partial_carry_im;
+  logic        m2_valid;
+  logic        m2_update;
+  logic        m2_first;
+  logic        m2_last;
+
+  assign {partial_sum_re, partial_carry_re} = csa(words_re[0], words_re[1], words_re[2]);
+  assign {partial_sum_im, partial_carry_im} = csa(words_im[0], words_im[1], words_im[2]);
+
+  always_ff @(posedge clk) begin
+    {sum_re, carry_re} <= csa(partial_sum_re, partial_carry_re, words_re[3]);
+    {sum_im, carry_im} <= csa(partial_sum_im, partial_carry_im, words_im[3]);
   end
 
   // complex product
@@ -153,8 +242,8 @@ module dme_lane (
   logic               m3_last;
 
   always_ff @(posedge clk) begin
-    prod_re <= (42'(re_high) <<< 8) + 42'(re_low);
-    prod_im <= (42'(im_high) <<< 8) + 42'(im_low);
+    prod_re <= sum_re + carry_re;
+    prod_im <= sum_im + carry_im;
   end
 
   always_ff @(posedge clk) begin
@@ -191,18 +280,20 @@ module dme_lane (
   // Correlation accumulate
   // ==========================================================================
 
+  // The first product bypasses the adder, so the row flag selects after the
+  // sum instead of gating its operand.
   logic signed [44:0] acc_re;
   logic signed [44:0] acc_im;
-  logic signed [44:0] acc_base_re;
-  logic signed [44:0] acc_base_im;
+  logic signed [44:0] acc_sum_re;
+  logic signed [44:0] acc_sum_im;
 
-  assign acc_base_re = m3_first ? 45'sd0 : acc_re;
-  assign acc_base_im = m3_first ? 45'sd0 : acc_im;
+  assign acc_sum_re = acc_re + 45'(prod_re);
+  assign acc_sum_im = acc_im + 45'(prod_im);
 
   always_ff @(posedge clk) begin
     if (m3_valid && !m3_update) begin
-      acc_re <= acc_base_re + 45'(prod_re);
-      acc_im <= acc_base_im + 45'(prod_im);
+      acc_re <= m3_first ? 45'(prod_re) : acc_sum_re;
+      acc_im <= m3_first ? 45'(prod_im) : acc_sum_im;
     end
   end
 
@@ -220,121 +311,152 @@ module dme_lane (
   // Update pass
   // ==========================================================================
 
-  // scale to the P32 grid
-  // The product is taken at twice the P32 LSB, so rounding it to the P32
-  // grid folds into the subtract below. Shifted values beyond 2^36 are clamped,
-  // because they drive the entry to the limit either way.
-  logic [4:0]         scale_shift;
-  logic signed [48:0] scaled_re;
-  logic signed [48:0] scaled_im;
+  generate
+    if (UPDATE != 0) begin : g_update
 
-  assign scale_shift = 5'd29 - exponent;
-  assign scaled_re   = (49'(prod_re) <<< 7) >>> scale_shift;
-  assign scaled_im   = (49'(prod_im) <<< 7) >>> scale_shift;
+      // scale to the P32 grid
+      // The product is taken at twice the P32 LSB, so rounding it to the P32
+      // grid folds into the subtract below. Shifted values beyond 2^36 are
+      // clamped, because they drive the entry to the limit either way.
+      logic [4:0]         scale_shift;
+      logic signed [48:0] scaled_re;
+      logic signed [48:0] scaled_im;
 
-  function automatic logic signed [36:0] clamp37(input logic signed [48:0] value);
-    if (value > SCALED_MAX)
-      return 37'(SCALED_MAX);
-    else if (value < SCALED_MIN)
-      return 37'(SCALED_MIN);
-    else
-      return value[36:0];
-  endfunction
+      assign scale_shift = 5'd29 - exponent;
+      assign scaled_re   = (49'(prod_re) <<< 7) >>> scale_shift;
+      assign scaled_im   = (49'(prod_im) <<< 7) >>> scale_shift;
 
-  logic signed [36:0] twice_q_re;
-  logic signed [36:0] twice_q_im;
-  logic signed [31:0] p32_re;
-  logic signed [31:0] p32_im;
-  logic               u1_valid;
+      logic signed [36:0] twice_q_re;
+      logic signed [36:0] twice_q_im;
+      logic signed [31:0] p32_re;
+      logic signed [31:0] p32_im;
 
-  always_ff @(posedge clk) begin
-    twice_q_re <= clamp37(scaled_re);
-    twice_q_im <= clamp37(scaled_im);
-    p32_re     <= mat_data[63:32];
-    p32_im     <= mat_data[31:0];
-  end
+      always_ff @(posedge clk) begin
+        twice_q_re <= clamp37(scaled_re);
+        twice_q_im <= clamp37(scaled_im);
+        p32_re     <= mat_data[63:32];
+        p32_im     <= mat_data[31:0];
+      end
 
-  // subtract
-  logic signed [36:0] x_re;
-  logic signed [36:0] x_im;
-  logic               u2_valid;
+      // pass settings
+      // The hold flag and the forgetting exponent change only between
+      // passes, so local copies take their wide selects off the input paths.
+      logic       hold_local;
+      logic [3:0] fine_shift;
+      logic [4:0] coarse_shift;
+      logic [5:0] fine_bit;
+      logic [5:0] coarse_bit;
 
-  always_ff @(posedge clk) begin
-    x_re <= 37'(((38'(p32_re) <<< 1) - 38'(twice_q_re)) >>> 1);
-    x_im <= 37'(((38'(p32_im) <<< 1) - 38'(twice_q_im)) >>> 1);
-  end
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          hold_local   <= 1'b0;
+          fine_shift   <= 4'd8;
+          coarse_shift <= 5'd16;
+          fine_bit     <= 6'd7;
+          coarse_bit   <= 6'd15;
+        end else begin
+          hold_local   <= hold;
+          fine_shift   <= lambda_exp;
+          coarse_shift <= {lambda_exp, 1'b0};
+          fine_bit     <= {2'd0, lambda_exp} - 6'd1;
+          coarse_bit   <= {1'b0, lambda_exp, 1'b0} - 6'd1;
+        end
+      end
 
-  // forgetting factor
-  // rnd(X, n) is taken as (X >>> n) plus bit n-1 of X.
-  logic [5:0]         fine_bit;
-  logic [5:0]         coarse_bit;
-  logic [4:0]         double_exp;
-  logic signed [36:0] fine_re;
-  logic signed [36:0] fine_im;
-  logic signed [36:0] coarse_re;
-  logic signed [36:0] coarse_im;
-  logic               fine_round_re;
-  logic               fine_round_im;
-  logic               coarse_round_re;
-  logic               coarse_round_im;
+      // subtract and forgetting shifts
+      // rnd(X, n) is taken as (X >>> n) plus bit n-1 of X. Both shifts of X
+      // are taken in the subtract stage, so the next stage is a plain sum.
+      logic signed [36:0] difference_re;
+      logic signed [36:0] difference_im;
 
-  assign double_exp      = {lambda_exp, 1'b0};
-  assign fine_bit        = {2'd0, lambda_exp} - 6'd1;
-  assign coarse_bit      = {1'b0, double_exp} - 6'd1;
-  assign fine_re         = hold ? 37'sd0 : (x_re >>> lambda_exp);
-  assign fine_im         = hold ? 37'sd0 : (x_im >>> lambda_exp);
-  assign coarse_re       = hold ? 37'sd0 : (x_re >>> double_exp);
-  assign coarse_im       = hold ? 37'sd0 : (x_im >>> double_exp);
-  assign fine_round_re   = ~hold & x_re[fine_bit];
-  assign fine_round_im   = ~hold & x_im[fine_bit];
-  assign coarse_round_re = ~hold & x_re[coarse_bit];
-  assign coarse_round_im = ~hold & x_im[coarse_bit];
+      assign difference_re = 37'(((38'(p32_re) <<< 1) - 38'(twice_q_re)) >>> 1);
+      assign difference_im = 37'(((38'(p32_im) <<< 1) - 38'(twice_q_im)) >>> 1);
 
-  logic signed [37:0] y_re;
-  logic signed [37:0] y_im;
-  logic               u3_valid;
+      logic signed [36:0] x_re;
+      logic signed [36:0] x_im;
+      logic signed [36:0] fine_re;
+      logic signed [36:0] fine_im;
+      logic signed [36:0] coarse_re;
+      logic signed [36:0] coarse_im;
+      logic [1:0]         round_re;
+      logic [1:0]         round_im;
 
-  always_ff @(posedge clk) begin
-    y_re <= 38'(x_re) + 38'(fine_re) + 38'(coarse_re) + 38'({fine_round_re}) + 38'({coarse_round_re});
-    y_im <= 38'(x_im) + 38'(fine_im) + 38'(coarse_im) + 38'({fine_round_im}) + 38'({coarse_round_im});
-  end
+      always_ff @(posedge clk) begin
+        x_re      <= difference_re;
+        x_im      <= difference_im;
+        fine_re   <= hold_local ? 37'sd0 : (difference_re >>> fine_shift);
+        fine_im   <= hold_local ? 37'sd0 : (difference_im >>> fine_shift);
+        coarse_re <= hold_local ? 37'sd0 : (difference_re >>> coarse_shift);
+        coarse_im <= hold_local ? 37'sd0 : (difference_im >>> coarse_shift);
+        round_re  <= hold_local ? 2'd0 : 2'(difference_re[fine_bit]) + 2'(difference_re[coarse_bit]);
+        round_im  <= hold_local ? 2'd0 : 2'(difference_im[fine_bit]) + 2'(difference_im[coarse_bit]);
+      end
 
-  // symmetric limit
-  function automatic logic [31:0] limit32(input logic signed [37:0] value);
-    if (value > LIMIT)
-      return 32'(LIMIT);
-    else if (value < -LIMIT)
-      return 32'(-LIMIT);
-    else
-      return value[31:0];
-  endfunction
+      // forgetting factor
+      logic [41:0] y_sum_re;
+      logic [41:0] y_carry_re;
+      logic [41:0] y_sum_im;
+      logic [41:0] y_carry_im;
+      logic [41:0] y_partial_sum_re;
+      logic [41:0] y_partial_carry_re;
+      logic [41:0] y_partial_sum_im;
+      logic [41:0] y_partial_carry_im;
 
-  always_ff @(posedge clk) begin
-    entry_re <= limit32(y_re);
-    entry_im <= limit32(y_im);
-  end
+      assign {y_partial_sum_re, y_partial_carry_re} = csa(42'(x_re), 42'(fine_re), 42'(coarse_re));
+      assign {y_partial_sum_im, y_partial_carry_im} = csa(42'(x_im), 42'(fine_im), 42'(coarse_im));
+      assign {y_sum_re, y_carry_re} = csa(y_partial_sum_re, y_partial_carry_re, 42'(round_re));
+      assign {y_sum_im, y_carry_im} = csa(y_partial_sum_im, y_partial_carry_im, 42'(round_im));
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      u1_valid    <= 1'b0;
-      u2_valid    <= 1'b0;
-      u3_valid    <= 1'b0;
-      entry_valid <= 1'b0;
-    end else begin
-      u1_valid    <= m3_valid & m3_update;
-      u2_valid    <= u1_valid;
-      u3_valid    <= u2_valid;
-      entry_valid <= u3_valid;
+      logic signed [37:0] y_re;
+      logic signed [37:0] y_im;
+
+      always_ff @(posedge clk) begin
+        y_re <= 38'(y_sum_re + y_carry_re);
+        y_im <= 38'(y_sum_im + y_carry_im);
+      end
+
+      // symmetric limit
+      always_ff @(posedge clk) begin
+        entry_re <= limit32(y_re);
+        entry_im <= limit32(y_im);
+      end
+
+      logic u1_valid;
+      logic u2_valid;
+      logic u3_valid;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          u1_valid    <= 1'b0;
+          u2_valid    <= 1'b0;
+          u3_valid    <= 1'b0;
+          entry_valid <= 1'b0;
+        end else begin
+          u1_valid    <= m3_valid & m3_update;
+          u2_valid    <= u1_valid;
+          u3_valid    <= u2_valid;
+          entry_valid <= u3_valid;
+        end
+      end
+
+    end else begin : g_no_update
+
+      assign entry_valid = 1'b0;
+      assign entry_re    = 32'd0;
+      assign entry_im    = 32'd0;
+
     end
-  end
+  endgenerate
 
   // ==========================================================================
   // Checks
   // ==========================================================================
 
   always @(posedge clk) begin
-    if (rst_n)
+    if (rst_n) begin
       assert (!(corr_valid && upd_valid)) else $error("dme_lane: both operand kinds in one cycle");
+      assert (UPDATE != 0 || !upd_valid) else $error("dme_lane: update operands on a lane without update datapath");
+    end
   end
 
 endmodule

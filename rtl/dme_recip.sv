@@ -31,15 +31,15 @@ module dme_recip (
 
   // One reciprocal is in flight at a time. Bit n of the stage register marks
   // the cycle that loads stage n+1.
-  logic [10:0] stage;
+  logic [14:0] stage;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage <= 11'd0;
+      stage <= 15'd0;
       done  <= 1'b0;
     end else begin
-      stage <= {stage[9:0], start};
-      done  <= stage[10];
+      stage <= {stage[13:0], start};
+      done  <= stage[14];
     end
   end
 
@@ -87,15 +87,12 @@ module dme_recip (
 
   assign rounded = {1'b0, top_bits[24:1]} + {24'd0, top_bits[0]};
 
+  // A carry out of the rounding leaves the low bits zero, so it is folded
+  // into bit 23 rather than selected.
   always_ff @(posedge clk) begin
     if (stage[0]) begin
-      if (rounded[24]) begin
-        mantissa <= 24'h800000;
-        length   <= norm_length + 6'd1;
-      end else begin
-        mantissa <= rounded[23:0];
-        length   <= norm_length;
-      end
+      mantissa <= {rounded[24] | rounded[23], rounded[22:0]};
+      length   <= norm_length + {5'd0, rounded[24]};
     end
   end
 
@@ -104,53 +101,69 @@ module dme_recip (
   // ==========================================================================
 
   // Each step runs t = rnd(Mn X, 23) and X = rnd(X (2^24 - t), 23) on one
-  // multiplier. The first half forms d = 2^24 - t in one sum, which is
+  // multiplier, three cycles per product: 24x6 parts, pair sums, final sum.
+  // The first half forms d = 2^24 - t in the final sum, which is
   // floor((2^47 + 2^22 - 1 - Mn X) / 2^23).
-  logic        second_half;
   logic        first_half_sum;
   logic [23:0] estimate;
-  logic [23:0] difference;
   logic [23:0] mult_a;
   logic [23:0] mult_b;
-
-  assign second_half    = stage[4] | stage[8];
-  assign first_half_sum = stage[3] | stage[7];
-  assign mult_a         = second_half ? estimate : mantissa;
-  assign mult_b         = second_half ? difference : estimate;
-
-  // partial products
-  logic [31:0] part0;
-  logic [31:0] part1;
-  logic [31:0] part2;
-
-  always_ff @(posedge clk) begin
-    part0 <= mult_a * mult_b[7:0];
-    part1 <= mult_a * mult_b[15:8];
-    part2 <= mult_a * mult_b[23:16];
-  end
-
-  // sums
-  logic [47:0] invert;
-  logic [47:0] sum_base;
   logic [23:0] sum;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      first_half_sum <= 1'b0;
+    else
+      first_half_sum <= stage[3] | stage[9];
+  end
+
+  // The operands are loaded straight from the seed and the final sum, so
+  // the partial products start from registers.
+  always_ff @(posedge clk) begin
+    if (stage[1]) begin
+      mult_a <= mantissa;
+      mult_b <= 24'(SEEDS[9 * mantissa[22:15] +: 9]) << 14;
+    end else if (stage[4] || stage[10]) begin
+      mult_a <= estimate;
+      mult_b <= sum;
+    end else if (stage[7]) begin
+      mult_a <= mantissa;
+      mult_b <= sum;
+    end
+  end
+
+  // partial products
+  logic [29:0] part [4];
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++)
+      part[k] <= mult_a * mult_b[6 * k +: 6];
+  end
+
+  // pair sums
+  logic [35:0] pair_low;
+  logic [35:0] pair_high;
+
+  always_ff @(posedge clk) begin
+    pair_low  <= {6'd0, part[0]} + {part[1], 6'd0};
+    pair_high <= {6'd0, part[2]} + {part[3], 6'd0};
+  end
+
+  // final sum
+  logic [47:0] invert;
+  logic [47:0] sum_base;
+
   assign invert   = {48{first_half_sum}};
-  assign sum_base = first_half_sum ? 48'h800000400002 : 48'h000000400000;
+  assign sum_base = first_half_sum ? 48'h800000400001 : 48'h000000400000;
   assign sum      = 24'((sum_base
-                       + ({16'd0, part0} ^ invert)
-                       + ({8'd0, part1, 8'd0} ^ invert)
-                       + ({part2, 16'd0} ^ invert)) >> 23);
+                       + ({12'd0, pair_low} ^ invert)
+                       + ({pair_high, 12'd0} ^ invert)) >> 23);
 
   always_ff @(posedge clk) begin
     if (stage[1])
       estimate <= 24'(SEEDS[9 * mantissa[22:15] +: 9]) << 14;
-    else if (stage[5] || stage[9])
+    else if (stage[7] || stage[13])
       estimate <= sum;
-  end
-
-  always_ff @(posedge clk) begin
-    if (first_half_sum)
-      difference <= sum;
   end
 
   // ==========================================================================
@@ -158,7 +171,7 @@ module dme_recip (
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    if (stage[10]) begin
+    if (stage[14]) begin
       if (estimate > 24'h800000)
         recip <= 24'h800000;
       else if (estimate < 24'h400000)

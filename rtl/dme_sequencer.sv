@@ -155,13 +155,24 @@ module dme_sequencer #(
   // lanes
   logic [15:0] corr_phi_re;
   logic [15:0] corr_phi_im;
+  logic        lane_hold;
+
+  // The lanes take their own registered copy of the hold flag, so that it
+  // can be placed next to the lane datapath. They use it only in the update
+  // pass, long after the flag changes.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      lane_hold <= 1'b0;
+    else
+      lane_hold <= hold;
+  end
 
   assign corr_phi_re = phi_re[corr_col];
   assign corr_phi_im = phi_im[corr_col];
 
   generate
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-      dme_lane u_lane (
+      dme_lane #(.UPDATE (lane == 0 ? 1 : 0)) u_lane (
         .clk         (gclk_lane[lane]),
         .rst_n       (rst_n),
         .corr_valid  (corr_valid[lane]),
@@ -177,7 +188,7 @@ module dme_sequencer #(
         .pi16_im     (entry_pi16_im),
         .exponent    (exponent),
         .lambda_exp  (lambda_used),
-        .hold        (hold),
+        .hold        (lane_hold),
         .pi_valid    (pi_valid[lane]),
         .pi_re       (pi_re[lane]),
         .pi_im       (pi_im[lane]),
