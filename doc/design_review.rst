@@ -27,7 +27,7 @@ DR-1. Matrix loses Hermitian symmetry (high)
    *Cover.* Long model runs of 20 snapshots at m = 6 and m = 12 that assert
    exact symmetry, bounds and convergence, with the independent variant for
    contrast (runs, model long runs). Bench runs ``test=workload`` (m = 6,
-   6 snapshots) and ``test=mrange``, bit-exact against the model.
+   6 snapshots) and ``test=m_range``, bit-exact against the model.
 
 DR-2. Capture arm races skewed marks (high)
    *Case.* An arm between the main mark and the observation mark of one
@@ -35,7 +35,7 @@ DR-2. Capture arm races skewed marks (high)
    *Fix.* An arm takes effect at a main mark. Peak and observation start at
    their first mark within MARK_WINDOW cycles, and a missed mark aborts and
    re-arms (Specification, section 5.2).
-   *Cover.* Bench run ``test=marks``: mark skew, an arm in each cycle between
+   *Cover.* Bench run ``test=skew``: mark skew, an arm in each cycle between
    the marks, a missing mark and a repeated mark, each followed by a checked
    snapshot.
 
@@ -44,7 +44,7 @@ DR-3. Reads outside the snapshot (high)
    wrap to the other end of the snapshot.
    *Fix.* 127 updates at n = 8 to 1,016, which read samples 1 to 1,017 for
    every integer delay (Specification, section 4.4).
-   *Cover.* Bench run ``test=delays`` at delays 0, 4095/1024 and across an
+   *Cover.* Bench run ``test=delay`` at delays 0, 4095/1024 and across an
    integer boundary, bit-exact, and an RTL assertion on the read address
    range in ``dme_basis``.
 
@@ -89,7 +89,7 @@ DR-8. Ring handshake while the core is in reset (medium)
    *Fix.* The core-ready level, rejection of frames while not ready or
    pending, and a minimum core reset of 40 ns (Specification, sections 2.5
    and 8.4).
-   *Cover.* Bench run ``test=crossing``: ring writes and reads during a core
+   *Cover.* Bench run ``test=core_ring``: ring writes and reads during a core
    reset, and a core reset starting in each cycle of a register transfer.
 
 DR-9. Chain switch while coefficients are being output (high)
@@ -99,7 +99,7 @@ DR-9. Chain switch while coefficients are being output (high)
    *Fix.* ``dme_dfe_out`` sends from its own copy and never withdraws valid,
    and STATUS.output_idle orders the switch (Specification, sections 5.3
    and 7).
-   *Cover.* Bench run ``test=ready``: ready held low across a halt and a
+   *Cover.* Bench run ``test=ready_hold``: ready held low across a halt and a
    restart, checking the handshake and the values sent.
 
 DR-10. Timing table figures (low)
@@ -125,7 +125,7 @@ DR-11. Energy gate does not stop windup from a tone (high)
    with lambda = 1, and the restart value 2^s is limited to half scale
    (Specification, section 4.5, step 9, and section 4.7).
    *Cover.* Model run with the hold flag off and on (runs, model long runs),
-   and bench run ``test=regs`` on the ``tone`` case, bit-exact, with
+   and bench run ``test=registers`` on the ``tone`` case, bit-exact, with
    STATUS.hold checked.
 
 DR-12. Rounding P to 24 bits cancels the forgetting factor at m = 12 (medium)
@@ -135,7 +135,7 @@ DR-12. Rounding P to 24 bits cancels the forgetting factor at m = 12 (medium)
    *Fix.* P is stored with 32-bit parts, and the lanes multiply the parts
    rounded to 24 bits (Specification, sections 4.2 and 4.5).
    *Cover.* Model run at m = 12 with 24-bit and 32-bit parts after a 20 dB
-   drop (runs, model long runs), and ``test=mrange`` on the ``m12`` case.
+   drop (runs, model long runs), and ``test=m_range`` on the ``m12`` case.
 
 DR-13. Reset synchronizer outputs change between clock edges (high)
    *Case.* The synchronizers' asynchronously cleared flops drove the

@@ -436,9 +436,15 @@ Reciprocal (normalize, seed, two Newton steps 8, 2) 12       12       12
 First gain entry (multiply 4, round)                5        5        5
 Update pass (78 entries, one per cycle)             78       78       78
 Write drain and sequencing                          4        4        4
-Total                                               255      183      183
+Planned total                                       255      183      183
 Limit                                               370      200      190
 =================================================== ======== ======== ========
+
+The RTL adds the update entry's own latency of 8 cycles and one write
+register, and the pipelining for 1.0 GHz added four cycles to the
+reciprocal. The testbench's workload run measures 193 cycles at two lanes
+(``FIGURE update_cycles``, recorded in ``runs/``). A unit bench measured
+260 cycles at one lane before the reciprocal was pipelined.
 
 The a priori error, the delay derivative and the normalizer products share
 the gain unit's complex multiplier during the correlation pass, so they add
@@ -446,8 +452,11 @@ no cycles. The gain entries and the coefficient update follow the reciprocal
 on the same multiplier and overlap the update pass. The basis generator forms
 the next update's terms while the current one runs. The next correlation
 pass starts at row 0 while the last writes drain. It reaches rows 10 and 11,
-which hold the last writes, about 60 cycles later, so no read meets an
-outstanding write to its address. The RTL asserts this.
+which hold the last writes, about 50 cycles later at two lanes and 65 at
+one, so no read meets an outstanding write to its address. The RTL asserts
+this. The update pass runs on lane 0 alone, one entry per cycle in a fixed
+order that lets each bank's write buffer hold a single entry, so lane 1
+carries only the correlation datapath.
 
 A third lane would need a third read port, since the two banks already bound
 both passes, so ``LANES`` is built for 1 and 2, and 3 is rejected when the
