@@ -3,7 +3,6 @@
 # ==============================================================================
 
 export FLOW_HOME ?= /opt/orfs/flow
-PYTHON      ?= python3
 PYTHON_EXE  ?= python3
 YOSYS       ?= yosys
 OPENROAD    ?= openroad
@@ -22,7 +21,7 @@ CONFIG := signoff/lamballe_dme.toml
 # Sources from design.json
 # ------------------------------------------------------------------------------
 
-design_key = $(shell $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])).get(sys.argv[2]) or []; print(" ".join(d if isinstance(d, list) else [f"{k}={v}" for k, v in d.items()]))' $(DESIGN_JSON) $(1))
+design_key = $(shell $(PYTHON_EXE) -c 'import json, sys; d = json.load(open(sys.argv[1])).get(sys.argv[2]) or []; print(" ".join(d if isinstance(d, list) else [f"{k}={v}" for k, v in d.items()]))' $(DESIGN_JSON) $(1))
 
 ifneq ($(wildcard $(DESIGN_JSON)),)
 export VERILOG_FILES   := $(call design_key,files)

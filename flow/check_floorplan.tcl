@@ -39,6 +39,7 @@ foreach inst [$block getInsts] {
     if {[$master getType] in {CORE_SPACER}} continue
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
 }
+# The placed design must leave room for the clock tree and timing repair.
 set now [expr {$area / [$core area]}]
 judge [expr {$now < 0.70}] "placed utilization" [format "%.1f%% of the core, cells, taps and macros" [expr {100 * $now}]]
 
@@ -141,16 +142,25 @@ foreach inst [$block getInsts] {
 }
 judge [expr {$scan > 0 && $plain == 0}] "scan flops" "$scan scan flops, $plain plain flops left"
 
-# Walk each chain from scan_in through buffers, flops and the lockup latch.
-proc next_stage {net} {
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst   [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        set pin    [[$iterm getMTerm] getName]
-        if {[string match SDFH* $master] && $pin eq "SI"} { return [list flop $inst [[$inst findITerm QN] getNet]] }
-        if {[string match DLL* $master] && $pin eq "D"} { return [list lockup $inst [[$inst findITerm Q] getNet]] }
-        if {[regexp {^(BUF|HB)} $master]} { return [list buffer $inst [[$inst findITerm Y] getNet]] }
+# Walk each chain from scan_in through flops and the lockup latch. Repair
+# buffers can stand on any link, so each step searches through buffers.
+proc next_stage {net output} {
+    set nets [list $net]
+    for {set depth 0} {$depth < 100 && [llength $nets]} {incr depth} {
+        set buffered {}
+        foreach net $nets {
+            if {$output in [lmap bterm [$net getBTerms] { $bterm getName }]} { return [list end "" ""] }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst   [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                set pin    [[$iterm getMTerm] getName]
+                if {[string match SDFH* $master] && $pin eq "SI"} { return [list flop $inst [[$inst findITerm QN] getNet]] }
+                if {[string match DLL* $master] && $pin eq "D"} { return [list lockup $inst [[$inst findITerm Q] getNet]] }
+                if {[regexp {^(BUF|HB)} $master]} { lappend buffered [[$inst findITerm Y] getNet] }
+            }
+        }
+        set nets $buffered
     }
     return {}
 }
@@ -164,8 +174,8 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set domains {}
     set ended 0
     while {$net ne "NULL" && $flops < 100000} {
-        if {[lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] "scan_out\[$chain\]"] >= 0} { set ended 1; break }
-        lassign [next_stage $net] kind inst net
+        lassign [next_stage $net "scan_out\[$chain\]"] kind inst net
+        if {$kind eq "end"} { set ended 1; break }
         if {$kind eq ""} break
         if {$kind eq "flop"} {
             incr flops

@@ -49,6 +49,17 @@ puts [format "floorplan: core %.2f x %.2f um (%.1f um2, %.1f%%), die %.2f x %.2f
     $core_width $core_height [expr {$core_width * $core_height}] \
     [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}] $die_width $die_height]
 
+# Each tie cell drives one pin. This comes before the buffers are removed,
+# since one tie can feed buffers to several ports.
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_R/L
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_R/H
+
+# The new ties are put beside loads that have no place yet, outside the
+# rows, so they are left unplaced for global placement.
+foreach inst [$block getInsts] {
+    if {[string match TIE* [[$inst getMaster] getName]]} { $inst setPlacementStatus NONE }
+}
+
 # ABC strings the fanout buffers of wide selects in chains of ten, up to a
 # nanosecond deep, so every synthesis buffer is removed here and
 # repair_design builds placed trees after global placement.

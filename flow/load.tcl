@@ -7,22 +7,17 @@ proc fail {message} {
     exit 1
 }
 
-# Technology, cell and macro views, and Liberty for each corner named.
-proc read_kit {corners} {
+# Technology, cell and macro views, and Liberty of one corner.
+proc read_kit {corner} {
     global tech_lef lef_dir place_vts macro_lefs macro_libs
     read_lef $tech_lef
     foreach vt $place_vts { read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef }
     foreach lef $macro_lefs { read_lef $lef }
-
-    if {[llength $corners] > 1} { define_corners {*}[string tolower $corners] }
-    foreach corner $corners {
-        set corner_args [expr {[llength $corners] > 1 ? [list -corner [string tolower $corner]] : {}}]
-        foreach lib [concat [liberty_files $corner $place_vts] $macro_libs] { read_liberty {*}$corner_args $lib }
-    }
+    foreach lib [concat [liberty_files $corner $place_vts] $macro_libs] { read_liberty $lib }
 }
 
-# Wire parasitics from the platform, with M8 and M9 given the extraction
-# rules' resistance, which the platform leaves at zero.
+# Wire parasitics from the platform. M8 and M9 get the extraction rules'
+# resistance, which the platform leaves at zero, and the capacitance of M7.
 proc set_parasitics {} {
     global platform_dir
     source $platform_dir/setRC.tcl

@@ -6,6 +6,7 @@ source flow/settings.tcl
 source flow/load.tcl
 suppress_message STA 1212
 load_stage $build_dir/3_pdn.odb
+set block [ord::get_db_block]
 
 set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -15,7 +16,7 @@ set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 # Global placement
 # ------------------------------------------------------------------------------
 
-global_placement -density $place_density -pad_left 1 -pad_right 1
+global_placement -density $place_density -pad_left 1 -pad_right 1 -timing_driven
 source flow/scan_stitch.tcl
 write_stage $build_dir/4_1_global.odb
 
@@ -29,8 +30,16 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 # buffer_ports passes over inputs held by case analysis, so the test
 # controls get their buffers one by one.
 foreach port {scan_en test_mode} {
-    set bterm [[ord::get_db_block] findBTerm $port]
+    set bterm [$block findBTerm $port]
     insert_buffer -net [get_nets [[$bterm getNet] getName]] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name ${port}_buffer
+}
+
+# Where ports shared one net, buffer_ports gives each port a new net and
+# leaves a port's name on the inner net, which a written netlist then joins
+# to the port. Such inner nets are renamed.
+foreach bterm [$block getBTerms] {
+    set net [$block findNet [$bterm getName]]
+    if {$net ne "NULL" && $net ne [$bterm getNet]} { $net rename "[$bterm getName]_inner" }
 }
 
 # repair_design passes over nets held by case analysis, which leaves the
@@ -38,8 +47,6 @@ foreach port {scan_en test_mode} {
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_R/L
-repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_R/H
 
 # ------------------------------------------------------------------------------
 # Detailed placement
@@ -70,5 +77,6 @@ report_worst_slack -min -digits 1 >> $report
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end >> $report
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_design_area >> $report
+
 puts [exec cat $report]
+report_design_area

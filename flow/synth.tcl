@@ -29,8 +29,9 @@ hierarchy -check -top $design
 # ------------------------------------------------------------------------------
 
 # Each unit stays a module until mapping is done, so cells can be counted by
-# unit and equal registers in different lanes are not merged.
-synth -top $design -booth -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# unit and equal registers in different lanes are not merged. Constants and
+# unread outputs are still carried across the module edges (-hieropt).
+synth -top $design -booth -hieropt -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete t:\$print
 opt -purge
@@ -101,8 +102,7 @@ flatten
 opt_clean -purge
 tee -q -o $reports/synth_check.txt check -assert
 
-# Flattening removes flops that drive only unused unit outputs, so the flat
-# netlist is counted too.
+# flat netlist
 set flat_cells [llength [tee -q -s result.string select -list $design/t:*_ASAP7_75t_* $design/t:fake*]]
 set flat_flops [llength [tee -q -s result.string select -list $design/t:DFF* $design/t:SDF* $design/t:DHL* $design/t:DLL*]]
 set channel [open $build_dir/synth_cells_by_unit.txt a]

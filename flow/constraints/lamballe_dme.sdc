@@ -46,7 +46,7 @@ set_timing_derate -cell_delay -late  1.10 [get_lib_cells {*/fakeram_256x128 */fa
 
 set test_value [expr {$mode eq "func" ? 0 : 1}]
 
-# scan_en and test_mode are static in each mode; func holds them at 0 and
+# scan_en and test_mode are static in each mode. func holds them at 0, and
 # shift at 1, which selects the chains and opens every clock gate.
 set_case_analysis $test_value [get_ports scan_en]
 set_case_analysis $test_value [get_ports test_mode]
