@@ -63,7 +63,7 @@ OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 # Flow
 # ------------------------------------------------------------------------------
 
-.PHONY: synth floorplan pdn place early check-floorplan ci clean
+.PHONY: synth floorplan pdn place early check-floorplan ci clean test-model reset-x signoff-function cases long-model-runs
 
 synth:
 	@test -n "$(VERILOG_FILES)" || { echo "synth: $(DESIGN_JSON) lists no files"; exit 1; }
@@ -88,7 +88,27 @@ early: place
 check-floorplan: place
 	CHECK_DB=$(BUILD_DIR)/4_place.odb $(OPENROAD_RUN) flow/check_floorplan.tcl
 
-ci: place early check-floorplan
+# ------------------------------------------------------------------------------
+# Model, benches and sign-off of the function
+# ------------------------------------------------------------------------------
+
+test-model:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
+
+reset-x:
+	bash tb/run_reset_x.sh
+
+signoff-function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j $(THREADS)
+
+cases:
+	$(PYTHON) model/make_cases.py
+
+# Outside CI: a few minutes of whole-snapshot model runs, recorded in runs/.
+long-model-runs:
+	$(PYTHON) model/run_long.py --out build/model/long_runs.txt
+
+ci: test-model reset-x signoff-function place early check-floorplan
 
 clean:
 	rm -rf $(BUILD_DIR)
