@@ -98,17 +98,27 @@ module dme_gain #(
   // narrowing to pi16
   // E keeps every part below 2^(15+E), so the part shifted by E-1 fits 17
   // bits and rounding can overflow only to +2^15.
-  function automatic logic [15:0] narrow16(input logic [44:0] value, input logic [4:0] shift);
+  function automatic logic [15:0] narrow16(input logic [44:0] value, input logic bypass, input logic [4:0] shift);
     logic [16:0] shifted;
     logic [16:0] rounded;
-    if (shift == 5'd0)
+    if (bypass)
       return value[15:0];
-    shifted = 17'($signed(value) >>> (shift - 5'd1));
+    shifted = 17'($signed(value) >>> shift);
     rounded = {shifted[16], shifted[16:1]} + {16'd0, shifted[0]};
     if (rounded == 17'h08000)
       return 16'h7FFF;
     return rounded[15:0];
   endfunction
+
+  // The conversion starts a few cycles after the last exponent change, so
+  // its shift comes from a register instead of the exponent logic.
+  logic [4:0] narrow_shift;
+  logic       narrow_bypass;
+
+  always_ff @(posedge clk) begin
+    narrow_shift  <= exponent - 5'd1;
+    narrow_bypass <= exponent == 5'd0;
+  end
 
   always_ff @(posedge clk) begin
     if (pi_valid) begin
@@ -125,8 +135,8 @@ module dme_gain #(
         chain_re[k] <= chain_re[k + 1];
         chain_im[k] <= chain_im[k + 1];
       end
-      chain_re[11] <= 45'($signed(narrow16(chain_re[0], exponent)));
-      chain_im[11] <= 45'($signed(narrow16(chain_im[0], exponent)));
+      chain_re[11] <= 45'($signed(narrow16(chain_re[0], narrow_bypass, narrow_shift)));
+      chain_im[11] <= 45'($signed(narrow16(chain_im[0], narrow_bypass, narrow_shift)));
     end
   end
 
@@ -387,16 +397,17 @@ module dme_gain #(
   assign gain_pi16_re = pi16_re[gain_slot];
   assign gain_pi16_im = pi16_im[gain_slot];
 
-  // Conjugates are taken in the sum stage of the multiplier, which then
-  // adds or subtracts the cross products, so no operand is negated here.
+  // Conjugates are taken as sign flips of the Booth digits, so no operand
+  // is negated here. Each product group gets its own decoded flip flop.
   logic signed [24:0] op_a_re;
   logic signed [24:0] op_a_im;
   logic signed [15:0] op_b_re;
   logic signed [15:0] op_b_im;
   logic [2:0]         op_kind;
   logic [3:0]         op_index;
-  logic               op_conj_a;
-  logic               op_conj_b;
+  logic               op_flip_ii;
+  logic               op_flip_ri;
+  logic               op_flip_ir;
 
   always_ff @(posedge clk) begin
     case (issue_op)
@@ -448,17 +459,27 @@ module dme_gain #(
     endcase
   end
 
+  // re = rr - ii, or rr + ii for either conjugate. im = ri + ir, with ir
+  // negated for conj(a) and ri negated for conj(b).
+  logic issue_conj_a;
+  logic issue_conj_b;
+
+  assign issue_conj_a = issue_op == OP_ERR || issue_op == OP_DER;
+  assign issue_conj_b = issue_op == OP_NORM || issue_op == OP_GRAD || issue_op == OP_CURV || issue_op == OP_COEF;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      op_kind   <= OP_NONE;
-      op_index  <= 4'd0;
-      op_conj_a <= 1'b0;
-      op_conj_b <= 1'b0;
+      op_kind    <= OP_NONE;
+      op_index   <= 4'd0;
+      op_flip_ii <= 1'b0;
+      op_flip_ri <= 1'b0;
+      op_flip_ir <= 1'b0;
     end else begin
-      op_kind   <= issue_op;
-      op_index  <= issue_index;
-      op_conj_a <= issue_op == OP_ERR || issue_op == OP_DER;
-      op_conj_b <= issue_op == OP_NORM || issue_op == OP_GRAD || issue_op == OP_CURV || issue_op == OP_COEF;
+      op_kind    <= issue_op;
+      op_index   <= issue_index;
+      op_flip_ii <= !issue_conj_a && !issue_conj_b;
+      op_flip_ri <= issue_conj_b;
+      op_flip_ir <= issue_conj_a;
     end
   end
 
@@ -466,99 +487,167 @@ module dme_gain #(
   // Multiplier
   // ==========================================================================
 
-  // Each 16-bit operand part is cut into three unsigned nibbles and a signed
-  // top nibble, so the first stage holds only 25x5 products.
-  logic signed [4:0] b_re_part [4];
-  logic signed [4:0] b_im_part [4];
+  // Radix-4 Booth rows of a 25x16 product, extended to 43 bits. A negative
+  // row is inverted here and its +1 goes into the correction word.
+  function automatic logic [42:0] booth_row(input logic signed [24:0] a, input logic [2:0] digit, input logic flip, input int position);
+    logic               zero;
+    logic               negative;
+    logic               double;
+    logic signed [42:0] magnitude;
+    zero      = digit == 3'b000 || digit == 3'b111;
+    negative  = (digit[2] ^ flip) & ~zero;
+    double    = digit == 3'b011 || digit == 3'b100;
+    magnitude = zero ? 43'sd0 : (double ? 43'(a) <<< 1 : 43'(a));
+    return (negative ? ~magnitude : magnitude) << (2 * position);
+  endfunction
 
-  generate
-    for (genvar part = 0; part < 3; part++) begin : g_nibble
-      assign b_re_part[part] = $signed({1'b0, op_b_re[4 * part +: 4]});
-      assign b_im_part[part] = $signed({1'b0, op_b_im[4 * part +: 4]});
+  function automatic logic [2:0] booth_digit(input logic [15:0] b, input int position);
+    return position == 0 ? {b[1:0], 1'b0} : b[2 * position + 1 -: 3];
+  endfunction
+
+  // The +1 of two inverted rows at one weight is written as its two-bit sum.
+  function automatic logic [42:0] booth_correction(input logic [15:0] b, input logic flip_b, input logic [15:0] c, input logic flip_c);
+    logic [42:0] correction;
+    logic [2:0]  digit_b;
+    logic [2:0]  digit_c;
+    logic        one_b;
+    logic        one_c;
+    correction = 43'd0;
+    for (int k = 0; k < 8; k++) begin
+      digit_b = booth_digit(b, k);
+      digit_c = booth_digit(c, k);
+      one_b   = (digit_b[2] ^ flip_b) & ~(digit_b == 3'b000 || digit_b == 3'b111);
+      one_c   = (digit_c[2] ^ flip_c) & ~(digit_c == 3'b000 || digit_c == 3'b111);
+      correction[2 * k]     = one_b ^ one_c;
+      correction[2 * k + 1] = one_b & one_c;
     end
-  endgenerate
+    return correction;
+  endfunction
 
-  assign b_re_part[3] = 5'($signed(op_b_re[15:12]));
-  assign b_im_part[3] = 5'($signed(op_b_im[15:12]));
+  // Carry-save adder: sum and shifted carry of three words.
+  function automatic logic [85:0] csa(input logic [42:0] x, input logic [42:0] y, input logic [42:0] z);
+    logic [41:0] carry;
+    carry = (x[41:0] & y[41:0]) | (x[41:0] & z[41:0]) | (y[41:0] & z[41:0]);
+    return {x ^ y ^ z, carry, 1'b0};
+  endfunction
 
-  // partial products
-  logic signed [29:0] rr [4];
-  logic signed [29:0] ii [4];
-  logic signed [29:0] ri [4];
-  logic signed [29:0] ir [4];
-  logic [2:0]         m1_kind;
-  logic [3:0]         m1_index;
-  logic               m1_conj_a;
-  logic               m1_conj_b;
+  // Seventeen rows in four carry-save levels down to four words.
+  function automatic logic [171:0] reduce17(input logic [16:0][42:0] rows);
+    logic [11:0][42:0] level1;
+    logic [7:0][42:0]  level2;
+    logic [5:0][42:0]  level3;
+    logic [3:0][42:0]  level4;
+    for (int g = 0; g < 5; g++)
+      {level1[2 * g], level1[2 * g + 1]} = csa(rows[3 * g], rows[3 * g + 1], rows[3 * g + 2]);
+    level1[10] = rows[15];
+    level1[11] = rows[16];
+    for (int g = 0; g < 4; g++)
+      {level2[2 * g], level2[2 * g + 1]} = csa(level1[3 * g], level1[3 * g + 1], level1[3 * g + 2]);
+    for (int g = 0; g < 2; g++)
+      {level3[2 * g], level3[2 * g + 1]} = csa(level2[3 * g], level2[3 * g + 1], level2[3 * g + 2]);
+    level3[4] = level2[6];
+    level3[5] = level2[7];
+    for (int g = 0; g < 2; g++)
+      {level4[2 * g], level4[2 * g + 1]} = csa(level3[3 * g], level3[3 * g + 1], level3[3 * g + 2]);
+    return level4;
+  endfunction
 
-  always_ff @(posedge clk) begin
-    for (int part = 0; part < 4; part++) begin
-      rr[part] <= op_a_re * b_re_part[part];
-      ii[part] <= op_a_im * b_im_part[part];
-      ri[part] <= op_a_re * b_im_part[part];
-      ir[part] <= op_a_im * b_re_part[part];
+  // Booth rows
+  logic [16:0][42:0] rows_re;
+  logic [16:0][42:0] rows_im;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      rows_re[k]     = booth_row(op_a_re, booth_digit(op_b_re, k), 1'b0, k);
+      rows_re[8 + k] = booth_row(op_a_im, booth_digit(op_b_im, k), op_flip_ii, k);
+      rows_im[k]     = booth_row(op_a_re, booth_digit(op_b_im, k), op_flip_ri, k);
+      rows_im[8 + k] = booth_row(op_a_im, booth_digit(op_b_re, k), op_flip_ir, k);
     end
+    rows_re[16] = booth_correction(op_b_re, 1'b0, op_b_im, op_flip_ii);
+    rows_im[16] = booth_correction(op_b_im, op_flip_ri, op_b_re, op_flip_ir);
   end
 
-  // nibble sums
-  // re = rr - ii, or rr + ii for either conjugate. im = ri + ir, with ir
-  // negated for conj(a) and ri negated for conj(b).
-  logic        negate_ii;
-  logic [30:0] invert_ii;
-  logic [30:0] invert_ri;
-  logic [30:0] invert_ir;
-  logic [30:0] carry_re;
-  logic [30:0] carry_im;
-
-  assign negate_ii = !m1_conj_a && !m1_conj_b;
-  assign invert_ii = {31{negate_ii}};
-  assign invert_ri = {31{m1_conj_b}};
-  assign invert_ir = {31{m1_conj_a}};
-  assign carry_re  = 31'(negate_ii);
-  assign carry_im  = 31'(m1_conj_a | m1_conj_b);
-
-  logic signed [30:0] re_part [4];
-  logic signed [30:0] im_part [4];
-  logic [2:0]         m2_kind;
-  logic [3:0]         m2_index;
+  // first reduction
+  logic [3:0][42:0] words_re;
+  logic [3:0][42:0] words_im;
+  logic [2:0]       m1_kind;
+  logic [3:0]       m1_index;
 
   always_ff @(posedge clk) begin
-    for (int part = 0; part < 4; part++) begin
-      re_part[part] <= 31'(rr[part]) + (31'(ii[part]) ^ invert_ii) + carry_re;
-      im_part[part] <= (31'(ri[part]) ^ invert_ri) + (31'(ir[part]) ^ invert_ir) + carry_im;
-    end
+    words_re <= reduce17(rows_re);
+    words_im <= reduce17(rows_im);
+  end
+
+  // second reduction
+  logic [42:0] sum_word_re;
+  logic [42:0] carry_word_re;
+  logic [42:0] sum_word_im;
+  logic [42:0] carry_word_im;
+  logic [42:0] partial_sum_re;
+  logic [42:0] partial_carry_re;
+  logic [42:0] partial_sum_im;
+  logic [42:0] partial_carry_im;
+  logic [2:0]  m2_kind;
+  logic [3:0]  m2_index;
+
+  assign {partial_sum_re, partial_carry_re} = csa(words_re[0], words_re[1], words_re[2]);
+  assign {partial_sum_im, partial_carry_im} = csa(words_im[0], words_im[1], words_im[2]);
+
+  always_ff @(posedge clk) begin
+    {sum_word_re, carry_word_re} <= csa(partial_sum_re, partial_carry_re, words_re[3]);
+    {sum_word_im, carry_word_im} <= csa(partial_sum_im, partial_carry_im, words_im[3]);
   end
 
   // complex product
+  // Each consumer gets its own copy of the product register, loaded only
+  // for its own operations, to keep the fanout of the final adder low.
   logic signed [42:0] prod_re;
   logic signed [42:0] prod_im;
+  logic signed [42:0] acc_prod_re;
+  logic signed [42:0] acc_prod_im;
+  logic signed [42:0] result_prod_re;
+  logic signed [42:0] result_prod_im;
+  logic [41:0]        delay_prod;
+  logic               load_acc;
+  logic               load_result;
+  logic               load_delay;
   logic [2:0]         m3_kind;
   logic [3:0]         m3_index;
 
+  assign prod_re     = 43'(sum_word_re + carry_word_re);
+  assign prod_im     = 43'(sum_word_im + carry_word_im);
+  assign load_acc    = m2_kind == OP_ERR || m2_kind == OP_DER || m2_kind == OP_NORM;
+  assign load_result = m2_kind == OP_GAIN || m2_kind == OP_COEF;
+  assign load_delay  = m2_kind == OP_GRAD || m2_kind == OP_CURV;
+
   always_ff @(posedge clk) begin
-    prod_re <= (43'(re_part[3]) <<< 12) + (43'(re_part[2]) <<< 8) + (43'(re_part[1]) <<< 4) + 43'(re_part[0]);
-    prod_im <= (43'(im_part[3]) <<< 12) + (43'(im_part[2]) <<< 8) + (43'(im_part[1]) <<< 4) + 43'(im_part[0]);
+    if (load_acc) begin
+      acc_prod_re <= prod_re;
+      acc_prod_im <= prod_im;
+    end
+    if (load_result) begin
+      result_prod_re <= prod_re;
+      result_prod_im <= prod_im;
+    end
+    if (load_delay)
+      delay_prod <= prod_re[41:0];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      m1_kind   <= OP_NONE;
-      m1_index  <= 4'd0;
-      m1_conj_a <= 1'b0;
-      m1_conj_b <= 1'b0;
-      m2_kind   <= OP_NONE;
-      m2_index  <= 4'd0;
-      m3_kind   <= OP_NONE;
-      m3_index  <= 4'd0;
+      m1_kind  <= OP_NONE;
+      m1_index <= 4'd0;
+      m2_kind  <= OP_NONE;
+      m2_index <= 4'd0;
+      m3_kind  <= OP_NONE;
+      m3_index <= 4'd0;
     end else begin
-      m1_kind   <= op_kind;
-      m1_index  <= op_index;
-      m1_conj_a <= op_conj_a;
-      m1_conj_b <= op_conj_b;
-      m2_kind   <= m1_kind;
-      m2_index  <= m1_index;
-      m3_kind   <= m2_kind;
-      m3_index  <= m2_index;
+      m1_kind  <= op_kind;
+      m1_index <= op_index;
+      m2_kind  <= m1_kind;
+      m2_index <= m1_index;
+      m3_kind  <= m2_kind;
+      m3_index <= m2_index;
     end
   end
 
@@ -586,10 +675,11 @@ module dme_gain #(
     end
   end
 
+  // The first product bypasses the adder, so the flag selects after the sum.
   always_ff @(posedge clk) begin
     if (sum_enable) begin
-      sum_re <= (sum_first ? 45'sd0 : sum_re) + 45'(prod_re);
-      sum_im <= (sum_first ? 45'sd0 : sum_im) + 45'(prod_im);
+      sum_re <= sum_first ? 45'(acc_prod_re) : sum_re + 45'(acc_prod_re);
+      sum_im <= sum_first ? 45'(acc_prod_im) : sum_im + 45'(acc_prod_im);
     end
   end
 
@@ -613,15 +703,20 @@ module dme_gain #(
   end
 
   // a priori error
-  // The 1 in bit 19 of the minuend rounds half up. The difference is
-  // registered before the saturation, which takes its own cycle.
+  // The error is rnd(y 2^20 - sum, 20). Only the upper 25 bits of the sum
+  // are subtracted here, and the low 20 bits give a borrow that the
+  // saturation stage takes, so neither stage holds a 46-bit subtract.
   logic signed [25:0] error_re;
   logic signed [25:0] error_im;
+  logic               borrow_re;
+  logic               borrow_im;
 
   always_ff @(posedge clk) begin
     if (error_final) begin
-      error_re <= 26'((46'($signed({y_re, 1'b1, 19'd0})) - 46'(sum_re)) >>> 20);
-      error_im <= 26'((46'($signed({y_im, 1'b1, 19'd0})) - 46'(sum_im)) >>> 20);
+      error_re  <= 26'($signed(y_re)) - 26'($signed(sum_re[44:20]));
+      error_im  <= 26'($signed(y_im)) - 26'($signed(sum_im[44:20]));
+      borrow_re <= sum_re[19:0] > 20'h80000;
+      borrow_im <= sum_im[19:0] > 20'h80000;
     end
   end
 
@@ -633,10 +728,19 @@ module dme_gain #(
     return value[15:0];
   endfunction
 
+  // saturate the difference less its borrow
+  function automatic logic [15:0] saturate_borrow16(input logic signed [25:0] value, input logic borrow);
+    if (value > 26'sd32768 || (value == 26'sd32768 && !borrow))
+      return 16'h7FFF;
+    if (value < -26'sd32768 || (value == -26'sd32768 && borrow))
+      return 16'h8000;
+    return value[15:0] - 16'(borrow);
+  endfunction
+
   always_ff @(posedge clk) begin
     if (error_load) begin
-      e_re <= saturate16(error_re);
-      e_im <= saturate16(error_im);
+      e_re <= saturate_borrow16(error_re, borrow_re);
+      e_im <= saturate_borrow16(error_im, borrow_im);
     end
   end
 
@@ -674,7 +778,7 @@ module dme_gain #(
 
   assign grad_valid = m3_kind == OP_GRAD;
   assign curv_valid = m3_kind == OP_CURV;
-  assign grad_curv  = prod_re[41:0];
+  assign grad_curv  = delay_prod;
 
   // ==========================================================================
   // Normalizer and reciprocal
@@ -700,7 +804,7 @@ module dme_gain #(
 
   always_ff @(posedge clk) begin
     if (m3_kind == OP_NORM)
-      normalizer <= (norm_started ? normalizer : lambda_fixed) + 45'(prod_re);
+      normalizer <= (norm_started ? normalizer : lambda_fixed) + 45'(acc_prod_re);
   end
 
   always_ff @(posedge clk) begin
@@ -754,8 +858,8 @@ module dme_gain #(
   logic [3:0]         post_index;
 
   always_ff @(posedge clk) begin
-    half_re     <= 33'(prod_re >>> result_shift);
-    half_im     <= 33'(prod_im >>> result_shift);
+    half_re     <= 33'(result_prod_re >>> result_shift);
+    half_im     <= 33'(result_prod_im >>> result_shift);
     post_old_re <= w_re[m3_index];
     post_old_im <= w_im[m3_index];
   end
@@ -770,15 +874,26 @@ module dme_gain #(
     end
   end
 
-  logic signed [33:0] gain_re;
-  logic signed [33:0] gain_im;
-  logic signed [33:0] coef_re;
-  logic signed [33:0] coef_im;
+  // rounding of the halved results
+  // rnd(h, 1) is (h + 1) >>> 1. The gain limit is decided on h itself, so
+  // only the low 25 bits pass through the increment. The coefficient sum
+  // takes old w as 2 w + 1, which folds the rounding into one adder.
+  function automatic logic [23:0] gain_limit(input logic signed [32:0] half);
+    logic [24:0] incremented;
+    incremented = half[24:0] + 25'd1;
+    if (half > 33'sd16777214)
+      return 24'h7FFFFF;
+    if (half < -33'sd16777217)
+      return 24'h800000;
+    return incremented[24:1];
+  endfunction
 
-  assign gain_re = 34'(half_re >>> 1) + 34'({half_re[0]});
-  assign gain_im = 34'(half_im >>> 1) + 34'({half_im[0]});
-  assign coef_re = 34'($signed(post_old_re)) + 34'(half_re >>> 1) + 34'({half_re[0]});
-  assign coef_im = 34'($signed(post_old_im)) + 34'(half_im >>> 1) + 34'({half_im[0]});
+  always_ff @(posedge clk) begin
+    if (post_kind == OP_GAIN) begin
+      k_re[post_index] <= gain_limit(half_re);
+      k_im[post_index] <= gain_limit(half_im);
+    end
+  end
 
   function automatic logic [23:0] limit24(input logic signed [33:0] value);
     if (value > 34'sd8388607)
@@ -788,23 +903,16 @@ module dme_gain #(
     return value[23:0];
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (post_kind == OP_GAIN) begin
-      k_re[post_index] <= limit24(gain_re);
-      k_im[post_index] <= limit24(gain_im);
-    end
-  end
-
   // The coefficient sum is registered before its limit, which delays the
   // write by a cycle. No later read of w is that close.
-  logic signed [33:0] coef_sum_re;
-  logic signed [33:0] coef_sum_im;
+  logic signed [34:0] coef_sum_re;
+  logic signed [34:0] coef_sum_im;
   logic               coef_write;
   logic [3:0]         coef_write_index;
 
   always_ff @(posedge clk) begin
-    coef_sum_re <= coef_re;
-    coef_sum_im <= coef_im;
+    coef_sum_re <= 35'($signed({post_old_re, 1'b1})) + 35'(half_re);
+    coef_sum_im <= 35'($signed({post_old_im, 1'b1})) + 35'(half_im);
   end
 
   always_ff @(posedge clk) begin
@@ -822,8 +930,8 @@ module dme_gain #(
       w_re <= '0;
       w_im <= '0;
     end else if (coef_write) begin
-      w_re[coef_write_index] <= limit24(coef_sum_re);
-      w_im[coef_write_index] <= limit24(coef_sum_im);
+      w_re[coef_write_index] <= limit24(34'(coef_sum_re >>> 1));
+      w_im[coef_write_index] <= limit24(34'(coef_sum_im >>> 1));
     end
   end
 

@@ -101,7 +101,8 @@ module dme_recip (
   // ==========================================================================
 
   // Each step runs t = rnd(Mn X, 23) and X = rnd(X (2^24 - t), 23) on one
-  // multiplier, three cycles per product: 24x6 parts, pair sums, final sum.
+  // multiplier, three cycles per product: Booth rows to four words, two
+  // carry-save levels, final sum.
   // The first half forms d = 2^24 - t in the final sum, which is
   // floor((2^47 + 2^22 - 1 - Mn X) / 2^23).
   logic        first_half_sum;
@@ -132,32 +133,98 @@ module dme_recip (
     end
   end
 
-  // partial products
-  logic [29:0] part [4];
+  // Radix-4 Booth rows of the unsigned 24x24 product, 48 bits wide. The
+  // multiplier takes two zero bits on top, so its last digit is never
+  // negative. A negative row is inverted and its +1 goes into a
+  // correction word.
+  function automatic logic [47:0] booth_row(input logic [23:0] a, input logic [2:0] digit, input int position);
+    logic        zero;
+    logic        negative;
+    logic        double;
+    logic [47:0] magnitude;
+    zero      = digit == 3'b000 || digit == 3'b111;
+    negative  = digit[2] & ~zero;
+    double    = digit == 3'b011 || digit == 3'b100;
+    magnitude = zero ? 48'd0 : (double ? {23'd0, a, 1'b0} : {24'd0, a});
+    return (negative ? ~magnitude : magnitude) << (2 * position);
+  endfunction
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++)
-      part[k] <= mult_a * mult_b[6 * k +: 6];
+  function automatic logic [2:0] booth_digit(input logic [23:0] b, input int position);
+    logic [26:0] padded;
+    padded = {2'b00, b, 1'b0};
+    return padded[2 * position +: 3];
+  endfunction
+
+  // Carry-save adder: sum and shifted carry of three words.
+  function automatic logic [95:0] csa(input logic [47:0] x, input logic [47:0] y, input logic [47:0] z);
+    logic [46:0] carry;
+    carry = (x[46:0] & y[46:0]) | (x[46:0] & z[46:0]) | (y[46:0] & z[46:0]);
+    return {x ^ y ^ z, carry, 1'b0};
+  endfunction
+
+  // Booth rows
+  logic [13:0][47:0] rows;
+
+  always_comb begin
+    rows[13] = 48'd0;
+    for (int k = 0; k < 13; k++) begin
+      rows[k]          = booth_row(mult_a, booth_digit(mult_b, k), k);
+      rows[13][2 * k]  = booth_digit(mult_b, k) == 3'b100 || booth_digit(mult_b, k) == 3'b101
+                      || booth_digit(mult_b, k) == 3'b110;
+    end
   end
 
-  // pair sums
-  logic [35:0] pair_low;
-  logic [35:0] pair_high;
+  // first reduction, fourteen rows in four levels down to four words
+  logic [9:0][47:0] level1;
+  logic [6:0][47:0] level2;
+  logic [4:0][47:0] level3;
+  logic [3:0][47:0] words;
+
+  always_comb begin
+    for (int g = 0; g < 4; g++)
+      {level1[2 * g], level1[2 * g + 1]} = csa(rows[3 * g], rows[3 * g + 1], rows[3 * g + 2]);
+    level1[8] = rows[12];
+    level1[9] = rows[13];
+    for (int g = 0; g < 3; g++)
+      {level2[2 * g], level2[2 * g + 1]} = csa(level1[3 * g], level1[3 * g + 1], level1[3 * g + 2]);
+    level2[6] = level1[9];
+    for (int g = 0; g < 2; g++)
+      {level3[2 * g], level3[2 * g + 1]} = csa(level2[3 * g], level2[3 * g + 1], level2[3 * g + 2]);
+    level3[4] = level2[6];
+    {words[0], words[1]} = csa(level3[0], level3[1], level3[2]);
+    words[2] = level3[3];
+    words[3] = level3[4];
+  end
+
+  logic [3:0][47:0] part;
 
   always_ff @(posedge clk) begin
-    pair_low  <= {6'd0, part[0]} + {part[1], 6'd0};
-    pair_high <= {6'd0, part[2]} + {part[3], 6'd0};
+    part <= words;
+  end
+
+  // second reduction
+  logic [47:0] partial_sum;
+  logic [47:0] partial_carry;
+  logic [47:0] sum_word;
+  logic [47:0] carry_word;
+
+  assign {partial_sum, partial_carry} = csa(part[0], part[1], part[2]);
+
+  always_ff @(posedge clk) begin
+    {sum_word, carry_word} <= csa(partial_sum, partial_carry, part[3]);
   end
 
   // final sum
   logic [47:0] invert;
   logic [47:0] sum_base;
+  logic [47:0] final_sum;
+  logic [47:0] final_carry;
 
   assign invert   = {48{first_half_sum}};
   assign sum_base = first_half_sum ? 48'h800000400001 : 48'h000000400000;
-  assign sum      = 24'((sum_base
-                       + ({12'd0, pair_low} ^ invert)
-                       + ({pair_high, 12'd0} ^ invert)) >> 23);
+
+  assign {final_sum, final_carry} = csa(sum_base, sum_word ^ invert, carry_word ^ invert);
+  assign sum = 24'((final_sum + final_carry) >> 23);
 
   always_ff @(posedge clk) begin
     if (stage[1])
