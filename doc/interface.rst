@@ -75,13 +75,18 @@ Address Name          Kind Reset     Fields
 0x0A    UPDATE_CYCLES RO   0x000000  [15:0] longest update since reset, in core cycles
 ======= ============= ==== ========= =========================================================
 
-STATUS.state holds the sequencer state code. STATUS.skipped is 1 if the last
+STATUS.state holds the sequencer state code. STATUS.output_idle is 1 when
+the sequencer is idle and the DFE output unit has nothing left to send. A
+write to CONTROL sets enable and, with bit 1 at 1, requests one restart in
+the same write. STATUS.skipped is 1 if the last
 captured snapshot was not adapted because an energy sum was below the
 threshold. STATUS.flat is 1 if the last adapted snapshot kept its delay
 because the curvature was below the floor. STATUS.hold reads the hold flag
 H. STATUS.snapshot count counts the snapshots handed to the DFE output unit
 since the core reset, modulo 2^16. UPDATE_CYCLES counts from the first
-correlation read of an update to its last matrix write. The reset value of
+correlation read of an update to its last matrix write, both cycles
+included, and is cleared only by a core reset. RESTART_EXP values 8 to 15
+stand for -8 to -1. The reset value of
 DELAY follows INIT_DELAY once the restart after the reset has run.
 
 The sequencer samples each register at one point, so a write takes effect

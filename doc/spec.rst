@@ -216,21 +216,22 @@ rounded half up. The numerators and denominators below are exact integers.
 ====== ================ ================================ ========= =====================================
 Weight Sample           Numerator of W                   Denom.    Numerator of V (denominator)
 ====== ================ ================================ ========= =====================================
-a      x[m - d + 1]     -u (u - 1024) (u - 2048)         393216    -(3u^2 - 6144u + 2097152)  (384)
-b      x[m - d]         (u + 1024) (u - 1024) (u - 2048) 131072    3u^2 - 4096u - 1048576     (128)
-c      x[m - d - 1]     -(u + 1024) u (u - 2048)         131072    -(3u^2 - 2048u - 2097152)  (128)
-d      x[m - d - 2]     (u + 1024) u (u - 1024)          393216    3u^2 - 1048576             (384)
+a      x[k - d + 1]     -u (u - 1024) (u - 2048)         393216    -(3u^2 - 6144u + 2097152)  (384)
+b      x[k - d]         (u + 1024) (u - 1024) (u - 2048) 131072    3u^2 - 4096u - 1048576     (128)
+c      x[k - d - 1]     -(u + 1024) u (u - 2048)         131072    -(3u^2 - 2048u - 2097152)  (128)
+d      x[k - d - 2]     (u + 1024) u (u - 1024)          393216    3u^2 - 1048576             (384)
 ====== ================ ================================ ========= =====================================
 
 Each weight is floor(N / Dn + 1/2) for numerator N and denominator Dn, and
-fits 16 bits without saturation. The interpolated peaking sample and its
-derivative with respect to the delay are, for each part,
+fits 16 bits without saturation. For a sample index k, the interpolated
+peaking sample and its derivative with respect to the delay are, for each
+part,
 
-    z[m]  = sat16(rnd(Wa x[m-d+1] + Wb x[m-d] + Wc x[m-d-1] + Wd x[m-d-2], 14))
+    z[k]  = sat16(rnd(Wa x[k-d+1] + Wb x[k-d] + Wc x[k-d-1] + Wd x[k-d-2], 14))
 
-    dz[m] = sat16(rnd(Va x[m-d+1] + Vb x[m-d] + Vc x[m-d-1] + Vd x[m-d-2], 14))
+    dz[k] = sat16(rnd(Va x[k-d+1] + Vb x[k-d] + Vc x[k-d-1] + Vd x[k-d-2], 14))
 
-so z[m] approximates x(m - tau) and dz[m] its derivative in tau, per sample.
+so z[k] approximates x(k - tau) and dz[k] its derivative in tau, per sample.
 
 4.4 Basis terms
 ---------------
@@ -334,10 +335,12 @@ cancel the growth and the gain would stop tracking a falling drive.
 The capture channels sum I^2 + Q^2 of the main and the peaking snapshot over
 all 1,024 samples, exactly, with LSB 2^-30. A snapshot is adapted only if
 both sums are at least ENERGY_MIN * 2^17. A snapshot that is not adapted
-changes nothing, sends nothing and sets STATUS.skipped.
+changes nothing (P, w, tau, H and STATUS.flat keep their values), sends
+nothing and sets STATUS.skipped, which the next adapted snapshot clears.
 
-After the 127 updates of an adapted snapshot the delay unit takes one Newton
-step if C > 0 and C >= CURV_FLOOR * 2^16:
+G and C are cleared when the adaptation of a snapshot starts. After the 127
+updates of an adapted snapshot the delay unit takes one Newton step if
+C > 0 and C >= CURV_FLOOR * 2^16, even when the step comes out as 0:
 
     step = floor((2048 G + C) / (2 C))  limited to [-64, 64]
 
@@ -351,7 +354,9 @@ tau are then handed to the DFE output unit.
 -----------
 
 A restart loads P = 2^s I, with P32_ii = 2^(24+s), clears w, loads tau from
-INIT_DELAY and clears H. The exponent s is RESTART_EXP taken as a signed
+INIT_DELAY and clears H. H otherwise carries from update to update and
+across snapshots, skipped ones included. A restart leaves STATUS.skipped,
+STATUS.flat and the snapshot count as they are. The exponent s is RESTART_EXP taken as a signed
 4-bit value and limited to at most 6, so the restart value is at most half
 scale and H stays clear after it. The forgetting exponent m is LAMBDA_EXP
 limited to [6, 12].
@@ -384,12 +389,13 @@ the hand-over it arms again at once, while the DFE output unit sends.
 -----------
 
 An arm takes effect at the next main transfer with ``tuser`` at 1, at cycle
-c0. That transfer is sample 0 of the main snapshot. The peaking and
+c0, and is ignored while a capture is armed or running. That transfer is sample 0 of the main snapshot. The peaking and
 observation channels each start at their first transfer with ``tuser`` at 1
 in cycles c0 to c0 + MARK_WINDOW, and that transfer is their sample 0. Marks
 before c0 are ignored. If either channel has not started by cycle
 c0 + MARK_WINDOW, the capture is aborted, nothing is kept, and the capture
-arms again for the next main mark. Each channel then stores the next 1,024
+arms again for the next main mark after that cycle. With MARK_WINDOW at 0
+only a mark in cycle c0 itself is taken. Each channel then stores the next 1,024
 transfers of its stream. A mark inside a channel's window is stored as an
 ordinary sample. Samples outside a capture window are accepted and dropped.
 Sample k is written to word k div 4 of the channel's bank, in bits
@@ -407,7 +413,12 @@ goes on sending from its own copy.
 
 Writing CONTROL.enable with 0 halts the estimator. A capture in progress is
 aborted at once. An adaptation stops once the update in progress has
-finished its matrix writes, and its snapshot is discarded. The DFE output
+finished all its effects (P, w, H, G and C), and its snapshot is discarded
+with no Newton step, no hand-over and no count. Without a restart, P, w and
+H keep the updates that finished. A halt or restart during STEP lets the
+step finish, so tau is updated, and drops the hand-over. In OUTPUT it drops
+the pending hand-over. A restart request is held, and shown as STATUS
+restart pending, until the sequencer can serve it. The DFE output
 unit finishes what it was handed. STATUS.output_idle is 1 when the sequencer
 is idle and the DFE output unit has nothing left to send. To switch chains,
 software clears enable, waits for output_idle, selects the next chain in the
@@ -511,8 +522,18 @@ a write when the strobe falls after the sixth byte. For a read, the master
 sends any values in bytes 3 to 10, and the addressed node replaces bytes 7
 to 10 with the status byte and the register's value as it forwards them.
 Four turnaround bytes cover the request, the two-flop synchronizer into the
-core, the register read and the acknowledge back, which take at most 4 ring
-cycles, so the data is ready two cycles before it is sent.
+core, the register read and the acknowledge back. From the cycle in which
+the address byte arrives, the request rises after 2 ring edges, the
+acknowledge is through its synchronizer after 4 and the value is held after
+5, so the data is ready one cycle before the status byte and two before the
+first data byte. A read of the wrong length still reads the register, since
+reads have no side effects, and replaces those of bytes 7 to 10 that it
+has.
+
+A write leaves its transfer pending for about 4 ring cycles after the
+strobe falls. A frame to the same node must therefore follow a write frame
+after at least 4 cycles with the strobe at 0, or it is rejected as in
+section 8.4. A read leaves nothing pending at the end of its frame.
 
 The status byte is listed below.
 
@@ -534,7 +555,9 @@ frame whose command it knows, drops the rest of that frame. While dropping it
 forwards nothing, holds ``ring_out_strobe`` at 0 and applies nothing. It
 stops dropping once it has sampled ``ring_in_strobe`` at 0 on a ``ring_clk``
 edge after the reset, so a frame that is in progress when a reset ends is
-never taken as a new one.
+never taken as a new one. A frame cut by a ring reset is forwarded as far
+as it came, plus at most two bytes during the synchronizer's latency, so
+downstream nodes see a short frame and apply nothing.
 
 8.3 Register handshake
 ----------------------
@@ -552,9 +575,13 @@ one ``core_clk`` period.
 
 The fourth stage of the core reset synchronizer crosses to the ring domain
 as the core-ready level. While the core is not ready, or while a transfer is
-pending, the node rejects frames. A rejected write is dropped and sets the
-dropped flag, and a rejected read returns status bit 0 at 0 and 0xEE in its
-data bytes. When the ready level falls the ring side withdraws its request.
+pending, the node rejects frames. Whether a frame is rejected is
+decided at its address byte, and a write is also dropped if the core stops
+being ready before the frame ends. A rejected 6-byte write, or a write
+request withdrawn before its acknowledge, sets the dropped flag, and the
+flag is cleared when the status byte of a read is sent. A rejected read
+returns status bit 0 at 0 and 0xEE in its data bytes. Status bits 0 and 1
+are taken when byte 7 is sent. When the ready level falls the ring side withdraws its request.
 A transfer in flight is therefore either completed once or dropped, and
 never applied twice.
 
