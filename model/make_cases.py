@@ -11,7 +11,8 @@ from dataclasses import dataclass
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from dme_model import Config, Estimator, pack_sample, to_unsigned  # noqa: E402
-from workload import MARK_PERIOD, Multitone, Scene, Silent, Tone  # noqa: E402
+from workload import (MARK_PERIOD, TRUE_COEFFICIENTS, Multitone, Scene, Silent,  # noqa: E402
+                      Tone)
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(REPOSITORY, "tests", "cases")
@@ -59,6 +60,23 @@ def saturating_scenes():
     return frames(settled, 2) + frames(flipped, 1, first=2)
 
 
+def full_scale_peak_scene():
+    # The clipped peaking drive holds runs of full-scale samples, so the cubic
+    # interpolation overshoots and z saturates at its limit.
+    coefficients = tuple(0.5 * c for c in TRUE_COEFFICIENTS)
+    return Scene(Multitone(711, TONES, BAND, RMS), Multitone(712, TONES, BAND, 0.8),
+                 coefficients=coefficients, delay=1.4, noise=1e-4, seed=711, clip=1.0)
+
+
+def cube_cross_scene():
+    # A small peaking drive with a large cube coefficient, so the 2 zr zi
+    # product of the derivative cube carries the delay step.
+    coefficients = list(TRUE_COEFFICIENTS)
+    coefficients[9] = 3.0
+    return Scene(Multitone(701, TONES, BAND, RMS), Multitone(702, TONES, BAND, 0.15),
+                 coefficients=tuple(coefficients), delay=1.03, noise=1e-4, seed=701)
+
+
 def tone_scene():
     main = Tone(0.0625, 0.5)
     peak = Tone(0.0625, 0.4, phase=0.7)
@@ -86,6 +104,8 @@ def case_table():
         Case("clamp_neg", Config(lambda_exp=6), frames(modulated(511, 0.6), 2)),
         Case("tone", Config(lambda_exp=6), frames(tone_scene(), 6)),
         Case("saturate", Config(lambda_exp=6), saturating_scenes()),
+        Case("peak_full", Config(lambda_exp=6), frames(full_scale_peak_scene(), 2)),
+        Case("cube_cross", Config(lambda_exp=6), frames(cube_cross_scene(), 2)),
         Case("restart_exp_high", Config(lambda_exp=6, restart_exp=7),
              frames(modulated(601, 1.03), 2)),
         Case("restart_exp_low", Config(lambda_exp=6, restart_exp=0x8),

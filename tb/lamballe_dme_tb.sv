@@ -1011,6 +1011,13 @@ module lamballe_dme_tb;
   // ==========================================================================
 
   logic [11:0] tau_previous = 12'h400;
+
+  // Every update has the same length at two lanes, so UPDATE_CYCLES must read
+  // one value after every adapted snapshot of a run. snapshot_adapt holds the
+  // adaptation time of the snapshot just checked, or -1 where it was not
+  // measured.
+  logic [23:0] update_cycles_run = 24'd0;
+  longint      snapshot_adapt = -1;
   int          skew_peak = 0;
   int          skew_obs = 0;
   bit          random_skew = 1'b0;
@@ -1052,6 +1059,7 @@ module lamballe_dme_tb;
     logic [31:0] flags;
     logic [11:0] tau;
     logic [23:0] delay;
+    logic [23:0] update_cycles;
     flags = expect_word(snapshot, 0);
     tau   = expect_word(snapshot, 25)[11:0];
 
@@ -1082,6 +1090,26 @@ module lamballe_dme_tb;
     ring_read(ADDR_DELAY, delay);
     if (delay[11:0] != tau || delay[23:12] != 0)
       fail($sformatf("snapshot %0d: DELAY %h, %h expected", snapshot, delay, tau));
+
+    // update length
+    ring_read(ADDR_UPDATE_CYCLES, update_cycles);
+    if (flags[0] && update_cycles == 0)
+      fail($sformatf("snapshot %0d: UPDATE_CYCLES 0 after an adapted snapshot", snapshot));
+    if (update_cycles > 200)
+      fail($sformatf("snapshot %0d: UPDATE_CYCLES %0d, at most 200 expected", snapshot, update_cycles));
+    if (update_cycles != 0 && update_cycles_run != 0 && update_cycles != update_cycles_run)
+      fail($sformatf("snapshot %0d: UPDATE_CYCLES %0d, %0d after the snapshots before", snapshot,
+                     update_cycles, update_cycles_run));
+    if (update_cycles != 0)
+      update_cycles_run = update_cycles;
+
+    // The 127 updates of a snapshot overlap by a few cycles each, and set-up,
+    // step and output add less than 1000 cycles.
+    if (snapshot_adapt >= 0 && (127 * longint'(update_cycles) < snapshot_adapt - 1000
+                                || 127 * longint'(update_cycles) > snapshot_adapt + 127 * 8))
+      fail($sformatf("snapshot %0d: UPDATE_CYCLES %0d against an adaptation of %0d cycles", snapshot,
+                     update_cycles, snapshot_adapt));
+    snapshot_adapt = -1;
     if (flags[0] && m_delay_value !== tau)
       fail($sformatf("snapshot %0d: m_delay_value %h, %h expected", snapshot, m_delay_value, tau));
   endtask
@@ -1213,9 +1241,13 @@ module lamballe_dme_tb;
       if (strobes < strobes_target)
         fail($sformatf("%s snapshot %0d: no delay strobe by edge %0d (mark %0d)", case_name,
                        snapshot, deadline, mark));
-      for (int c = 0; c < 3; c++)
+      snapshot_adapt = last_strobe_edge - window_end[0];
+      for (int c = 0; c < 3; c++) begin
+        if (last_strobe_edge - window_end[c] < snapshot_adapt)
+          snapshot_adapt = last_strobe_edge - window_end[c];
         if (last_strobe_edge - window_end[c] > adapt_worst)
           adapt_worst = last_strobe_edge - window_end[c];
+      end
     end else begin
       wait_edges(400);
     end

@@ -3,7 +3,7 @@
 // ============================================================================
 
   // ==========================================================================
-  // Helpers
+  // Common tasks
   // ==========================================================================
 
   task automatic clear_streams();
@@ -166,6 +166,7 @@
     run_case("delay_zero", 0);
     run_case("delay_max", 0);
     run_case("delay_cross", 0);
+    run_case("cube_cross", 0);
   endtask
 
   // ==========================================================================
@@ -941,6 +942,7 @@
     run_case("clamp_pos", 0);
     run_case("clamp_neg", 0);
     run_case("saturate", 0);
+    run_case("peak_full", 0);
     run_case("tone", 0);
   endtask
 
