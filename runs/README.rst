@@ -34,6 +34,6 @@ included; the floorplan stage removes ABC's buffers before placement.
 2. Records
 ==========
 
-The runs that decided something are recorded on their own pages:
-sizing (synth-1 and the lane count), placement timing (place-1 to place-3),
-and the long model runs.
+The runs that decided something are recorded on their own pages: sizing
+(synth-1 and the lane count), placed timing and the pipelining (place-1 to
+place-4), mutants and survivors, and the long model runs.

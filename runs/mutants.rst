@@ -1,0 +1,54 @@
+.. ============================================================================
+.. mutants.rst -- mutant runs and the survivors
+.. ============================================================================
+
+======================
+Mutants and Survivors
+======================
+
+1. Runs
+=======
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in
+control logic, and the bars are 26 and 14 caught. The runs below were made
+with ``signoff run signoff/lamballe_dme.toml --only design,bench,mutants``
+on a copy of the checkout, with every bench run passing unmutated.
+
+========================================= =========== ============
+RTL and bench                             All modules Control
+========================================= =========== ============
+first bench, RTL before the pipelining    26 of 30    17 of 20
+pipelined RTL (d9ce873), first bench      26 of 30    17 of 20
+pipelined RTL, bench with the new tests   28 of 30    17 of 20
+========================================= =========== ============
+
+The pipelining moved one mutant of the draw into the lane's update tree, so
+the survivor lists of the first two rows differ in one entry.
+
+2. Survivors
+============
+
+Each survivor was given a test where a port-level test can reach it. The
+tests added are the ``peak_full`` case (a clipped peaking drive whose
+interpolation passes full scale), the ``cube_cross`` case (a strong peaking
+cube, so the cross product of the derivative cube carries the Newton step)
+and a check of UPDATE_CYCLES after every snapshot against the measured
+adaptation time. They catch the Farrow saturation constant and the inverted
+``oldest`` pointer of the update counter. The survivors that remain are
+listed below with the reason, which rests on reading the RTL and on the
+bench runs, not on a proof.
+
+================================================ =====================================================
+Mutant                                           Reason no short test sees it
+================================================ =====================================================
+dme_dfe_out: out_idle stuck at 1 at the last     output_idle rises one cycle early, in the strobe
+transfer                                         cycle, which a ring read cannot sample
+dme_sequencer: corr_begin inverted in counting   the count of a slot restarts at its own start, so
+                                                 the value moves only if updates start closer than
+                                                 the schedule allows
+lamballe_dme: reset term of lane 1's gate enable an active lane gets the edge on which its enable
+                                                 falls with reset low, and an idle lane holds nothing
+dme_delay: STEP_PREPARE match inverted           the remainder registers already hold their final
+                                                 values in the idle cycles the mutant reloads
+dme_lane:146 carry bit of the update tree        drawn after the pipelining and not yet analysed
+================================================ =====================================================

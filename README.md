@@ -30,7 +30,7 @@ timing rests on typical-only views and is an estimate.
 | Starting utilization | 54% | 54.0% (core 250.56 x 125.28 um) | place-4 |
 | Macro area | at least 4,775 um2 | 4,775 um2 | place-4 |
 | Bench bit-exact against the model | all runs | 12 of 12 pass | signoff --only bench |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | signoff --only mutants |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | signoff --only mutants, d9c5a61 |
 | Setup and hold uncertainty | 30 ps, 8 ps | in the constraints | signoff --early |
 | Port budgets | 400 ps streams and DFE, 5 ns ring | in the constraints | signoff --early |
 | Static IR drop | 3% per rail | not run yet | |
@@ -49,8 +49,9 @@ Open:
 - The branch delay does not converge reliably in the long model runs,
   because the three peaking taps absorb part of the delay error (runs, long
   model runs).
-- Four mutants of the draw over all modules and three of the control draw
-  survive and still need better tests (signoff/pending).
+- Two mutants of the draw over all modules and three of the control draw
+  survive; four are judged unreachable by a short test and one is not yet
+  analysed (runs, mutants and survivors).
 - Clock trees, routing, GDS and a full sign-off run are not done, so the
   design is not signed off.
 
