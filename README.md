@@ -24,8 +24,8 @@ timing rests on typical-only views and is an estimate.
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
 | Clock, core_clk at SS | 1.0 GHz | placed WNS -34.0 ps, TNS -2,364 ps (ideal clocks) | place-4, d9ce873 |
-| Update latency at two lanes | 200 cycles | 193 cycles | bench test=workload, d9ce873 |
-| Snapshot time | about 26,000 cycles | 25,318 cycles | bench test=workload, d9ce873 |
+| Update latency at two lanes | 200 cycles | 193 cycles | bench test=workload, d9c5a61 |
+| Snapshot time | about 26,000 cycles | 25,319 cycles | bench test=workload, d9c5a61 |
 | Cells | about 48,000 (sign-off bar 144,000) | 99,632 after synthesis, 2.1 times the plan | place-4, d9ce873 |
 | Starting utilization | 54% | 54.0% (core 250.56 x 125.28 um) | place-4 |
 | Macro area | at least 4,775 um2 | 4,775 um2 | place-4 |
