@@ -38,6 +38,8 @@ SYNTH_IN  := $(DESIGN_JSON) $(VERILOG_FILES) flow/synth.tcl flow/settings.tcl
 FLOOR_IN  := $(BUILD_DIR)/1_synth.v flow/floorplan.tcl flow/scan_swap.tcl flow/dfe_ports.txt $(COMMON)
 PDN_IN    := $(BUILD_DIR)/2_floorplan.odb flow/pdn.tcl $(COMMON)
 PLACE_IN  := $(BUILD_DIR)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(COMMON)
+CTS_IN    := $(BUILD_DIR)/4_place.odb flow/cts.tcl $(COMMON)
+GRT_IN    := $(BUILD_DIR)/5_cts.odb flow/route.tcl $(COMMON)
 
 # A stage runs again only when the hash of its inputs' contents differs from
 # the one stamped at its last good run; file dates are not used.
@@ -63,7 +65,7 @@ OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 # Flow
 # ------------------------------------------------------------------------------
 
-.PHONY: synth floorplan pdn place early check-floorplan ci clean test-model reset-x signoff-function cases long-model-runs
+.PHONY: synth floorplan pdn place cts grt early check-floorplan ci clean test-model reset-x signoff-function cases long-model-runs
 
 synth:
 	@test -n "$(VERILOG_FILES)" || { echo "synth: $(DESIGN_JSON) lists no files"; exit 1; }
@@ -78,6 +80,13 @@ pdn: floorplan
 place: pdn
 	$(call stage,place,$(BUILD_DIR)/4_place.odb,$(PLACE_IN) flow/place_image.py,$(OPENROAD_RUN) flow/place.tcl && $(PYTHON_EXE) flow/place_image.py $(BUILD_DIR)/4_place.def $(BUILD_DIR)/place.png)
 
+# Outside CI: clock trees with repair at SS and FF, then global routing.
+cts: place
+	$(call stage,cts,$(BUILD_DIR)/5_cts.odb,$(CTS_IN),$(OPENROAD_RUN) flow/cts.tcl)
+
+grt: cts
+	$(call stage,grt,$(BUILD_DIR)/6_grt.odb,$(GRT_IN),$(OPENROAD_RUN) flow/route.tcl)
+
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
@@ -87,6 +96,11 @@ early: place
 
 check-floorplan: place
 	CHECK_DB=$(BUILD_DIR)/4_place.odb $(OPENROAD_RUN) flow/check_floorplan.tcl
+
+# Outside CI: gate-level shift through the eight chains of the placed design.
+.PHONY: scan-flush
+scan-flush: place
+	bash tb/scan/run_scan_flush.sh $(BUILD_DIR)/4_place.odb
 
 # ------------------------------------------------------------------------------
 # Model, benches and sign-off of the function

@@ -82,3 +82,22 @@ set scan_chains 8
 # ------------------------------------------------------------------------------
 
 set place_density 0.62
+
+# ------------------------------------------------------------------------------
+# Clock trees and timing repair
+# ------------------------------------------------------------------------------
+
+# BUFx16f gave 374 ps of mean register latency and 208 ps of skew at SS on
+# core_clk, against 411 and 213 ps with BUFx12.
+set cts_buffer     BUFx16f_ASAP7_75t_R
+set cts_wire_layer M5
+set setup_margin   0
+set hold_margin    15
+
+# ------------------------------------------------------------------------------
+# Global routing
+# ------------------------------------------------------------------------------
+
+# Every layer keeps the platform's 0.25. With it the block routed without
+# overflow, M2 at 43% and M3 at 37% of their tracks, M5 to M7 below 7%.
+set route_adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}

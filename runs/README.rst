@@ -37,3 +37,32 @@ included; the floorplan stage removes ABC's buffers before placement.
 The runs that decided something are recorded on their own pages: sizing
 (synth-1 and the lane count), placed timing and the pipelining (place-1 to
 place-4), mutants and survivors, and the long model runs.
+
+3. Clock trees and global routing
+=================================
+
+The runs below continue from place-4 with ``make cts grt`` at 4 threads,
+timed at SS and FF in one session with propagated clocks. Setup and hold
+are given as slow / fast. The hold buffers are those added at CTS.
+
+========= ========== ========== ============== ============ ======== ===== =================
+Run       RTL        Stage      Setup WNS (ps) Hold (ps)    Overflow DRC   Hold buffers
+========= ========== ========== ============== ============ ======== ===== =================
+cts-1     d9ce873    cts        -72.6 / +159.8 +13.2 / -6.4 --       --    8,043
+cts-3     d9ce873    cts        -74.3 / +159.3 +13.7 / -7.6 --       --    4,986
+cts-4     d9ce873    cts        -74.6 / +158.8 +14.2 / -7.5 --       --    5,116
+grt-2     d9ce873    global rt. -33.7 / +195.8 +38.4 / +12.1 0       --    5,116 + 388
+========= ========== ========== ============== ============ ======== ===== =================
+
+Run cts-1 hung the SRAM clock pins on the nearest leaf of the register
+tree. Runs cts-3 and cts-4 give each SRAM its own buffer, fed from the
+ungated tree net whose latency at the pin lies closest to the mean of the
+registers within 40 um, which cut the hold buffers from 8,043 to about
+5,000 and the core_clk spread at SS from 231 to 160 ps. BUFx16f was kept
+over BUFx12 for the tree (mean register latency 374 against 411 ps, skew
+208 against 213 ps). After repair at global routing the core_clk paths miss
+by at most 3.4 ps (TNS of core_clk alone about -8 ps), and one path from
+``scan_in[7]`` to the ring node's scan input misses by 33.7 ps, because the
+func constraints time that input against core_clk with the clock's mean
+arrival added. Global routing has no overflow (M2 43.3%, M3 36.7%, M4
+17.2% used). Detailed routing has not been started.

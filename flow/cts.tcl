@@ -1,0 +1,238 @@
+# ==============================================================================
+# cts.tcl -- clock trees and timing repair at SS and FF
+# ==============================================================================
+
+source flow/settings.tcl
+source flow/load.tcl
+suppress_message STA 1212
+set_thread_count $threads
+
+# ------------------------------------------------------------------------------
+# Design at both corners
+# ------------------------------------------------------------------------------
+
+# The kit's FF views of XOR, XNOR and HA carry one arc more than the SS
+# views, which is dropped with warning 1111, and each macro view is read
+# once per corner (warning 1140).
+suppress_message STA 1111
+suppress_message STA 1140
+
+define_corners slow fast
+foreach corner {slow fast} kit_corner {SS FF} {
+    foreach lib [concat [liberty_files $kit_corner $place_vts] $macro_libs] { read_liberty -corner $corner $lib }
+}
+read_db $build_dir/4_place.odb
+set_parasitics
+read_constraints func
+set block [ord::get_db_block]
+
+set_dont_use $dont_use
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins
+# ------------------------------------------------------------------------------
+
+# The tree builder gives macros a branch of their own, which clocks them well
+# ahead of the registers, so their clock pins are taken off the net here and
+# joined to the register tree once it is built.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq "NULL" || ![sta::is_clock $pin]} continue
+        lappend macro_clocks [list $iterm [$iterm getNet]]
+        $iterm disconnect
+    }
+}
+if {[llength $macro_clocks] != 7} { fail "expected 7 SRAM clock pins, found [llength $macro_clocks]" }
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+# Clock wires are estimated with M5's 19 ohm/um in place of the platform's
+# 51 ohm/um, which overstates routes on the clock layers M4 to M7.
+set_wire_rc -clock -layer $cts_wire_layer
+
+# The unit clock gates stay in place and each gets its own balanced subtree.
+# The tree gets no non-default rules, to avoid the ODB-0445 stop that repair
+# after the tree can meet on them.
+clock_tree_synthesis -buf_list $cts_buffer -root_buf $cts_buffer \
+    -sink_clustering_enable -repair_clock_nets -apply_ndr none
+
+# Nets below a clock net through buffers only, so the gated branches are
+# left out, each with its depth.
+proc tree_nets {root} {
+    set found {}
+    set nets [list $root 0]
+    while {[llength $nets]} {
+        set nets [lassign $nets net depth]
+        dict set found $net $depth
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] [expr {$depth + 1}] }
+            }
+        }
+    }
+    return $found
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc slow_arrival {iterm} {
+    sta::worst_slack_cmd max
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    return [expr {1e12 * [lindex [dict values [lindex [dict values $times] 0]] 0]}]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+set dbu [$block getDbUnitsPerMicron]
+
+# Each SRAM gets a clock buffer of its own beside its clock pin, driven from
+# the net of its register tree that clocks it closest to the registers
+# within 40 um. The nearest leaf alone clocked a capture bank 150 ps after
+# its packers, because their gated branch is the only tree in its channel,
+# and hold repair then buffered every data pin. The buffer keeps the pin's
+# load and wire off the register tree.
+set buffer_master [[ord::get_db] findMaster $cts_buffer]
+set banks {}
+foreach entry $macro_clocks { dict lappend banks [[lindex $entry 0] getInst] $entry }
+dict for {inst entries} $banks {
+    lassign [lrange [[lindex $entries 0 0] getAvgXY] 1 2] x y
+    set root [lindex $entries 0 1]
+    if {![dict exists $latencies [$root getName]]} { fail "[$inst getName] is clocked by [$root getName], which is no clock" }
+    set near {}
+    dict for {pin corners} [dict get $latencies [$root getName]] {
+        set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+        lassign [[$iterm getInst] getLocation] pin_x pin_y
+        if {abs($pin_x - $x) + abs($pin_y - $y) < 40 * $dbu} { lappend near [expr {1e12 * [dict get $corners slow]}] }
+    }
+    if {![llength $near]} { fail "no register within 40 um of [$inst getName]" }
+    set target [expr {[tcl::mathop::+ {*}$near] / [llength $near]}]
+
+    # The nearest net of each depth is a candidate, and the three deepest
+    # whose drivers switch at least 20 ps, about one buffer, before the
+    # target are tried. Nets made for other SRAMs are left out.
+    set nearest {}
+    dict for {net depth} [tree_nets $root] {
+        if {[string match *_clock [$net getName]]} continue
+        set driver [net_driver $net]
+        if {$driver eq ""} continue
+        lassign [lrange [$driver getAvgXY] 1 2] net_x net_y
+        set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+        if {![dict exists $nearest $depth] || $distance < [lindex [dict get $nearest $depth] 1]} {
+            dict set nearest $depth [list $net $distance]
+        }
+    }
+    set candidates {}
+    dict for {depth candidate} $nearest {
+        if {[slow_arrival [net_driver [lindex $candidate 0]]] < $target - 20} { lappend candidates [linsert $candidate end $depth] }
+    }
+    if {![llength $candidates]} { fail "no net of [$root getName] switches before the registers near [$inst getName]" }
+
+    set buffer [odb::dbInst_create $block $buffer_master "[$inst getName]_clock_buffer"]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set macro_net [odb::dbNet_create $block "[$inst getName]_clock"]
+    $macro_net setSigType CLOCK
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isOutputSignal]} { $iterm connect $macro_net }
+        if {[$iterm isInputSignal]} { set buffer_input $iterm }
+    }
+    foreach entry $entries { [lindex $entry 0] connect $macro_net }
+
+    set best ""
+    foreach candidate [lrange $candidates end-2 end] {
+        lassign $candidate net distance depth
+        $buffer_input connect $net
+        estimate_parasitics -placement
+        set arrival [slow_arrival [lindex $entries 0 0]]
+        puts [format "cts: %s from %s (depth %d, %.1f um), %.1f ps against %.1f ps" [$inst getName] \
+            [$net getName] $depth [expr {double($distance) / $dbu}] $arrival $target]
+        if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} { set best [list $net $arrival] }
+        $buffer_input disconnect
+    }
+    $buffer_input connect [lindex $best 0]
+    puts [format "cts: %s kept on %s, %.1f ps" [$inst getName] [[lindex $best 0] getName] [lindex $best 1]]
+}
+
+# ------------------------------------------------------------------------------
+# Port budgets from the built tree
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints func
+check_constrained
+write_stage $build_dir/5_1_tree.odb
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+# As in placement, the test controls are released so that their nets are
+# buffered too.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+tee -quiet -variable text {check_placement -verbose}
+puts $text
+if {[regexp -nocase {violation|error} $text]} { fail "placement is not legal" }
+
+write_stage $build_dir/5_cts.odb
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+set report $build_dir/reports/cts_timing.txt
+file mkdir [file dirname $report]
+set channel [open $report w]
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts $channel [format "%-5s setup wns %8.1f ps  tns %10.1f ps  hold wns %8.1f ps" $corner \
+        [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
+        [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+        [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
+}
+foreach corner {slow fast} {
+    foreach clock {core_clk ring_clk} {
+        puts $channel [format "%-5s %-8s mean register latency %6.1f ps" $corner $clock [mean_clock_arrival $clock $corner]]
+    }
+}
+set hold_buffers [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] hold*]]
+puts $channel "hold buffers $hold_buffers"
+close $channel
+
+foreach corner {slow fast} {
+    report_clock_latency -scenes $corner -digits 1 >> $report
+    report_clock_skew -setup -scenes $corner -digits 1 >> $report
+    report_clock_skew -hold -scenes $corner -digits 1 >> $report
+}
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+puts [exec cat $report]
+report_design_area
