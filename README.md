@@ -52,8 +52,11 @@ Open:
 - Two mutants of the draw over all modules and three of the control draw
   survive; four are judged unreachable by a short test and one is not yet
   analysed (runs, mutants and survivors).
-- Clock trees, routing, GDS and a full sign-off run are not done, so the
-  design is not signed off.
+- Clock trees and global routing run outside CI (`make cts grt`): at global
+  route setup misses by 3.4 ps on core_clk paths and by 33.7 ps on one
+  scan-input path, FF hold is +12.1 ps and there is no overflow (runs,
+  run grt-2). Detailed routing, GDS and a full sign-off run are not done,
+  so the design is not signed off.
 
 ## Tools
 
@@ -75,5 +78,6 @@ an illegal macro or an unconnected supply), `signoff run --early` on the
 placed database, and the floorplan check.
 
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`,
-`make cases` (regenerates tests/cases from the model) and
-`make long-model-runs` (the long runs, outside CI).
+`make cts`, `make grt`, `make scan-flush` (shifts a pattern through the
+eight chains of the placed netlist), `make cases` (regenerates tests/cases
+from the model) and `make long-model-runs` (the long runs, outside CI).
