@@ -4,7 +4,7 @@
 
 kind   = "block"
 kit    = "asap7"
-cells  = 96000                      # ceiling: twice the planned 48,000
+cells  = 96000                      # synthesis bar at 1.5 times: 144,000
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -91,3 +91,19 @@ max    = 200
 [[goal]]
 figure = "macro_area_um2"
 min    = 4775
+
+# outline fixed at the RTL freeze: 54% starting utilization at about 2:1
+[[goal]]
+figure = "die_area_um2"
+min    = 33032.0
+max    = 33033.0
+
+[[goal]]
+figure = "die_width_um"
+min    = 254.87
+max    = 254.89
+
+[[goal]]
+figure = "die_height_um"
+min    = 129.59
+max    = 129.61
