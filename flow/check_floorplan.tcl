@@ -46,6 +46,10 @@ judge [expr {$now < 0.70}] "placed utilization" [format "%.1f%% of the core, cel
 set width  [um [$core dx]]
 set height [um [$core dy]]
 judge [expr {abs($width / $height - 2.0) < 0.1}] "outline" [format "core %.2f x %.2f um, long edge south" $width $height]
+judge [expr {abs($width - $core_width) < 1e-3 && abs($height - $core_height) < 1e-3 && abs([um [$core xMin]] - $core_margin) < 1e-3 && abs([um [$core yMin]] - $core_margin) < 1e-3}] \
+    "core of the freeze" [format "%.2f x %.2f um at %.2f %.2f, fixed %.2f x %.2f um" $width $height [um [$core xMin]] [um [$core yMin]] $core_width $core_height]
+judge [expr {[$die xMin] == 0 && [$die yMin] == 0 && abs([um [$die dx]] - $die_width) < 1e-3 && abs([um [$die dy]] - $die_height) < 1e-3}] \
+    "die of the freeze" [format "%.2f x %.2f um, fixed %.2f x %.2f um" [um [$die dx]] [um [$die dy]] $die_width $die_height]
 
 # ------------------------------------------------------------------------------
 # Macros

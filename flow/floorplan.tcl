@@ -33,21 +33,18 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Core sides are multiples of 2.16 um, which is 8 rows and 45 M4 tracks, so
-# that macros flush with the north edge have their pins on track.
-set grid        2.16
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {$grid * round(sqrt($core_area * $aspect) / $grid)}]
-set core_width  [expr {$grid * round($core_area / $core_height / $grid)}]
-set margin      $grid
-set die_width   [expr {$core_width + 2 * $margin}]
-set die_height  [expr {$core_height + 2 * $margin}]
+set margin   $core_margin
+set starting [expr {($cell_area + $macro_area) / $core_width / $core_height}]
 
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, at %.0f%% a core of %.1f um2" \
-    $cell_area $macro_area [expr {100 * $utilization}] $core_area]
-puts [format "floorplan: core %.2f x %.2f um (%.1f um2, %.1f%%), die %.2f x %.2f um" \
-    $core_width $core_height [expr {$core_width * $core_height}] \
-    [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}] $die_width $die_height]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
+puts [format "floorplan: core %.2f x %.2f um (%.1f um2), die %.2f x %.2f um, starting utilization %.1f%%" \
+    $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height [expr {100 * $starting}]]
+if {abs($die_width - $core_width - 2 * $margin) > 1e-6 || abs($die_height - $core_height - 2 * $margin) > 1e-6} {
+    fail "die and core differ from the margin of $margin um"
+}
+if {abs($starting - $utilization) > 0.01} {
+    fail [format "starting utilization %.1f%% lies more than one point from %.0f%%" [expr {100 * $starting}] [expr {100 * $utilization}]]
+}
 
 # Each tie cell drives one pin. This comes before the buffers are removed,
 # since one tie can feed buffers to several ports.
@@ -69,8 +66,7 @@ initialize_floorplan -site $site \
     -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
-odb::dbDoubleProperty_create [ord::get_db_block] starting_utilization \
-    [expr {($cell_area + $macro_area) / $core_width / $core_height}]
+odb::dbDoubleProperty_create [ord::get_db_block] starting_utilization $starting
 
 set core_left  $margin
 set core_right [expr {$margin + $core_width}]

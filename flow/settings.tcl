@@ -58,8 +58,15 @@ set abc_load_ff  3.898
 
 set place_vts      {R L SL}
 set site           asap7sc7p5t
+
+# Outline of the RTL freeze, in um. The floorplan fails if the starting
+# utilization lies more than one point from the target.
 set utilization    0.54
-set aspect         0.5
+set core_width     250.56
+set core_height    125.28
+set core_margin    2.16
+set die_width      254.88
+set die_height     129.60
 set macro_halo     2.0
 set channel_width  20.0
 set matrix_channel 20.0
