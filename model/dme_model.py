@@ -195,6 +195,8 @@ class State:
     skipped: bool = False
     flat: bool = False
     count: int = 0
+    v: tuple = ((0, 0),) * TERMS
+    warmup: int = 0
 
 
 def restart(s, init_delay, options=PROTECTED):
@@ -226,6 +228,21 @@ def delay_derivative(w, g):
     for (w_re, w_im), (g_re, g_im) in zip(w[6:], g):
         d_re += w_re * g_re + w_im * g_im
         d_im += w_re * g_im - w_im * g_re
+    d24 = (rnd_sat(d_re, 15, 24), rnd_sat(d_im, 15, 24))
+    d16 = (rnd_sat(d_re, 20, 16), rnd_sat(d_im, 20, 16))
+    return d24, d16
+
+
+def derivative_residual(w, v, g, phi, first):
+    # D less its running fit v over the terms first..11, both at LSB 2^-35
+    d_re = 0
+    d_im = 0
+    for (w_re, w_im), (g_re, g_im) in zip(w[6:], g):
+        d_re += w_re * g_re + w_im * g_im
+        d_im += w_re * g_im - w_im * g_re
+    for (v_re, v_im), (p_re, p_im) in zip(v[first:], phi[first:]):
+        d_re -= v_re * p_re + v_im * p_im
+        d_im -= v_re * p_im - v_im * p_re
     d24 = (rnd_sat(d_re, 15, 24), rnd_sat(d_im, 15, 24))
     d16 = (rnd_sat(d_re, 20, 16), rnd_sat(d_im, 20, 16))
     return d24, d16
@@ -357,11 +374,15 @@ class Trace:
     k: tuple = None
 
 
-def update(state, terms, m, options=PROTECTED, trace=None):
+def update(state, terms, m, options=PROTECTED, trace=None, residual=0):
     phi = terms.phi
     e = a_priori_error(state.w, phi, terms.y)
 
-    d24, d16 = delay_derivative(state.w, terms.g)
+    first = TERMS - residual
+    if residual:
+        d24, d16 = derivative_residual(state.w, state.v, terms.g, phi, first)
+    else:
+        d24, d16 = delay_derivative(state.w, terms.g)
     G = state.G + e[0] * d24[0] + e[1] * d24[1]
     C = state.C + d24[0] * d16[0] + d24[1] * d16[1]
 
@@ -375,11 +396,14 @@ def update(state, terms, m, options=PROTECTED, trace=None):
     P = matrix_update(state.P, k, pi16, E, m, state.hold, options)
     hold = hold_after(P, options)
     w = coefficient_update(state.w, k, e)
+    v = state.v
+    if residual:
+        v = v[:first] + coefficient_update(v[first:], k[first:], d16)
 
     if trace is not None:
         trace.e, trace.d24, trace.d16, trace.pi = e, d24, d16, pi
         trace.A, trace.R, trace.L, trace.E, trace.pi16, trace.k = A, R, L, E, pi16, k
-    return replace(state, P=P, w=w, hold=hold, G=G, C=C)
+    return replace(state, P=P, w=w, v=v, hold=hold, G=G, C=C)
 
 
 # =============================================================================
@@ -405,6 +429,12 @@ class Config:
     mark_window: int = MARK_WINDOW_RESET
     energy_min: int = ENERGY_MIN_RESET
     curv_floor: int = CURV_FLOOR_RESET
+
+    # Delay unit trials, off in the design. delay_warmup holds the Newton step
+    # for that many adapted snapshots after a restart. delay_residual fits D
+    # on the last 6 or all 12 terms with the RLS gain and steps on the rest.
+    delay_warmup: int = 0
+    delay_residual: int = 0
 
     @property
     def m(self):
@@ -481,20 +511,26 @@ def snapshot(state, main, peak, obs, config, options=PROTECTED, observer=None):
     for n in UPDATE_POINTS:
         terms = basis_terms(frames, n, state.tau)
         trace = Trace() if observer is not None else None
-        state = update(state, terms, m, options, trace)
+        state = update(state, terms, m, options, trace, config.delay_residual)
         if observer is not None:
             observer(n, terms, state, trace)
 
     # Newton step
     step = newton_step(state.G, state.C, config.curvature_floor)
+    flat = step is None
+    warmup = state.warmup
+    if warmup < config.delay_warmup:
+        step = None
+        flat = False
+        warmup += 1
     tau = state.tau
     if step is not None:
         tau = max(0, min(TAU_MAX, tau + step))
-    state = replace(state, tau=tau, skipped=False, flat=step is None,
+    state = replace(state, tau=tau, skipped=False, flat=flat, warmup=warmup,
                     count=(state.count + 1) & 0xFFFF)
     result = SnapshotResult(
         adapted=True, stepped=step is not None, hold=state.hold, skipped=False,
-        flat=step is None, w=state.w, tau=tau,
+        flat=flat, w=state.w, tau=tau,
         energy_main=energy_main, energy_peak=energy_peak,
         G=state.G, C=state.C, step=step)
     return state, result

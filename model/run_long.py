@@ -8,7 +8,11 @@ import math
 import os
 import sys
 
-import numpy as np
+# One BLAS thread per process, because the delay studies run a process pool.
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
+os.environ.setdefault("OMP_NUM_THREADS", "1")
+
+import numpy as np  # noqa: E402
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -352,14 +356,182 @@ def offsets(report, seed):
     report.table(("offset (samples)", "offset (LSB)", "step 0", "step 1", "tau"), rows)
 
 
+# =============================================================================
+# Delay convergence over seeds, bandwidths, m and offsets
+# =============================================================================
+
+GRID_BANDS = (0.35, 0.20)
+GRID_OFFSETS = (-0.5, -0.25, -0.1, 0.0, 0.1, 0.25, 0.5)
+
+
+def held_zero(scene, snapshots=4):
+    # Zero of the Newton step with w held at the true coefficients, found by
+    # two secant passes on the summed G and C of the first snapshots.
+    frames = [scene.snapshot(index) for index in range(snapshots)]
+    held = tuple((round(c.real * (1 << 20)), round(c.imag * (1 << 20))) for c in scene.coefficients)
+    tau = round(scene.delay * 1024)
+    for _ in range(2):
+        G = 0
+        C = 0
+        for snapshot_frames in frames:
+            for n in dme.UPDATE_POINTS:
+                terms = dme.basis_terms(snapshot_frames, n, tau)
+                e = dme.a_priori_error(held, terms.phi, terms.y)
+                d24, d16 = dme.delay_derivative(held, terms.g)
+                G += e[0] * d24[0] + e[1] * d24[1]
+                C += d24[0] * d16[0] + d24[1] * d16[1]
+        zero = tau + 1024 * G / C
+        tau = round(zero)
+    return zero
+
+
+def fitted_cost(frames, tau, curvature=False):
+    rows = []
+    slopes = []
+    targets = []
+    for snapshot_frames in frames:
+        for n in dme.UPDATE_POINTS:
+            terms = dme.basis_terms(snapshot_frames, n, tau)
+            rows.append([complex(re, im) for re, im in terms.phi])
+            slopes.append([complex(re, im) for re, im in terms.g])
+            targets.append(complex(*terms.y))
+    phi = np.array(rows) / 32768.0
+    y = np.array(targets) / 32768.0
+    fit = np.linalg.lstsq(phi, y, rcond=None)[0]
+    residual = y - phi @ fit
+    coefficients = [(round(c.real * (1 << 20)), round(-c.imag * (1 << 20))) for c in fit]
+    if not curvature:
+        return float(np.vdot(residual, residual).real), tuple(coefficients)
+
+    # Share of C that the 12 terms cannot absorb
+    derivative = (np.array(slopes) / 32768.0) @ fit[6:]
+    outside = derivative - phi @ np.linalg.lstsq(phi, derivative, rcond=None)[0]
+    return float(np.vdot(outside, outside).real / np.vdot(derivative, derivative).real)
+
+
+def optimum_reference(job):
+    # Least-squares optimum of the 12 terms over tau, in floating point.
+    seed, band, offset = job
+    scene = modulated(seed, dme.INIT_DELAY_RESET / 1024 + offset, band=band)
+    frames = [scene.snapshot(index) for index in range(4)]
+    true = scene.delay * 1024
+    centre = round(true)
+    costs = {}
+
+    def cost(tau):
+        tau = max(0, min(dme.TAU_MAX, tau))
+        if tau not in costs:
+            costs[tau] = fitted_cost(frames, tau)
+        return costs[tau][0]
+
+    best = min(range(centre - 256, centre + 385, 32), key=cost)
+    best = min(range(best - 32, best + 33, 4), key=cost)
+    low, middle, high = cost(best - 4), cost(best), cost(best + 4)
+    curvature = low - 2 * middle + high
+    optimum = best + (2 * (low - high) / curvature if curvature > 0 else 0)
+    at_true = coefficient_error_db(fitted_cost(frames, centre)[1], scene.coefficients)
+    at_optimum = coefficient_error_db(costs[best][1], scene.coefficients)
+    share = fitted_cost(frames, centre, curvature=True)
+    return job, held_zero(scene) - true, optimum - true, at_true, at_optimum, share
+
+
+def grid_case(job):
+    seed, band, m, offset, snapshots, trial = job
+    scene = modulated(seed, dme.INIT_DELAY_RESET / 1024 + offset, band=band)
+    estimator = dme.Estimator(dme.Config(lambda_exp=m, **trial))
+    for index in range(snapshots):
+        result = estimator.run(*scene.snapshot(index))
+    return job, result.tau - scene.delay * 1024, coefficient_error_db(result.w, scene.coefficients)
+
+
+def delay_grid(report, seed, snapshots, trial, jobs):
+    import multiprocessing
+    import time
+
+    seeds = (seed, seed + 10, seed + 20)
+    started = time.time()
+    references = [(s, band, offset) for s in seeds for band in GRID_BANDS for offset in GRID_OFFSETS]
+    cases = [(s, band, m, offset, snapshots, trial)
+             for s in seeds for band in GRID_BANDS for m in (6, 12) for offset in GRID_OFFSETS]
+    with multiprocessing.Pool(jobs) as pool:
+        bias = {outcome[0]: outcome[1:3] for outcome in pool.map(optimum_reference, references)}
+        outcomes = pool.map(grid_case, cases)
+
+    trial_text = ", ".join(f"{key} = {value}" for key, value in trial.items()) or "design default"
+    report.say(f"Delay grid after {snapshots} snapshots ({trial_text}), seeds {list(seeds)}, "
+               f"INIT_DELAY {dme.INIT_DELAY_RESET}, pass at |tau - true - bias| <= 4 LSB "
+               f"and w error <= -30 dB")
+    report.say()
+    rows = []
+    groups = {}
+    failed = 0
+    for (s, band, m, offset, _, _), error, w_error in outcomes:
+        reference, optimum = bias[(s, band, offset)]
+        miss = error - reference
+        passed = abs(miss) <= 4.0 and w_error <= -30.0
+        failed += not passed
+        groups.setdefault((band, m), []).append((miss, s, offset, w_error, passed, error - optimum))
+        rows.append((s, f"{band:.2f}", m, f"{offset:+.2f}", figure(error, 1), figure(reference, 1),
+                     figure(miss, 1), figure(w_error, 1), "pass" if passed else "FAIL",
+                     figure(optimum, 1), figure(error - optimum, 1)))
+    report.table(("seed", "band", "m", "offset", "tau - true", "bias", "miss", "w err dB", "result",
+                  "LS optimum", "miss LS"), rows)
+    summary = []
+    for (band, m), group in sorted(groups.items(), reverse=True):
+        miss, s, offset = max(group, key=lambda item: abs(item[0]))[:3]
+        summary.append((f"{band:.2f}", m, figure(miss, 1), s, f"{offset:+.2f}",
+                        figure(max(item[3] for item in group), 1),
+                        sum(not item[4] for item in group),
+                        figure(max((item[5] for item in group), key=abs), 1)))
+    report.say("Worst case per bandwidth and m")
+    report.say()
+    report.table(("band", "m", "worst miss", "seed", "offset", "worst w err dB", "fails of 21",
+                  "worst miss LS"), summary)
+    report.check("delay grid", failed == 0,
+                 f"{failed} of {len(outcomes)} cases fail, {time.time() - started:.0f} s with {jobs} processes")
+
+
+def delay_optimum(report, seed, jobs):
+    import multiprocessing
+
+    seeds = (seed, seed + 10, seed + 20)
+    references = [(s, band, offset) for s in seeds for band in GRID_BANDS for offset in GRID_OFFSETS]
+    with multiprocessing.Pool(jobs) as pool:
+        outcomes = pool.map(optimum_reference, references)
+    rows = []
+    for (s, band, offset), bias, optimum, at_true, at_optimum, share in outcomes:
+        rows.append((s, f"{band:.2f}", f"{offset:+.2f}", figure(bias, 1), figure(optimum, 1),
+                     figure(at_true, 1), figure(at_optimum, 1), figure(share, 3)))
+    report.say("Floating-point least squares of the 12 terms over 4 snapshots against tau, "
+               "with the held-w zero for comparison")
+    report.say()
+    report.table(("seed", "band", "offset", "held-w zero - true", "LS optimum - true",
+                  "LS w err at true dB", "LS w err at optimum dB", "C outside terms / C"), rows)
+
+    taus = (1024, 1088, 1152, 1280, 1408, 1536, 1600, 1648, 1700)
+    rows = []
+    for band in GRID_BANDS:
+        scene = modulated(seed, dme.INIT_DELAY_RESET / 1024 + 0.5, band=band)
+        frames = [scene.snapshot(index) for index in range(4)]
+        rows.append([f"{band:.2f}"] + [f"{fitted_cost(frames, tau)[0]:.2e}" for tau in taus])
+    report.say(f"Least-squares residual energy against tau, seed {seed}, true delay 1536 LSB")
+    report.say()
+    report.table(["band"] + [str(tau) for tau in taus], rows)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Long model runs of the estimator protections.")
     parser.add_argument("--study", default="all",
-                        choices=("all", "convergence", "gradient", "offsets", "idle", "tone", "guard", "hermitian"))
+                        choices=("all", "convergence", "gradient", "offsets", "idle", "tone", "guard", "hermitian",
+                                 "delay_grid", "delay_optimum"))
     parser.add_argument("--snapshots", type=int, default=24, help="snapshots per convergence run")
     parser.add_argument("--seed", type=int, default=101)
     parser.add_argument("--offset", type=float, default=0.03, help="true delay offset in samples")
     parser.add_argument("--out", help="also write the report to this file")
+    parser.add_argument("--jobs", type=int, default=3, help="processes of the delay grid")
+    parser.add_argument("--delay-warmup", type=int, default=0, help="trial: snapshots without a step")
+    parser.add_argument("--delay-residual", type=int, default=0, choices=(0, 6, 12),
+                        help="trial: terms on which D is fitted")
     arguments = parser.parse_args()
     report = Report(arguments.out)
     study = arguments.study
@@ -380,6 +552,16 @@ def main():
     if study in ("all", "hermitian"):
         for m, snapshots in ((6, 40), (10, 100)):
             hermitian(report, arguments.seed + 300, snapshots, m)
+
+    if study == "delay_grid":
+        trial = {}
+        if arguments.delay_warmup:
+            trial["delay_warmup"] = arguments.delay_warmup
+        if arguments.delay_residual:
+            trial["delay_residual"] = arguments.delay_residual
+        delay_grid(report, arguments.seed, arguments.snapshots, trial, arguments.jobs)
+    if study == "delay_optimum":
+        delay_optimum(report, arguments.seed, arguments.jobs)
 
     report.say(f"{len(report.failures)} checks failed: {', '.join(report.failures) or 'none'}")
     report.save()
