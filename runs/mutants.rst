@@ -20,10 +20,14 @@ RTL and bench                             All modules Control
 first bench, RTL before the pipelining    26 of 30    17 of 20
 pipelined RTL (d9ce873), first bench      26 of 30    17 of 20
 pipelined RTL, bench with the new tests   28 of 30    17 of 20
+same, with the bank collision check       28 of 30    17 of 20
 ========================================= =========== ============
 
 The pipelining moved one mutant of the draw into the lane's update tree, so
-the survivor lists of the first two rows differ in one entry.
+the survivor lists of the first two rows differ in one entry. The last row
+was run with ``--only lock,design,bench,mutants`` on the working checkout,
+after the matrix bank model gained its collision check. It draws the same
+mutants and leaves the same five survivors.
 
 2. Survivors
 ============
@@ -36,7 +40,7 @@ and a check of UPDATE_CYCLES after every snapshot against the measured
 adaptation time. They catch the Farrow saturation constant and the inverted
 ``oldest`` pointer of the update counter. The survivors that remain are
 listed below with the reason, which rests on reading the RTL and on the
-bench runs, not on a proof.
+bench runs, not on a proof, except for the lane mutant at the end.
 
 ================================================ =====================================================
 Mutant                                           Reason no short test sees it
@@ -50,5 +54,25 @@ lamballe_dme: reset term of lane 1's gate enable an active lane gets the edge on
                                                  falls with reset low, and an idle lane holds nothing
 dme_delay: STEP_PREPARE match inverted           the remainder registers already hold their final
                                                  values in the idle cycles the mutant reloads
-dme_lane:146 carry bit of the update tree        drawn after the pipelining and not yet analysed
+dme_lane:146 carry bit 28 of the update tree     equivalent at the ports for m from 6 to 12,
+                                                 see below
 ================================================ =====================================================
+
+The lane mutant drops the ``x & y`` term from bit 28 of the carry in the
+first carry-save adder of the forgetting factor, whose inputs are the
+difference ``x``, ``x >>> m`` and ``x >>> 2m``. The carry changes only when
+bit 28 of the first two is set and bit 28 of the third is clear. Because
+the sequencer limits m to 6 to 12, bit 28 of ``x >>> 2m`` is the sign of
+``x``, so ``x`` must be positive with bit 28 + m set, which is at least
+2^34. The sum is then far above the symmetric limit, and the entry is
+written at the limit with or without the lost 2^29. No test can catch the
+mutant, so none was added.
+
+This was checked with a SAT proof (Yosys ``sat``) on a scratch copy of the
+lane that carries both adders side by side. The last three update stages
+start from a free state with the shift registers set for one m, and the two
+entries are compared. No difference was found for m from 3 to 12, and a
+counterexample was found for m of 1 and 2, which the limit excludes
+(entry 0x879E0609 against 0x80000081 at m = 1). The scratch copy and the
+proof script are not kept in the repository, so the proof is not rerun by
+any target.

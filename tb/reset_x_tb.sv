@@ -7,8 +7,13 @@ module reset_x_tb;
 
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
-  logic core_rst_n = 1'b1;
-  logic ring_rst_n = 1'b1;
+
+  // Both resets are asserted from time zero. Started high, the
+  // synchronizers shift the idle level in and release the core domain for
+  // one edge at 4.5 ns with its state unknown, which fires the RTL
+  // assertions before any reset has acted.
+  logic core_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
 
   wire        s_main_tready;
   wire        s_peak_tready;
@@ -71,8 +76,11 @@ module reset_x_tb;
   wire [16:0] control = {s_main_tready, s_peak_tready, s_obs_tready, m_coef_valid, m_delay_valid,
                          ring_out_strobe, scan_out, m_coef_index};
 
-  bit checking = 1'b0;
-  int bad = 0;
+  // Only the cycles after both resets end are judged.
+  bit  checking = 1'b0;
+  int  bad = 0;
+  int  judged = 0;
+  real release_ns = 0.0;
 
   // Forcing an output unknown shows that the check can fail.
   initial begin
@@ -83,6 +91,8 @@ module reset_x_tb;
   end
 
   always @(negedge core_clk) begin
+    if (checking)
+      judged = judged + 1;
     if (checking && ^control === 1'bx) begin
       bad = bad + 1;
       if (bad <= 10)
@@ -97,14 +107,14 @@ module reset_x_tb;
   // ==========================================================================
 
   initial begin
-    #3.2;
-    core_rst_n = 1'b0;
-    ring_rst_n = 1'b0;
-    #100.0;
+    #103.2;
     core_rst_n = 1'b1;
     ring_rst_n = 1'b1;
+    release_ns = $realtime;
     checking = 1'b1;
     #600.0;
+    $display("RESET_X judged %0d core cycles from the end of both resets at %0.1f ns, %0d with an unknown control output",
+             judged, release_ns, bad);
     if (bad == 0) begin
       $display("RESET_X PASS");
     end else begin

@@ -5,7 +5,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-folder=build/tb/reset_x
+folder=${RESET_X_FOLDER:-build/tb/reset_x}
 mkdir -p "$folder"
 
 fail() {
@@ -26,10 +26,8 @@ cat "$folder/run.log"
 last=$(grep "^RESET_X" "$folder/run.log" | tail -1)
 [ "$last" = "RESET_X PASS" ] || fail "no pass line from the simulation"
 
-# Assertions that fire before the resets end see unknown state and are not
-# judged. The bench releases both resets at 103.2 ns.
-late=$(awk '/^ERROR:/ { message = $0 } /Time: [0-9]+/ && message != "" {
-         split($0, field, "Time: "); split(field[2], value, " ");
-         if (value[1] + 0 > 103200) print message; message = "" }' "$folder/run.log" | head -5)
-[ -z "$late" ] || fail "an assertion fired after the resets ended: $late"
+# The bench holds both resets from time zero, so no assertion may fire at
+# any time, before or after their release.
+messages=$(grep -E "^(ERROR|FATAL):" "$folder/run.log" | head -5)
+[ -z "$messages" ] || fail "assertion messages in the run: $messages"
 echo "RESET_X PASS"

@@ -28,6 +28,25 @@ module fakeregfile_128x64 (
     end
   end
 
+  // Port collision
+  // The design must never read and write one word in the same cycle, since
+  // the read would return X. The check arms after eight cycles with both
+  // ports idle, which every core reset gives, so that a random start before
+  // reset is not judged. The error fails the testbench run.
+  // The scan flush shifts random words through the port registers, so it
+  // turns the check off with +no_collision_check.
+  integer idle_cycles = 0;
+  reg     collision_check = 1'b1;
+
+  initial if ($test$plusargs("no_collision_check")) collision_check = 1'b0;
+
+  always @(posedge rclk) begin
+    if (collision_check && idle_cycles >= 8 && ren_in === 1'b1 && wen_in === 1'b1 && raddr_in === waddr_in)
+      $error("fakeregfile_128x64: word %0d read and written in one cycle", raddr_in);
+    if (idle_cycles < 8)
+      idle_cycles <= (ren_in === 1'b0 && wen_in === 1'b0) ? idle_cycles + 1 : 0;
+  end
+
   // Write port
   always @(posedge wclk) begin
     if (wen_in)

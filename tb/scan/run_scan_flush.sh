@@ -67,7 +67,7 @@ iverilog -g2012 -o "$folder/scan_flush.vvp" -s scan_flush_tb "$netlist" "$folder
   "$kit/verilog/stdcell/empty.v" $models tb/scan/scan_flush_tb.sv > "$folder/build.log" 2>&1 \
   || { tail -n 20 "$folder/build.log"; fail "iverilog did not build the bench"; }
 
-timeout 480 vvp -n "$folder/scan_flush.vvp" $(cat "$folder/chains.args") > "$folder/run.log" 2>&1
+timeout 480 vvp -n "$folder/scan_flush.vvp" $(cat "$folder/chains.args") +no_collision_check > "$folder/run.log" 2>&1
 status=$?
 cat "$folder/run.log"
 [ $status -eq 124 ] && fail "the simulation timed out"
