@@ -680,6 +680,32 @@ basis generator, the lanes, the gain unit and the delay unit, and each
 gate's enable includes its domain's reset. The ``ring_clk`` tree stays near
 the west edge.
 
+The builder balances each gate's subtree to its own leaves only, which left
+the basis generator's branch one stage short of the others. After the tree
+is built, a gate whose registers are clocked more than 10 ps before the
+latest branch gets a delay buffer ahead of its clock pin, sized by
+measurement. The scan chains are stitched within clock branches, so that a
+shift hop crosses between branches only where a chain must change branch.
+
+The skew budget applies to pairs of ``core_clk`` registers joined by a
+timing path, as the capture clock arrival minus the launch clock arrival
+in either direction. It is measured over the four worst setup and the four
+worst hold paths into every ``core_clk`` endpoint. The tree may take 8% of the period at SS, which
+leaves 890 ps of the 1,000 ps period for the register, the logic and the
+30 ps setup uncertainty. The skew of a tree scales with its insertion delay,
+which at FF is 0.56 of that at SS (199 ps against 356 ps in run
+signoff-1), so the budget at FF is 45 ps. A direct register-to-register hop
+at FF stands 22 ps of skew without hold buffers (35.7 ps of clock to output
+against 5.3 ps of hold time and the 8 ps hold uncertainty), so hold repair
+covers the rest.
+
+====== ============= =========================================
+Corner Budget (ps)   Measured on the final layout by
+====== ============= =========================================
+SS     80            ``flow/clock_skew.tcl``, in ``make signoff``
+FF     45            ``flow/clock_skew.tcl``, in ``make signoff``
+====== ============= =========================================
+
 Registers and clock buffers are RVT. Synthesis maps to RVT and LVT, and
 repair may use SLVT. The leakage-recovery step later brings SLVT to at most
 28% of the cells and RVT to at least 35%.

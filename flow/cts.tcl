@@ -97,6 +97,94 @@ proc slow_arrival {iterm} {
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Gated branches against the free tree
+# ------------------------------------------------------------------------------
+
+# The builder leaves the basis generator's branch one stage short of the
+# others (seven stages from the pin against eight or nine), so its registers
+# are clocked about 35 ps early at SS. Each branch whose mean register
+# latency lies more than 10 ps before the latest branch gets a delay buffer
+# ahead of its gate's CLK pin, of the size whose measured mean comes closest.
+set register_clocks {}
+foreach pin [sta::all_registers -clock_pins] { dict set register_clocks [lindex [sta::sta_to_db_pin $pin] 0] 1 }
+
+proc branch_mean {net} {
+    global register_clocks
+    set times {}
+    foreach branch_net [dict keys [tree_nets $net]] {
+        foreach iterm [$branch_net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+            if {![dict exists $register_clocks $iterm]} continue
+            lappend times [slow_arrival $iterm]
+        }
+    }
+    if {![llength $times]} { return "" }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc gate_pins {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { set output $iterm }
+        if {[[$iterm getMTerm] getName] eq "CLK"} { set clock $iterm }
+    }
+    return [list $clock $output]
+}
+
+set gates [lmap inst [$block getInsts] { expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]} }]
+set free_mean [branch_mean [[$block findBTerm core_clk] getNet]]
+set target $free_mean
+set branch_means {}
+foreach gate $gates {
+    set mean [branch_mean [[lindex [gate_pins $gate] 1] getNet]]
+    if {$mean eq ""} { fail "no register below [$gate getName]" }
+    dict set branch_means $gate $mean
+    set target [expr {max($target, $mean)}]
+    puts [format "cts: branch %s %.1f ps, free tree %.1f ps" [$gate getName] $mean $free_mean]
+}
+
+set delay_masters {BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+foreach gate $gates {
+    set mean [dict get $branch_means $gate]
+    if {$mean > $target - 10} continue
+    lassign [gate_pins $gate] gate_clock gate_output
+    set feed [$gate_clock getNet]
+    lassign [$gate getLocation] x y
+
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $delay_masters 0]] "[$gate getName]_clock_delay"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set delay_net [odb::dbNet_create $block "[$gate getName]_delayed_clock"]
+    $delay_net setSigType CLOCK
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isOutputSignal]} { $iterm connect $delay_net }
+        if {[$iterm isInputSignal]} { $iterm connect $feed }
+    }
+    $gate_clock disconnect
+    $gate_clock connect $delay_net
+
+    set best [list "" $mean]
+    foreach master $delay_masters {
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+        estimate_parasitics -placement
+        set trial [branch_mean [$gate_output getNet]]
+        puts [format "cts: %s behind %s, %.1f ps against %.1f ps" [$gate getName] $master $trial $target]
+        if {abs($trial - $target) < abs([lindex $best 1] - $target)} { set best [list $master $trial] }
+    }
+    if {[lindex $best 0] eq ""} {
+        $gate_clock disconnect
+        $gate_clock connect $feed
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $delay_net
+        puts [format "cts: %s left as built, %.1f ps" [$gate getName] $mean]
+    } else {
+        $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+        puts [format "cts: %s kept behind %s, %.1f ps" [$gate getName] {*}$best]
+    }
+}
+estimate_parasitics -placement
 set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -122,7 +210,7 @@ dict for {inst entries} $banks {
     if {![llength $near]} { fail "no register within 40 um of [$inst getName]" }
     set target [expr {[tcl::mathop::+ {*}$near] / [llength $near]}]
 
-    # The nearest net of each depth is a candidate, and the three deepest
+    # The nearest net of each depth is a candidate, and the four deepest
     # whose drivers switch at least 20 ps, about one buffer, before the
     # target are tried. Nets made for other SRAMs are left out.
     set nearest {}
@@ -154,7 +242,7 @@ dict for {inst entries} $banks {
     foreach entry $entries { [lindex $entry 0] connect $macro_net }
 
     set best ""
-    foreach candidate [lrange $candidates end-2 end] {
+    foreach candidate [lrange $candidates end-3 end] {
         lassign $candidate net distance depth
         $buffer_input connect $net
         estimate_parasitics -placement

@@ -103,6 +103,10 @@ set port_window    30
 set setup_margin   0
 set hold_margin    15
 
+# Skew over launch and capture register pairs of core_clk on the final
+# layout, in ps, by corner (specification, clocking).
+set skew_budget    {SS 80 FF 45}
+
 # ------------------------------------------------------------------------------
 # Global routing
 # ------------------------------------------------------------------------------
@@ -117,3 +121,11 @@ set route_adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 
 set eco_setup_margin 5
 set eco_hold_margin  10
+
+# ------------------------------------------------------------------------------
+# Leakage recovery on the signed-off database
+# ------------------------------------------------------------------------------
+
+# Threshold swaps keep the ECO margins above, and a swapped cell's output
+# slew stays this far under its limit.
+set eco_vt_slew_margin 10
