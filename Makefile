@@ -47,6 +47,9 @@ EXTRACT_IN := $(BUILD_DIR)/7_route.odb flow/extract.tcl
 ECO_IN    := $(BUILD_DIR)/7_route.odb $(BUILD_DIR)/7_route.spef flow/eco.tcl flow/clock_ports.tcl $(COMMON)
 FINAL_IN  := $(BUILD_DIR)/8_eco.odb flow/final.tcl flow/settings.tcl flow/load.tcl
 GDS_IN    := $(BUILD_DIR)/9_final.def flow/stream_gds.py flow/route_image.py
+FINAL_SPEF_IN := $(BUILD_DIR)/9_final.odb flow/extract.tcl
+ECO_VT_IN := $(BUILD_DIR)/9_final.odb $(BUILD_DIR)/9_final.spef flow/eco_vt.tcl $(COMMON)
+GDS_VT_IN := $(BUILD_DIR)/10_vt.def flow/stream_gds.py flow/route_image.py
 
 # A stage runs again only when the hash of its inputs' contents differs from
 # the one stamped at its last good run; file dates are not used.
@@ -72,7 +75,7 @@ OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 # Flow
 # ------------------------------------------------------------------------------
 
-.PHONY: synth floorplan pdn place cts grt route extract eco final gds signoff early check-floorplan ci clean test-model reset-x signoff-function cases long-model-runs
+.PHONY: synth floorplan pdn place cts grt route extract eco final gds extract-final eco-vt gds-vt views signoff signoff-final signoff-vt early check-floorplan ci clean test-model reset-x signoff-function cases long-model-runs
 
 synth:
 	@test -n "$(VERILOG_FILES)" || { echo "synth: $(DESIGN_JSON) lists no files"; exit 1; }
@@ -110,6 +113,23 @@ final: eco
 gds: final
 	$(call stage,gds,$(BUILD_DIR)/9_final.gds,$(GDS_IN),$(PYTHON_EXE) flow/stream_gds.py $(BUILD_DIR)/9_final.def $(BUILD_DIR)/9_final.gds && $(PYTHON_EXE) flow/route_image.py $(BUILD_DIR)/9_final.gds $(BUILD_DIR)/route.png)
 
+# Leakage recovery: threshold swaps on the final database, timed with its
+# own extraction. Wires stay as they are, so only the GDS is streamed again.
+extract-final: gds
+	$(call stage,extract-final,$(BUILD_DIR)/9_final.spef,$(FINAL_SPEF_IN),EXTRACT_IN=$(BUILD_DIR)/9_final.odb EXTRACT_OUT=$(BUILD_DIR)/9_final.spef $(OPENROAD_RUN) flow/extract.tcl)
+
+eco-vt: extract-final
+	$(call stage,eco-vt,$(BUILD_DIR)/10_vt.odb,$(ECO_VT_IN),$(OPENROAD_RUN) flow/eco_vt.tcl)
+
+gds-vt: eco-vt
+	$(call stage,gds-vt,$(BUILD_DIR)/10_vt.gds,$(GDS_VT_IN),$(PYTHON_EXE) flow/stream_gds.py $(BUILD_DIR)/10_vt.def $(BUILD_DIR)/10_vt.gds && $(PYTHON_EXE) flow/route_image.py $(BUILD_DIR)/10_vt.gds $(BUILD_DIR)/route_vt.png)
+
+# Hand-off views of the leakage-recovered database, in build/views.
+VT_DB := $(BUILD_DIR)/10_vt.odb
+
+views: gds-vt
+	VIEWS_DB=$(VT_DB) BUILD_DIR=build/views THREADS=$(THREADS) OPENROAD=$(OPENROAD) bash flow/views.sh
+
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
@@ -128,18 +148,47 @@ scan-flush: place
 # The full sign-off of the routed level and the project's own checks of it.
 # Each part runs even when an earlier one fails, and the target fails if any
 # of them does. The SDC sets no clock-path transition limit, so there is no
-# clock slew script to run.
+# clock slew script to run. The skew is measured on the sign-off's own
+# extraction of the database.
 FINAL_DB := $(BUILD_DIR)/9_final.odb
+SIGNOFF_OUT := build/signoff/lamballe_dme
 
-signoff: gds
+# $(call skew,database,sign-off folder)
+skew = for corner in SS FF; do \
+	SKEW_CORNER=$$corner SKEW_DB=$(1) SKEW_SPEF_$$corner=$(2)/parasitics/$$corner.spef \
+	SKEW_REPORTS=$(dir $(1))reports $(OPENROAD_RUN) flow/clock_skew.tcl || status=1; done
+
+# The closed design before leakage recovery.
+signoff-final: gds
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(call skew,$(FINAL_DB),$(SIGNOFF_OUT)); \
 	bash tb/scan/run_scan_flush.sh $(FINAL_DB) || status=1; \
 	bash tb/run_reset_x.sh || status=1; \
 	VT_DB=$(FINAL_DB) $(OPENROAD_RUN) flow/vt_mix.tcl || status=1; \
 	CHECK_DB=$(FINAL_DB) $(OPENROAD_RUN) flow/check_floorplan.tcl || status=1; \
-	if [ $$status -ne 0 ]; then echo "make signoff: a part failed, see above"; fi; \
+	if [ $$status -ne 0 ]; then echo "make signoff-final: a part failed, see above"; fi; \
 	exit $$status
+
+# The block as handed over, after leakage recovery, with its views. The
+# committed LEF and Liberty are held to the rebuilt ones by the sign-off.
+VT_CONFIG := signoff/lamballe_dme_vt.toml
+VT_OUT    := build/signoff/lamballe_dme_vt
+
+signoff-vt: views
+	@status=0; \
+	$(SIGNOFF) run $(VT_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(call skew,$(VT_DB),$(VT_OUT)); \
+	SCAN_FOLDER=build/scan_vt bash tb/scan/run_scan_flush.sh $(VT_DB) || status=1; \
+	VT_DB=$(VT_DB) $(OPENROAD_RUN) flow/vt_mix.tcl || status=1; \
+	CHECK_DB=$(VT_DB) $(OPENROAD_RUN) flow/check_floorplan.tcl || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff-vt: a part failed, see above"; fi; \
+	exit $$status
+
+# Both sign-offs, then the leakage by flavour and unit before and after.
+signoff: signoff-final signoff-vt
+	$(PYTHON_EXE) flow/leakage.py --netlist $(BUILD_DIR)/10_vt.v $(SIGNOFF_OUT)/power/instances.tsv \
+		$(VT_OUT)/power/instances.tsv --out $(BUILD_DIR)/reports/leakage.txt
 
 # ------------------------------------------------------------------------------
 # Model, benches and sign-off of the function

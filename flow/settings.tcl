@@ -126,6 +126,13 @@ set eco_hold_margin  10
 # Leakage recovery on the signed-off database
 # ------------------------------------------------------------------------------
 
-# Threshold swaps keep the ECO margins above, and a swapped cell's output
-# slew stays this far under its limit.
-set eco_vt_slew_margin 10
+# Port paths read about 5 ps better with both corners in one session than
+# at sign-off, one corner at a time, so the swaps keep a wider setup margin
+# than the timing ECO. A swapped cell's output slew stays under the limit
+# by its margin.
+set eco_vt_setup_margin 10
+set eco_vt_slew_limit   320
+set eco_vt_slew_margin  10
+
+# Product mix of placed cells, in percent
+set vt_mix_limits {slvt_max 28 rvt_min 35}

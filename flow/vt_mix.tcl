@@ -52,4 +52,12 @@ puts $channel "Vt mix of $database (fill, taps and decaps excluded)"
 puts $channel [join $lines \n]
 close $channel
 puts [join $lines \n]
-puts "VT MIX DONE: $report"
+
+set slvt [expr {100.0 * [dict get $count SL] / $cells}]
+set rvt  [expr {100.0 * [dict get $count R] / $cells}]
+if {$slvt > [dict get $vt_mix_limits slvt_max] || $rvt < [dict get $vt_mix_limits rvt_min]} {
+    puts [format "VT MIX FAIL: SLVT %.1f%% (at most %s%%), RVT %.1f%% (at least %s%%), %s" \
+        $slvt [dict get $vt_mix_limits slvt_max] $rvt [dict get $vt_mix_limits rvt_min] $report]
+    exit 1
+}
+puts [format "VT MIX PASS: SLVT %.1f%%, RVT %.1f%%, %s" $slvt $rvt $report]

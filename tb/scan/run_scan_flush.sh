@@ -8,7 +8,7 @@ cd "$(dirname "$0")/../.."
 database=${1:-build/lamballe_dme/4_place.odb}
 netlist=${2:-}
 stitch_log=${SCAN_STITCH_LOG:-build/lamballe_dme/logs/place.log}
-folder=build/scan
+folder=${SCAN_FOLDER:-build/scan}
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 
 fail() {
