@@ -155,7 +155,7 @@ SIGNOFF_OUT := build/signoff/lamballe_dme
 
 # $(call skew,database,sign-off folder)
 skew = for corner in SS FF; do \
-	SKEW_CORNER=$$corner SKEW_DB=$(1) SKEW_SPEF_$$corner=$(2)/parasitics/$$corner.spef \
+	env SKEW_CORNER=$$corner SKEW_DB=$(1) SKEW_SPEF_$$corner=$(2)/parasitics/$$corner.spef \
 	SKEW_REPORTS=$(dir $(1))reports $(OPENROAD_RUN) flow/clock_skew.tcl || status=1; done
 
 # The closed design before leakage recovery.
