@@ -95,11 +95,27 @@ reason = "leakage recovery by threshold swaps on the routed block"
 # Goals
 # ------------------------------------------------------------------------------
 
-# below the 0.6777 mW of the signed-off database on the same workload
+# below the 0.6787 mW of the closed database on the same workload (run signoff-3)
 [[goal]]
 figure = "leakage_power_mw"
-max    = 0.6776
+max    = 0.6786
 
 [[goal]]
 figure = "leakage_saved_mw"
-value  = "0.677651 - leakage_power_mw"
+value  = "0.678673 - leakage_power_mw"
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/lamballe_dme.lef"
+built     = "build/views/lamballe_dme.lef"
+
+[[rebuilt]]
+committed = "views/lamballe_dme_ss.lib"
+built     = "build/views/lamballe_dme_ss.lib"
+
+[[rebuilt]]
+committed = "views/lamballe_dme_ff.lib"
+built     = "build/views/lamballe_dme_ff.lib"
