@@ -207,27 +207,27 @@ sum inside a pass can overflow, so the order of accumulation is free.
 
 The formats are listed below.
 
-=========================== ======== ======= ==========================================
-Quantity                    Width    Format  Note
-=========================== ======== ======= ==========================================
-samples x, observation y    16       Q1.15   {Q, I} in each 32-bit transfer
+=========================== ======== ============= ==========================================
+Quantity                    Width    Format        Note
+=========================== ======== ============= ==========================================
+samples x, observation y    16       Q1.15         {Q, I} in each 32-bit transfer
 basis terms phi, g          16       Q1.15
 Farrow weights W, V         16       Q2.14
-P entry as stored (P32)     32       Q8.24   exact Hermitian, 64-bit word
-P entry in the lanes (P24)  24       Q8.16   rnd(P32, 8)
-correlation pi              45       Q14.31  exact sum of 12 products
-pi for the normalizer       24       Q8.16   sat24(rnd(pi, 15))
-pi for the update (pi16)    16       block   sat16(rnd(pi, E)), one E per update
-normalizer A                45       Q14.31  unsigned, at least 2^30
-reciprocal R                24       Q1.23   unsigned, [2^22, 2^23]
+P entry as stored (P32)     32       Q8.24         exact Hermitian, 64-bit word
+P entry in the lanes (P24)  24       Q8.16         rnd(P32, 8)
+correlation pi              45       Q14.31        exact sum of 12 products
+pi for the normalizer       24       Q8.16         sat24(rnd(pi, 15))
+pi for the update (pi16)    16       block         sat16(rnd(pi, E)), one E per update
+normalizer A                45       Q14.31        unsigned, at least 2^30
+reciprocal R                24       Q1.23         unsigned, [2^22, 2^23]
 gain k                      24       Q8.16
 coefficients w              24       Q4.20
 a priori error e            16       Q1.15
 delay derivative D24 / D16  24 / 16  Q4.20 / Q1.15
 gradient G, curvature C     48       LSB 2^-35
-energy sums                 42       LSB 2^-30, unsigned
-branch delay tau            12       U2.10   unsigned, integer part 0 to 3
-=========================== ======== ======= ==========================================
+energy sums                 42       LSB 2^-30     unsigned
+branch delay tau            12       U2.10         unsigned, integer part 0 to 3
+=========================== ======== ============= ==========================================
 
 The 45-bit correlation accumulator follows the word-growth rule of the
 reference documents (Doulos, FIR filter reference model; Low-pass FIR filter
@@ -280,7 +280,7 @@ cube(z) in tau is formed from
 
     dcube(z, dz) = sat16(rnd(p dzr + q dzi, 15)) + j sat16(rnd(q dzr + r dzi, 15))
 
-which is 2 |z|^2 dz + z^2 conj(dz) before rounding. The update at sample n
+which is 2 ``|z|^2`` dz + z^2 conj(dz) before rounding. The update at sample n
 uses the terms below, where xm, xp and xo are the main, peaking and
 observation snapshots.
 

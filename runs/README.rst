@@ -52,18 +52,29 @@ The runs below continue from place-4 with ``make cts grt`` at 4 threads,
 timed at SS and FF in one session with propagated clocks. Setup and hold
 are given as slow / fast. The hold buffers are those added at CTS.
 
-========= ========== ========== ============== ============ ======== ===== =================
-Run       RTL        Stage      Setup WNS (ps) Hold (ps)    Overflow DRC   Hold buffers
-========= ========== ========== ============== ============ ======== ===== =================
-cts-1     d9ce873    cts        -72.6 / +159.8 +13.2 / -6.4 --       --    8,043
-cts-3     d9ce873    cts        -74.3 / +159.3 +13.7 / -7.6 --       --    4,986
-cts-4     d9ce873    cts        -74.6 / +158.8 +14.2 / -7.5 --       --    5,116
-grt-2     d9ce873    global rt. -33.7 / +195.8 +38.4 / +12.1 0       --    5,116 + 388
-cts-5     d9ce873    cts        -3.7 / +284.0  +31.9 / -7.5 --       --    5,292
-grt-3     d9ce873    global rt. -4.4 / +244.3  +32.4 / +12.0 0       --    5,292 + 552
-route-1   d9ce873    det. route +12.4 / +245.5 +30.1 / +8.9 --       0     5,844
-eco-1     d9ce873    ECO        +12.4 / +244.7 +25.0 / +10.1 --      0     5,855
-========= ========== ========== ============== ============ ======== ===== =================
+========= ========== ========== ============== ============== ======== ===== =================
+Run       RTL        Stage      Setup WNS (ps) Hold (ps)      Overflow DRC   Hold buffers
+========= ========== ========== ============== ============== ======== ===== =================
+cts-1     d9ce873    cts        -72.6 / +159.8 +13.2 / -6.4   --       --    8,043
+cts-3     d9ce873    cts        -74.3 / +159.3 +13.7 / -7.6   --       --    4,986
+cts-4     d9ce873    cts        -74.6 / +158.8 +14.2 / -7.5   --       --    5,116
+grt-2     d9ce873    global rt. -33.7 / +195.8 +38.4 / +12.1  0        --    5,116 + 388
+cts-5     d9ce873    cts        -3.7 / +284.0  +31.9 / -7.5   --       --    5,292
+grt-3     d9ce873    global rt. -4.4 / +244.3  +32.4 / +12.0  0        --    5,292 + 552
+route-1   d9ce873    det. route +12.4 / +245.5 +30.1 / +8.9   --       0     5,844
+eco-1     d9ce873    ECO        +12.4 / +244.7 +25.0 / +10.1  --       0     5,855
+cts-6     d9ce873    cts        -15.1 / +281.0 +27.7 / -11.1  --       --    3,750
+grt-4     d9ce873    global rt. -12.6 / +232.1 +34.0 / +14.7  0        --    3,750 + 216
+route-2   d9ce873    det. route +4.5 / +246.2  +21.9 / +5.0   --       0     3,966
+eco-2     d9ce873    ECO        +7.0 / +246.2  +22.4 / +10.4  --       0     3,969
+========= ========== ========== ============== ============== ======== ===== =================
+
+Runs cts-6 to eco-2 are the closure pass, rebuilt from a clean checkout
+on the fixed outline with the changed grid, tree stage and stitching
+(place-6 before them: -55.4 ps, TNS -4,278 ps, with ideal clocks), and
+recorded in ``runs/closure.rst``. The eco-2 row is the sign-off's timing
+of the final database (run signoff-3, SIGNOFF PASS in func and shift); its
+leakage recovery (eco-vt-1, signoff-4) is recorded in ``runs/leakage.rst``.
 
 Runs cts-5 to eco-1 are the first full pass, made with ``make route eco
 gds`` at 8 threads from place-5, and recorded in ``runs/first_pass.rst``.

@@ -162,11 +162,11 @@ At m = 12 a drive of 0.5 rms ran for 10 snapshots (seed 301), which pulls
 P_00 down to 0.016, about 1,000 LSB of the 24-bit lane operand. The drive
 then dropped by 20 dB for 40 snapshots, with the Newton step off
 (CURV_FLOOR = 0xFFFFFF) so that both variants see the same terms. The
-table below compares P_00 and the mean gain |k| with a floating-point RLS
+table below compares P_00 and the mean gain magnitude k with a floating-point RLS
 on the same terms.
 
 ======== ========== =========== =========== ================ ================
-Snapshot P_00 ideal P_00 32-bit P_00 24-bit |k|/ideal 32-bit |k|/ideal 24-bit
+Snapshot P_00 ideal P_00 32-bit P_00 24-bit k/ideal 32-bit   k/ideal 24-bit
 ======== ========== =========== =========== ================ ================
 9        0.015752   0.015752    0.014343    1.000            0.957
 10       0.016180   0.016180    0.014343    1.000            0.934

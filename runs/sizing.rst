@@ -15,25 +15,25 @@ multipliers, Kogge-Stone adders, the ABC speed script at SS, RVT first with
 LVT). The hierarchy was kept until mapping so that cells could be counted by
 unit. The counts from ``synth_cells_by_unit.txt`` are given below.
 
-=============================== ============ ======== ======
-Instance                        Module       Cells    Flops
-=============================== ============ ======== ======
-u_sequencer.u_gain              dme_gain     36,784   3,238
-u_sequencer.g_lane[0].u_lane    dme_lane     17,964   1,028
-u_sequencer.g_lane[1].u_lane    dme_lane     17,964   1,028
-u_capture                       dme_capture  9,510    796
-u_basis                         dme_basis    8,533    1,005
-u_basis.u_farrow                dme_farrow   7,775    561
-u_sequencer.u_gain.u_recip      dme_recip    6,422    240
-u_sequencer.u_delay             dme_delay    3,665    282
-u_dfe_out                       dme_dfe_out  3,316    607
-u_sequencer.u_matrix            dme_matrix   2,703    395
-u_sequencer                     dme_sequencer 1,812   118
-u_regs                          dme_regs     774      111
-u_ring_node                     dme_ring_node 424     79
-others (wrappers, synchronizers)             127      14
-Total                                        117,777  9,502
-=============================== ============ ======== ======
+================================= ============= ======== ======
+Instance                          Module        Cells    Flops
+================================= ============= ======== ======
+u_sequencer.u_gain                dme_gain      36,784   3,238
+u_sequencer.g_lane[0].u_lane      dme_lane      17,964   1,028
+u_sequencer.g_lane[1].u_lane      dme_lane      17,964   1,028
+u_capture                         dme_capture   9,510    796
+u_basis                           dme_basis     8,533    1,005
+u_basis.u_farrow                  dme_farrow    7,775    561
+u_sequencer.u_gain.u_recip        dme_recip     6,422    240
+u_sequencer.u_delay               dme_delay     3,665    282
+u_dfe_out                         dme_dfe_out   3,316    607
+u_sequencer.u_matrix              dme_matrix    2,703    395
+u_sequencer                       dme_sequencer 1,812    118
+u_regs                            dme_regs      774      111
+u_ring_node                       dme_ring_node 424      79
+others (wrappers, synchronizers)                127      14
+Total                                           117,777  9,502
+================================= ============= ======== ======
 
 The cell area was 18,674 um2, against the plan's estimate of 5,500 um2.
 The flops alone take about 2,770 um2. About 12,000 of the cells are buffers
