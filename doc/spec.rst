@@ -669,7 +669,11 @@ East   scan_en, test_mode, scan_in, scan_out
 --------------------
 
 The grid uses the M1 and M2 rails, straps on M5, M6 and M7, and straps on M8
-and M9 at the top's pitch, which carry the block's power pins. Signals use M1
+and M9 at the top's pitch, which carry the block's power pins. The M5 and
+M7 straps take the widths of the kit's wide power vias (0.216 um and
+0.288 um), so that each via bar spans its strap, and the M8 and M9 pairs
+stand 1.0 um apart. Over the memories the core straps stop at the halo and
+24 nm M5 straps, one V4 cut wide, reach the memories' M4 supply pins. Signals use M1
 to M7. Static drop is judged at 3% per rail, with 2 mW for each capture bank
 and 1.5 mW for each matrix bank.
 

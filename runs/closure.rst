@@ -33,6 +33,12 @@ cell for setup (worst slack then +7.0 ps at SS) and added 3 hold buffers
 Detailed routing converged in five passes (28,625, 3,766, 2,055, 36 and 0
 violations) to 504,343 um of wire.
 
+The sign-off of the final database (run signoff-3, within ``make -j2
+signoff-final views``) gave SIGNOFF PASS in func and shift with 29 checks
+passed and 5 not applicable, and the project's scan flush, reset
+simulation, Vt mix and floorplan check passed. A repeat with ``--record``
+(signoff-6) passed 28 checks and wrote ``runs/signoff.csv``.
+
 2. Fixed outline
 ================
 
