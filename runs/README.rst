@@ -74,7 +74,7 @@ on the fixed outline with the changed grid, tree stage and stitching
 (place-6 before them: -55.4 ps, TNS -4,278 ps, with ideal clocks), and
 recorded in ``runs/closure.rst``. The eco-2 row is the sign-off's timing
 of the final database (run signoff-3, SIGNOFF PASS in func and shift); its
-leakage recovery (eco-vt-1, signoff-4) is recorded in ``runs/leakage.rst``.
+leakage recovery (eco-vt-1, signoff-4 and signoff-5) is recorded in ``runs/leakage.rst``.
 
 Runs cts-5 to eco-1 are the first full pass, made with ``make route eco
 gds`` at 8 threads from place-5, and recorded in ``runs/first_pass.rst``.

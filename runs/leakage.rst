@@ -15,8 +15,13 @@ final database of run eco-2, which run signoff-3 had signed off. It read
 the final database's own extraction (``make extract-final``) at SS and FF
 in one session and took 1,389 s, 1,290 s of it in the swap loop. Its result
 was signed off with ``signoff/lamballe_dme_vt.toml`` against a frozen start
-of the final database in run signoff-4 (``make signoff-vt``), and again
-with ``--record`` in run signoff-5.
+of the final database in run signoff-4 (``make signoff-vt``), which passed
+30 checks and failed the record check only, since ``runs/signoff.csv`` had
+no row for the configuration, and again with ``--record`` in run
+signoff-5, which passed. ``--release`` on the same database (signoff-7)
+passed 31 checks. The own checks of ``make signoff-vt`` passed on the
+recovered database: skew at SS and FF (46.4 and 39.7 ps), the scan flush,
+the Vt mix and the floorplan check.
 
 Every LVT and SLVT cell outside the clock network was tried, in order of
 its typical leakage gain, on the twin of the same size and a higher
