@@ -76,13 +76,13 @@ supply comes through 24 nm M5 straps.
 4. Clocks and resets
 ====================
 
-Both clocks enter on the south and west edges, with no driving cell
-assumed inside the block. The insertion delay below runs from the clock pin
-to the register clock pins (mean, and the spread over all registers), from
-the sign-off's extraction of the final database, measured by
-``flow/clock_skew.tcl`` (run signoff-3; the leakage recovery left the tree
+``core_clk`` enters on the south edge and ``ring_clk`` on the west edge.
+The insertion delay below runs from the clock pin to the register clock
+pins (mean, and the spread over all registers), from the sign-off's
+extraction of the final database. The ``core_clk`` figures were measured by
+``flow/clock_skew.tcl`` (run signoff-3). The leakage recovery left the tree
 unchanged, and the same script on the handed-over database gave the same
-figures).
+figures. The ``ring_clk`` figures are the sign-off's mean clock arrival.
 
 ========== ========= =================== =================== ===================
 Clock      Period    Insertion SS (ps)   Insertion FF (ps)   Skew SS / FF (ps)
