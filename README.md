@@ -20,15 +20,19 @@ on the south edge.
 
 ## Release 1.0
 
-Release 1.0 is declared at the commit that adds this section. Its design
-was built by `make` from a clean checkout of commit f88a565 (`make -j2
-signoff-final views`, then `make signoff-vt`), and the later commits
-change only the recovered database's sign-off configuration, the
-committed views, the skew recipe of the Makefile, documents and records,
-none of which is an input of a flow stage, so the content stamps kept every
-database. `signoff run signoff/lamballe_dme_vt.toml --release` on that
-database (run signoff-7) gave SIGNOFF PASS with 31 checks passed, the
-record check among them, and 3 not applicable (antenna, levels, faults).
+Release 1.0 is prepared at the commit that adds this section and is not
+yet declared. Its design was built by `make` from a clean checkout of
+commit f88a565 (`make -j2 signoff-final views`, then `make signoff-vt`),
+and the later commits change only the recovered database's sign-off
+configuration, the committed views, the skew recipe of the Makefile,
+documents and records, none of which is an input of a flow stage, so the
+content stamps kept every database. `signoff run
+signoff/lamballe_dme_vt.toml --release` on that database (run signoff-7)
+gave SIGNOFF PASS with 31 checks passed, the record check among them, and
+3 not applicable (antenna, levels, faults). The release is declared once
+one uninterrupted `make signoff` from a clean checkout of the release
+commit reproduces these verdicts and figures (pending row
+clean_make_signoff).
 
 ## Targets and results
 
@@ -39,32 +43,34 @@ the closure pass, built from a clean checkout of commit f88a565. The first
 sign-off of the recovered database (signoff-4) passed 30 checks and failed
 the record check only, since `runs/signoff.csv` had no row for its
 configuration yet; signoff-5 and signoff-6 repeated both sign-offs with
-`--record`. The block is flat, so the sign-off's timing is the flat timing
+`--record`. The flow stages ran at f88a565, signoff-3 at that commit, and
+signoff-4 to signoff-7 at dc62cf3, which adds the committed views and the
+leakage goal. The block is flat, so the sign-off's timing is the flat timing
 of the whole design. SRAM timing and power rest on typical-only views and
 are estimates.
 
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| Sign-off, closed database | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable (signoff-3); 28 passed with `--record` (signoff-6) | signoff-3, signoff-6 |
-| Sign-off, handed-over database | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, 4 not applicable (signoff-5, with `--record`) | signoff-5 |
-| Clock, core_clk | 1.0 GHz at SS and FF, func and shift | setup +6.8 ps (SS), hold +10.4 ps (FF), shift setup +4.32 ns | signoff-5 |
-| core_clk skew over register pairs | 80 ps at SS, 45 ps at FF | 46.4 ps at SS, 39.7 ps at FF | signoff-3, `flow/clock_skew.tcl` |
-| Port registers against the mean clock arrival | 50 ps | 33.8 ps at most | signoff-5 |
-| Clock slew at the clock pins | 60 ps at TT | 32.9 ps | signoff-5 |
-| Update latency at two lanes | 200 cycles | 193 cycles | bench test=workload |
-| Snapshot time | about 26,000 cycles | 25,319 cycles | bench test=workload |
-| Cells | about 99,400 after synthesis (sign-off bar 144,000) | 99,374 after synthesis, 100,171 placed | signoff-3 |
-| Outline | die 254.88 x 129.60 um | 254.88 x 129.60 um, core 250.56 x 125.28 um | signoff-3 |
-| Starting utilization | 54% | 54.0% | place-6 |
-| Final utilization | | 57.9% with taps | signoff-3 |
-| Static IR drop | 3% per rail | VDD 1.84%, VSS 2.37% | signoff-5 |
-| Vt mix of placed cells | SLVT at most 28%, RVT at least 35% | before recovery RVT 83.5%, SLVT 0.6%; after RVT 96.7%, LVT 3.1%, SLVT 0.3% | eco-vt-1, `flow/vt_mix.tcl` |
-| Leakage at TT | below the closed database's | 0.679 mW before, 0.662 mW (standard cells 34.2 to 17.4 uW) after | signoff-3, signoff-5 |
-| Power at TT | | 53.8 mW (leakage 0.66 mW, clock 7.7 mW) on test=workload | signoff-5 |
-| Bench bit-exact against the model | all runs | 16 of 16 items pass, also on both netlists from 4 starts | signoff-5 |
-| Coverage | 90% of lines and branches | 99.0% of lines, 98.8% of branches | signoff-5 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | signoff-5 |
-| Scan chains | 8, within one flop | 1,253 to 1,254 flops, 6 hops between clock branches, flushed in the final netlist | `make signoff-vt` |
+| Target | Limit | Result | Run | Commit |
+|---|---|---|---|---|
+| Sign-off, closed database | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable (signoff-3); 28 passed with `--record` (signoff-6) | signoff-3, signoff-6 | f88a565, dc62cf3 |
+| Sign-off, handed-over database | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, 4 not applicable (signoff-5, with `--record`) | signoff-5 | dc62cf3 |
+| Clock, core_clk | 1.0 GHz at SS and FF, func and shift | setup +6.8 ps (SS), hold +10.4 ps (FF), shift setup +4.32 ns | signoff-5 | dc62cf3 |
+| core_clk skew over register pairs | 80 ps at SS, 45 ps at FF | 46.4 ps at SS, 39.7 ps at FF | signoff-3, `flow/clock_skew.tcl` | f88a565 |
+| Port registers against the mean clock arrival | 50 ps | 33.8 ps at most | signoff-5 | dc62cf3 |
+| Clock slew at the clock pins | 60 ps at TT | 32.9 ps | signoff-5 | dc62cf3 |
+| Update latency at two lanes | 200 cycles | 193 cycles | signoff-5, bench test=workload | dc62cf3 |
+| Snapshot time | about 26,000 cycles | 25,319 cycles | signoff-5, bench test=workload | dc62cf3 |
+| Cells | about 99,400 after synthesis (sign-off bar 144,000) | 99,374 after synthesis, 100,171 placed | signoff-3 | f88a565 |
+| Outline | die 254.88 x 129.60 um | 254.88 x 129.60 um, core 250.56 x 125.28 um | signoff-3 | f88a565 |
+| Starting utilization | 54% | 54.0% | place-6 | f88a565 |
+| Final utilization | | 57.9% with taps | signoff-3 | f88a565 |
+| Static IR drop | 3% per rail | VDD 1.84%, VSS 2.37% | signoff-5 | dc62cf3 |
+| Vt mix of placed cells | SLVT at most 28%, RVT at least 35% | before recovery RVT 83.5%, SLVT 0.6%; after RVT 96.7%, LVT 3.1%, SLVT 0.3% | eco-vt-1, `flow/vt_mix.tcl` | f88a565 |
+| Leakage at TT | below the closed database's | 0.679 mW before, 0.662 mW (standard cells 34.2 to 17.4 uW) after | signoff-3, signoff-5 | f88a565, dc62cf3 |
+| Power at TT | | 53.8 mW (leakage 0.66 mW, clock 7.7 mW) on test=workload | signoff-5 | dc62cf3 |
+| Bench bit-exact against the model | all runs | 16 of 16 items pass, also on both netlists from 4 starts | signoff-5 | dc62cf3 |
+| Coverage | 90% of lines and branches | 99.0% of lines, 98.8% of branches | signoff-5 | dc62cf3 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | signoff-5 | dc62cf3 |
+| Scan chains | 8, within one flop | 1,253 to 1,254 flops, 6 hops between clock branches, flushed in the final netlist | `make signoff-vt` | dc62cf3 |
 
 The IR figure feeds each rail over its 12 M9 pin shapes as ideal sources,
 which is the sign-off's default for a block. The Vt mix excludes fill,
@@ -111,6 +117,13 @@ Open:
   route path (runs, closure pass, section 3).
 - The skew script judges the pairs of the four worst setup and hold paths
   into each endpoint, not every connected pair.
+- The design was built in two make calls from the clean checkout, not by
+  one `make signoff` on the release commit, so the 2% reproduction of these
+  figures by a clean run is not yet shown.
+
+`signoff/pending` lists these misses with their figures: delay_convergence,
+drc_router_markers, drc_grid_horizontal_vias, clean_make_signoff and
+mutant_survivors. The last four rows were added after run signoff-7.
 
 ## Tools
 
