@@ -4,10 +4,12 @@
 
 source flow/settings.tcl
 source flow/load.tcl
+source flow/router_rules.tcl
 set_thread_count $threads
 
 read_db $build_dir/6_grt.odb
 set block [ord::get_db_block]
+tighten_router_rules
 
 # ------------------------------------------------------------------------------
 # Detailed routing
@@ -15,7 +17,7 @@ set block [ord::get_db_block]
 
 file mkdir $build_dir/reports
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-detailed_route -output_drc $build_dir/reports/route_drc.rpt \
+detailed_route -output_drc $build_dir/reports/route_drc.rpt {*}$router_pin_flags \
     -drc_report_iter_step 5 -verbose 1
 
 # ------------------------------------------------------------------------------

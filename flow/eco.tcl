@@ -5,6 +5,7 @@
 source flow/settings.tcl
 source flow/load.tcl
 source flow/clock_ports.tcl
+source flow/router_rules.tcl
 suppress_message STA 1212
 suppress_message STA 1111
 suppress_message STA 1140
@@ -108,7 +109,8 @@ lappend lines "" "ECO: $changes cells added, resized or moved, $removed removed,
 
 if {$changes} {
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-    detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+    tighten_router_rules
+    detailed_route -output_drc $build_dir/reports/eco_drc.rpt {*}$router_pin_flags -verbose 1
 }
 if {![design_is_routed]} { fail "the design has unrouted nets after the ECO" }
 set violations 0
