@@ -14,8 +14,8 @@ LAMBALLE-DME Integration Notes
 abstract and timed from its Liberty models or, for sign-off of the top,
 from its netlist and SPEF. Four instances serve the SoC, each daisy-chained
 on the configuration ring. The figures below come from the sign-off of the
-handed-over database (run signoff-5), built from commit f88a565, unless
-another run is named.
+handed-over database (run signoff-11), built by ``make signoff`` from a
+clean checkout of commit 64ef3a4, unless another run is named.
 
 2. Outline and pins
 ===================
@@ -80,15 +80,15 @@ supply comes through 24 nm M5 straps.
 The insertion delay below runs from the clock pin to the register clock
 pins (mean, and the spread over all registers), from the sign-off's
 extraction of the final database. The ``core_clk`` figures were measured by
-``flow/clock_skew.tcl`` (run signoff-3). The leakage recovery left the tree
-unchanged, and the same script on the handed-over database gave the same
-figures. The ``ring_clk`` figures are the sign-off's mean clock arrival.
+``flow/clock_skew.tcl`` on the closed database (run signoff-10). The
+leakage recovery left the tree unchanged, and the same script on the
+handed-over database gave the same figures. The ``ring_clk`` figures are the sign-off's mean clock arrival.
 
 ========== ========= =================== =================== ===================
 Clock      Period    Insertion SS (ps)   Insertion FF (ps)   Skew SS / FF (ps)
 ========== ========= =================== =================== ===================
-core_clk   1.0 ns    358.5, spread 67.8  201.3, spread 55.6  46.4 / 39.7
-ring_clk   10 ns     92.5                52.0                --
+core_clk   1.0 ns    360.6, spread 70.8  203.0, spread 57.0  47.9 / 41.7
+ring_clk   10 ns     92.8                52.2                --
 ========== ========= =================== =================== ===================
 
 The port budgets count from the mean register arrival, so the top balances
@@ -194,15 +194,15 @@ timing the block flat.
 ==================================== ============ ============
 Group                                SS (ps)      FF (ps)
 ==================================== ============ ============
-s_main, s_peak, s_obs inputs, setup  -29.1        -15.9
-s_main, s_peak, s_obs inputs, hold   -28.7        -17.2
-m_coef_ready input, setup            -36.5        -22.0
-s_*_tready outputs                   -37.0        -20.8
-m_coef and m_delay outputs           -30.1        -16.6
-ring inputs, setup and hold          -8.6         -4.5
-ring outputs                         -35.3        -17.5
-scan inputs (core_clk and ring_clk)  -24.5        -14.7
-scan outputs                         -40.3        -22.4
+s_main, s_peak, s_obs inputs, setup  -29.2        -16.0
+s_main, s_peak, s_obs inputs, hold   -28.8        -17.2
+m_coef_ready input, setup            -37.0        -22.3
+s_*_tready outputs                   -37.7        -21.2
+m_coef and m_delay outputs           -30.2        -16.7
+ring inputs, setup and hold          -8.7         -4.6
+ring outputs                         -35.6        -17.6
+scan inputs (core_clk and ring_clk)  -24.7        -14.9
+scan outputs                         -40.5        -22.5
 ==================================== ============ ============
 
 Against the flat timing without derates every arc of both models lies

@@ -136,3 +136,7 @@ run by hand with the same command on the same database and SPEF (SS
 script then ran inside ``make signoff-vt`` on the recovered database with
 the same figures.
 
+The runs after the closure pass (clean-a, the route trials rroute-1 to
+rroute-3, clean-b with signoff-10 and signoff-11, the release run
+signoff-12 and clean-c with signoff-13 and signoff-14) are listed in the
+record of the router rules and release 1.0, section 1.

@@ -251,7 +251,9 @@ exceeds the pair skew.
 
 - The grid rules V5.M6.AUX.2 and V7.M8.AUX.2 remain, since the deck flags
   every cut inside a horizontal M6 or M8 wire, and V7.M8.AUX.2 rose with
-  the doubled M7 straps. The router's markers were not worked on.
+  the doubled M7 straps. The router's markers were not worked on in this
+  pass; the route stage's rules that followed are in the record of the
+  router rules and release 1.0.
 - The DRC ran on 68 of the 338 windows of the die, as the sign-off draws
   them, so the counts are of those windows only.
 - The capture unit's branch is not balanced within itself. A trial of the

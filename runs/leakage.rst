@@ -139,3 +139,15 @@ at FF) agreed with the sign-off's.
   2.4 uW stays.
 - The memories' leakage rests on typical views, and its share makes the
   total's change small.
+
+6. Release build
+================
+
+The release build repeated the stage on the database routed with the
+router rules (runs clean-b and clean-c, record of the router rules and
+release 1.0). The ECO kept 13,253 swaps (L to R 12,943, SL to R 222, SL
+to L 88) of 16,032 tried, and left 2,908 candidates whose setup slack the
+swap would have taken below the margin. Its own timing went from +1.3 to
++1.1 ps at SS and stayed at +10.0 ps at FF. The Vt mix after it is RVT
+96.7%, LVT 3.1%, SLVT 0.3%, and the TT leakage 678.7 uW before and
+661.9 uW after (signoff-10 and signoff-11), as in the closure pass.
