@@ -176,7 +176,22 @@ compared, and the ECO's setup margin (5 ps) was not raised.
 5. Release build
 ================
 
-To be completed from clean-c.
+Run clean-c rebuilt the design from a clean checkout of commit 217b8d0,
+which adds the rebuilt Liberty models to the router rules, with one
+``make -j2 signoff`` (rc 0 in 2 h 0 min). Its 9_final and 10_vt DEF and GDS equal
+those of clean-b byte for byte. The closed database passed its sign-off
+(signoff-13, SIGNOFF PASS, 29 checks passed, 5 not applicable) and the
+recovered database its own (signoff-14, SIGNOFF PASS, 31 checks passed, the
+rebuilt and record checks among them, 3 not applicable), with the figures
+of signoff-10 and signoff-11. The skew script at SS and FF, the scan flush,
+the reset simulation, the Vt mix and the floorplan check passed on both
+databases.
+
+The release run (signoff-12) ran ``signoff run signoff/lamballe_dme_vt.toml
+--release`` on the recovered database of clean-b with the checkout at
+217b8d0, before clean-c had finished: SIGNOFF PASS, 31 checks passed, 3 not
+applicable (the kit has no antenna rules, no macro is a hardened block,
+and no fault is listed), with the release bars applied.
 
 6. Not done or not checked
 ==========================
