@@ -210,7 +210,7 @@ and no fault is listed), with the release bars applied.
   slack within 20 ps), and no run with ``--record`` followed the router
   rules, since the sign-off does not record in a release run.
 - The release run (signoff-12) judged the recovered database of clean-b,
-  not that of clean-c; the two databases and GDS were compared byte for
-  byte (section 5).
+  not that of clean-c; their DEF and GDS were compared byte for byte and
+  are equal (section 5), the .odb files were not compared.
 - The DRC covers the sign-off's 68 windows of 338, and the trials' window
   counts come from eight clips only.

@@ -30,7 +30,8 @@ project's own that `make signoff` runs passed. `signoff run
 signoff/lamballe_dme_vt.toml --release` (signoff-12) gave SIGNOFF PASS with
 31 checks passed on the recovered database of run clean-b, an earlier clean
 `make signoff` of commit 64ef3a4, whose flow inputs are those of the
-release and whose databases and GDS equal those of clean-c byte for byte.
+release and whose final and recovered DEF and GDS equal those of clean-c
+byte for byte.
 The commits after 217b8d0 change records, documents and the list of
 open items only, none of which is an input of a flow stage.
 
