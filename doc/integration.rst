@@ -229,7 +229,7 @@ the top are these.
   one for some drives (specification and runs, long model runs).
 - The block's GDS keeps the DRC markers that the sign-off sets aside as
   ones that stock blocks break too (15,040 in its 68 windows, run
-  signoff-13): inside the kit's cells, on the grid's V5 and V7 cuts in
-  horizontal wires, and 237 on the router's own shapes (M1.S.6, M4.S.3,
-  M4.S.4). A DRC of the top with the kit's deck reports them in the
+  signoff-13): inside the kit's cells, on V5 and V7 cuts in horizontal
+  wires (the grid's, and 250 of the router's V5), and 237 more on the
+  router's own shapes (M1.S.6, M4.S.3, M4.S.4). A DRC of the top with the kit's deck reports them in the
   block's area.
