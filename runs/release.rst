@@ -84,7 +84,10 @@ which the floorplan reads from the kit's technology LEF.
 route stage applies them before detailed routing, and the ECO stage again
 before its routing pass. They stay in the technology of 7_route.odb and of
 every later database. The kit's files are not changed, and the sign-off
-reads the kit's technology LEF as before. In rroute-2 the access analysis
+reads the kit's technology LEF as before. The procedure stops the flow when
+a layer lacks the one rule it changes; asked to widen M8, which has no
+keep-out rule, it stopped with "M8 has 0 end-of-line keep-out rules, not
+one". In rroute-2 the access analysis
 found 11,192 valid access points on standard-cell pins, against 11,217
 without the V1 spacing, and no pin without one.
 
