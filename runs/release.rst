@@ -10,7 +10,7 @@ LAMBALLE-DME Router Rules and Release 1.0
 =======
 
 Every run below was made on this machine at 8 threads unless noted. The
-two clean rebuilds each ran one ``make signoff`` from a fresh clone of the
+three clean rebuilds each ran one ``make signoff`` (clean-c with ``-j2``) from a fresh clone of the
 repository with an empty build folder, without a stop or a second call.
 
 ============ ============================================ ============================================================
@@ -26,12 +26,20 @@ rroute-1     detailed routing of the closure pass's       converged in 7 passes 
              below, 4 threads
 rroute-2     rroute-1 with V1 spacing 27 nm, 4 threads    converged in 7 passes; V1.S.4 to 0, M1.S.6 17 to 22;
                                                           adopted (commit 64ef3a4)
-rroute-3     rroute-2 with M1 corner spacing 20 nm,       see section 3
-             4 threads
-clean-b      ``make signoff`` on a clean checkout of      see section 4
-             64ef3a4 (the router rules)
+rroute-3     rroute-2 with M1 corner spacing 20 nm,       stopped in its third pass (4,106 markers at 60%) after 94
+             4 threads                                    minutes, not judged in the windows (section 6)
+clean-b      ``make signoff`` on a clean checkout of      rc 2 in 2 h 17 min: stopped after signoff-11 failed; route
+             64ef3a4 (the router rules)                   and ECO as in section 4
 signoff-10   closed database of clean-b                   SIGNOFF PASS, 29 checks, setup +1.3 ps, hold +10.3 ps
-signoff-11   recovered database of clean-b                see section 4
+signoff-11   recovered database of clean-b                SIGNOFF FAIL: 30 checks passed, rebuilt failed (Liberty
+                                                          models of the closure pass committed), setup +1.1 ps
+signoff-12   ``--release`` on clean-b's recovered         SIGNOFF PASS, 31 checks, release bars applied
+             database, checkout at 217b8d0
+clean-c      ``make -j2 signoff`` on a clean checkout     rc 0 in 2 h 0 min; DEF and GDS equal to clean-b's
+             of 217b8d0 (release 1.0)
+signoff-13   closed database of clean-c                   SIGNOFF PASS, 29 checks, figures of signoff-10
+signoff-14   recovered database of clean-c                SIGNOFF PASS, 31 checks (record and rebuilt among them),
+                                                          figures of signoff-11
 ============ ============================================ ============================================================
 
 The route trials started from the closure pass's ``6_grt.odb`` in their
@@ -217,3 +225,13 @@ and no fault is listed), with the release bars applied.
   are equal (section 5), the .odb files were not compared.
 - The DRC covers the sign-off's 68 windows of 338, and the trials' window
   counts come from eight clips only.
+
+7. Report excerpts
+==================
+
+``runs/excerpts`` holds short excerpts of the release build's reports,
+each headed with the script that wrote it and its run: the DRC markers by
+rule and cause of signoff-13, the skew script's summary on the recovered
+database of clean-c, the leakage table and the leakage ECO's report of
+clean-c, the verdict lines of clean-c's ``make -j2 signoff``, and the
+checks of the release run signoff-12.
