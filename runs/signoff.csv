@@ -16,17 +16,17 @@ lamballe_dme,timed_endpoints,41424
 lamballe_dme,wire_length_um,503631
 lamballe_dme_vt,bench_snapshot_cycles,25319
 lamballe_dme_vt,bench_update_cycles,193
-lamballe_dme_vt,cell_area_um2,13294
+lamballe_dme_vt,cell_area_um2,13294.2
 lamballe_dme_vt,core_area_um2,31390.2
 lamballe_dme_vt,die_area_um2,33032.4
 lamballe_dme_vt,excepted_endpoints,399
 lamballe_dme_vt,exceptions,10
-lamballe_dme_vt,hold_slack_ns,0.010419
-lamballe_dme_vt,leakage_saved_mw,0.0167308
+lamballe_dme_vt,hold_slack_ns,0.010104
+lamballe_dme_vt,leakage_saved_mw,0.0166719
 lamballe_dme_vt,max_delays_ns,1
 lamballe_dme_vt,period_ns,1
-lamballe_dme_vt,power_mw,53.7836
-lamballe_dme_vt,setup_slack_ns,0.006833
+lamballe_dme_vt,power_mw,53.8016
+lamballe_dme_vt,setup_slack_ns,0.007985
 lamballe_dme_vt,synth_cells,99374
 lamballe_dme_vt,timed_endpoints,41424
-lamballe_dme_vt,wire_length_um,501187
+lamballe_dme_vt,wire_length_um,503631
