@@ -14,8 +14,9 @@ LAMBALLE-DME Integration Notes
 abstract and timed from its Liberty models or, for sign-off of the top,
 from its netlist and SPEF. Four instances serve the SoC, each daisy-chained
 on the configuration ring. The figures below come from the sign-off of the
-handed-over database (run signoff-11), built by ``make signoff`` from a
-clean checkout of commit 64ef3a4, unless another run is named.
+handed-over database of release 1.1 (run signoff-18), built by ``make -j2
+signoff`` from a clean checkout of commit c39fe20 (run clean-d), unless
+another run is named.
 
 2. Outline and pins
 ===================
@@ -80,15 +81,15 @@ supply comes through 24 nm M5 straps.
 The insertion delay below runs from the clock pin to the register clock
 pins (mean, and the spread over all registers), from the sign-off's
 extraction of the final database. The ``core_clk`` figures were measured by
-``flow/clock_skew.tcl`` on the closed database (run signoff-10). The
+``flow/clock_skew.tcl`` on the closed database (run clean-d). The
 leakage recovery left the tree unchanged, and the same script on the
 handed-over database gave the same figures. The ``ring_clk`` figures are the sign-off's mean clock arrival.
 
 ========== ========= =================== =================== ===================
 Clock      Period    Insertion SS (ps)   Insertion FF (ps)   Skew SS / FF (ps)
 ========== ========= =================== =================== ===================
-core_clk   1.0 ns    360.6, spread 70.8  203.0, spread 57.0  47.9 / 41.7
-ring_clk   10 ns     92.8                52.2                --
+core_clk   1.0 ns    361.6, spread 72.4  203.7, spread 59.4  48.3 / 41.7
+ring_clk   10 ns     92.4                52.0                --
 ========== ========= =================== =================== ===================
 
 The port budgets count from the mean register arrival, so the top balances
@@ -158,7 +159,7 @@ The three capture banks (``fakeram_256x128``) and the two matrix banks
 (``fakeregfile_128x64``) have typical views only. Their arcs are derated by
 10% at every corner, so every timing figure through them, the hold at their
 pins, their power (2 mW each capture bank and 1.5 mW each matrix bank for
-IR) and the leakage, of which they hold 644.5 of the 661.9 uW at TT, are estimates. A
+IR) and the leakage, of which they hold 644.5 of the 662.0 uW at TT, are estimates. A
 top that receives corner views of the memories must time the block again
 from its netlist and SPEF.
 
@@ -196,19 +197,19 @@ Group                                SS (ps)      FF (ps)
 ==================================== ============ ============
 s_main, s_peak, s_obs inputs, setup  -29.2        -16.0
 s_main, s_peak, s_obs inputs, hold   -28.8        -17.2
-m_coef_ready input, setup            -37.0        -22.3
-s_*_tready outputs                   -37.7        -21.2
-m_coef and m_delay outputs           -30.2        -16.7
+m_coef_ready input, setup            -36.7        -23.3
+s_*_tready outputs                   -37.4        -20.8
+m_coef and m_delay outputs           -30.2        -16.6
 ring inputs, setup and hold          -8.7         -4.6
-ring outputs                         -35.6        -17.6
-scan inputs (core_clk and ring_clk)  -24.7        -14.9
-scan outputs                         -40.5        -22.5
+ring outputs                         -35.7        -17.7
+scan inputs (core_clk and ring_clk)  -24.7        -14.8
+scan outputs                         -40.3        -22.4
 ==================================== ============ ============
 
 Against the flat timing without derates every arc of both models lies
-within 0.9 ps. The models hold one clock-to-output table, the late one,
+within 0.92 ps. The models hold one clock-to-output table, the late one,
 while the flat early clock-to-output is shorter by up to 86 ps on the
-core outputs and 377 ps on the ring outputs at SS, so hold at the top's
+core outputs and 380 ps on the ring outputs at SS, so hold at the top's
 side of the block outputs must be judged flat or with that margin. The
 resets carry setup arcs, not recovery and removal, and ``scan_en`` and
 ``test_mode`` have no arcs, since func holds them constant.
@@ -228,8 +229,8 @@ the top are these.
   model runs, which the DFE sees as a delay that settles away from the true
   one for some drives (specification and runs, long model runs).
 - The block's GDS keeps the DRC markers that the sign-off sets aside as
-  ones that stock blocks break too (15,040 in its 68 windows, run
-  signoff-13): inside the kit's cells, on V5 and V7 cuts in horizontal
-  wires (the grid's, and 250 of the router's V5), and 237 more on the
-  router's own shapes (M1.S.6, M4.S.3, M4.S.4). A DRC of the top with the kit's deck reports them in the
+  ones that stock blocks break too (15,169 in its 68 windows, run
+  signoff-17): inside the kit's cells, and on V5 and V7 cuts in horizontal
+  wires (the grid's, and 303 of the router's V5). A DRC of the top with
+  the kit's deck reports them in the
   block's area.

@@ -140,3 +140,7 @@ The runs after the closure pass (clean-a, the route trials rroute-1 to
 rroute-3, clean-b with signoff-10 and signoff-11, the release run
 signoff-12 and clean-c with signoff-13 and signoff-14) are listed in the
 record of the router rules and release 1.0, section 1.
+The runs that removed the last router markers (guard-a with signoff-15
+and signoff-16, the route trial rroute-5, clean-d with signoff-17 and
+signoff-18, and the release run signoff-19) are listed in the record of
+the last router markers and release 1.1, section 1.

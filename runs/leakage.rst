@@ -151,3 +151,16 @@ swap would have taken below the margin. Its own timing went from +1.3 to
 +1.1 ps at SS and stayed at +10.0 ps at FF. The Vt mix after it is RVT
 96.7%, LVT 3.1%, SLVT 0.3%, and the TT leakage 678.7 uW before and
 661.9 uW after (signoff-10 and signoff-11), as in the closure pass.
+
+7. Release 1.1 build
+====================
+
+The release 1.1 build repeated the stage on the database routed with the
+M4 keep-out and the M1 corner guards (runs guard-a and clean-d, record of
+the last router markers and release 1.1). The ECO kept 13,235 swaps (L to
+R 12,929, SL to R 219, SL to L 87) and left 2,904 candidates whose setup
+slack the swap would have taken below the margin. Its own timing went from
++7.5 to +8.0 ps at SS and from +9.7 to +10.0 ps of hold at FF. The Vt mix
+after it is RVT 96.6%, LVT 3.1%, SLVT 0.3%, and the TT leakage 678.7 uW
+before and 662.0 uW after (signoff-17 and signoff-18; standard cells 34.2
+to 17.5 uW, against 17.4 uW in release 1.0).

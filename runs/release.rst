@@ -102,6 +102,9 @@ without the V1 spacing, and no pin without one.
 3. Remaining router markers
 ===========================
 
+After release 1.0, two more router rules removed the M1.S.6, M4.S.3 and
+M4.S.4 markers below (record of the last router markers and release 1.1).
+
 - M1.S.6, 221 markers in signoff-10, each touching a router VIA12 and
   most an M1 shape of AOI21x1 (131) or OAI21x1 (53): two M1 corners closer
   than the deck's 20 nm, where the LEF's M1 corner spacing asks 18 nm.
