@@ -12,64 +12,72 @@ register files.
 ![Routed layout](doc/images/route.png)
 
 The picture, drawn by `flow/route_image.py` from the GDS of the
-leakage-recovered database of release 1.0 (run clean-c), shows the wiring
+leakage-recovered database of release 1.1 (run clean-d), shows the wiring
 on M2 to M7 and the macro outlines. The capture banks MAIN, PEAK and OBS
 stand at the north-west and the two matrix banks further east, under the
 M6 and M7 straps of the power grid. The streams and DFE outputs enter on
 the south edge.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 217b8d0. One uninterrupted `make -j2 signoff` from a
-clean checkout of that commit (run clean-c) rebuilt the design from its RTL
+Release 1.1 is commit c39fe20. One uninterrupted `make -j2 signoff` from a
+clean checkout of that commit (run clean-d) rebuilt the design from its RTL
 and gave SIGNOFF PASS in func and shift for the closed database (run
-signoff-13, 29 checks passed, 5 not applicable) and for the handed-over,
-leakage-recovered database (signoff-14, 31 checks passed, the record and
-the committed views among them, 3 not applicable), and every check of the
-project's own that `make signoff` runs passed. `signoff run
-signoff/lamballe_dme_vt.toml --release` (signoff-12) gave SIGNOFF PASS with
-31 checks passed on the recovered database of run clean-b, an earlier clean
-`make signoff` of commit 64ef3a4, whose flow inputs are those of the
-release and whose final and recovered DEF and GDS equal those of clean-c
-byte for byte.
-The commits after 217b8d0 change records, documents and the list of
-open items only, none of which is an input of a flow stage.
+signoff-17, 28 checks passed, the record among them, 6 not applicable)
+and for the handed-over, leakage-recovered database (signoff-18, 30 checks
+passed, the record and the committed views among them, 4 not applicable),
+and every check of the project's own that `make signoff` runs passed. In
+that checkout the lock check found no locked limits to compare and was not
+applicable; it passed in signoff-15, signoff-16 and signoff-19. `signoff run signoff/lamballe_dme_vt.toml --release`
+on clean-d's recovered database, with the checkout at fbfd8e5 (which adds
+the recovered database's recorded figures and the shorter list of open items),
+gave SIGNOFF PASS with 31 checks passed, the lock among them, and 3 not
+applicable (signoff-19).
+The commits after c39fe20 change records, documents and the list of open
+items only, none of which is an input of a flow stage.
+
+Release 1.1 differs from release 1.0 (commit 217b8d0, runs clean-c and
+signoff-12 to signoff-14) in two router rules that remove the last DRC
+markers of the router's own making (`flow/router_rules.tcl`; runs, last
+router markers and release 1.1), and in the Liberty models rebuilt from
+the new routing. The RTL, constraints, outline, grid, LEF abstract and pin
+order are those of release 1.0; the models of release 1.0 do not match the
+release 1.1 layout.
 
 ## Targets and results
 
-The RTL is that of commit d9ce873, the RTL freeze. Runs signoff-13 (the
-closed database, before leakage recovery) and signoff-14 (the
+The RTL is that of commit d9ce873, the RTL freeze. Runs signoff-17 (the
+closed database, before leakage recovery) and signoff-18 (the
 leakage-recovered database that is handed over) are the sign-off's runs of
-clean-c on commit 217b8d0; signoff-10 and signoff-11 of clean-b on
-64ef3a4 gave the same figures. The block is flat, so the sign-off's timing
+clean-d on commit c39fe20; signoff-15 and signoff-16 of run guard-a on
+7066619 gave the same figures. The block is flat, so the sign-off's timing
 is the flat timing of the whole design. SRAM timing and power rest on
 typical-only views and are estimates. `runs/signoff.csv` holds the figures
-of the closure pass (signoff-5 and signoff-6), within whose 2% (20 ps for a
-slack) these runs lie.
+that signoff-15 and signoff-16 recorded.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| Sign-off, closed database | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable | signoff-13 | 217b8d0 |
-| Sign-off, handed-over database | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, 3 not applicable; with `--release` SIGNOFF PASS, 31 checks | signoff-14, signoff-12 | 217b8d0 |
-| Clock, core_clk | 1.0 GHz at SS and FF, func and shift | setup +1.1 ps (SS), hold +10.3 ps (FF), shift setup +4.32 ns | signoff-14 | 217b8d0 |
-| core_clk skew over register pairs | 80 ps at SS, 45 ps at FF | 47.9 ps at SS, 41.7 ps at FF | clean-c, `flow/clock_skew.tcl` | 217b8d0 |
-| Port registers against the mean clock arrival | 50 ps | 34.8 ps at most | signoff-14 | 217b8d0 |
-| Clock slew at the clock pins | 60 ps at TT | 32.3 ps | signoff-14 | 217b8d0 |
-| Update latency at two lanes | 200 cycles | 193 cycles | signoff-14, bench test=workload | 217b8d0 |
-| Snapshot time | about 26,000 cycles | 25,319 cycles | signoff-14, bench test=workload | 217b8d0 |
-| Cells | about 99,400 after synthesis (sign-off bar 144,000) | 99,374 after synthesis, 100,182 placed | signoff-13 | 217b8d0 |
-| Outline | die 254.88 x 129.60 um | 254.88 x 129.60 um, core 250.56 x 125.28 um | signoff-13 | 217b8d0 |
-| Starting utilization | 54% | 54.0% | clean-c, floorplan stage | 217b8d0 |
-| Final utilization | | 57.9% with taps | signoff-13 | 217b8d0 |
-| Static IR drop | 3% per rail | VDD 1.84%, VSS 2.37% | signoff-14 | 217b8d0 |
-| Vt mix of placed cells | SLVT at most 28%, RVT at least 35% | before recovery RVT 83.5%, SLVT 0.6%; after RVT 96.7%, LVT 3.1%, SLVT 0.3% | clean-c, `flow/vt_mix.tcl` | 217b8d0 |
-| Leakage at TT | below the closed database's | 0.679 mW before, 0.662 mW after (standard cells 34.2 to 17.4 uW) | signoff-13, signoff-14, `flow/leakage.py` | 217b8d0 |
-| Power at TT | | 53.8 mW (leakage 0.66 mW, clock 7.7 mW) on test=workload | signoff-14 | 217b8d0 |
-| DRC markers that the sign-off sets aside | | 15,040 in 12 rules, 487 of them on the router's shapes (1,742 before the router rules) | signoff-13 | 217b8d0 |
-| Bench bit-exact against the model | all runs | 16 of 16 items pass, also on both netlists from 4 starts | signoff-14 | 217b8d0 |
-| Coverage | 90% of lines and branches | 99.0% of lines, 98.8% of branches | signoff-14 | 217b8d0 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | signoff-14 | 217b8d0 |
-| Scan chains | 8, within one flop | 1,253 to 1,254 flops, 6 hops between clock branches, flushed in the final netlist | clean-c, `make signoff-vt` | 217b8d0 |
+| Sign-off, closed database | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable (lock among them) | signoff-17 | c39fe20 |
+| Sign-off, handed-over database | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, 4 not applicable (lock among them); with `--release` SIGNOFF PASS, 31 checks passed, 3 not applicable | signoff-18, signoff-19 | c39fe20 |
+| Clock, core_clk | 1.0 GHz at SS and FF, func and shift | setup +8.0 ps (SS), hold +10.1 ps (FF), shift setup +4.32 ns | signoff-18 | c39fe20 |
+| core_clk skew over register pairs | 80 ps at SS, 45 ps at FF | 48.3 ps at SS, 41.7 ps at FF | clean-d, `flow/clock_skew.tcl` | c39fe20 |
+| Port registers against the mean clock arrival | 50 ps | 32.4 ps at most | signoff-18 | c39fe20 |
+| Clock slew at the clock pins | 60 ps at TT | 31.4 ps | signoff-18 | c39fe20 |
+| Update latency at two lanes | 200 cycles | 193 cycles | signoff-18, bench test=workload | c39fe20 |
+| Snapshot time | about 26,000 cycles | 25,319 cycles | signoff-18, bench test=workload | c39fe20 |
+| Cells | about 99,400 after synthesis (sign-off bar 144,000) | 99,374 after synthesis, 100,174 placed | signoff-17 | c39fe20 |
+| Outline | die 254.88 x 129.60 um | 254.88 x 129.60 um, core 250.56 x 125.28 um | signoff-17 | c39fe20 |
+| Starting utilization | 54% | 54.0% | clean-d, floorplan stage | c39fe20 |
+| Final utilization | | 57.9% with taps | signoff-17 | c39fe20 |
+| Static IR drop | 3% per rail | VDD 1.84%, VSS 2.37% | signoff-18 | c39fe20 |
+| Vt mix of placed cells | SLVT at most 28%, RVT at least 35% | before recovery RVT 83.5%, SLVT 0.6%; after RVT 96.6%, LVT 3.1%, SLVT 0.3% | clean-d, `flow/vt_mix.tcl` | c39fe20 |
+| Leakage at TT | below the closed database's | 0.679 mW before, 0.662 mW after (standard cells 34.2 to 17.5 uW) | signoff-17, signoff-18, `flow/leakage.py` | c39fe20 |
+| Power at TT | | 53.8 mW (leakage 0.66 mW, clock 7.7 mW) on test=workload | signoff-18 | c39fe20 |
+| DRC markers that the sign-off sets aside | | 15,169 in 9 rules, none on the router's shapes in a rule that the router can meet (1,742 before the router rules, 237 in release 1.0) | signoff-17 | c39fe20 |
+| Bench bit-exact against the model | all runs | 16 of 16 items pass, also on both netlists from 4 starts | signoff-18 | c39fe20 |
+| Coverage | 90% of lines and branches | 99.0% of lines, 98.8% of branches | signoff-18 | c39fe20 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | signoff-18 | c39fe20 |
+| Scan chains | 8, within one flop | 1,253 to 1,254 flops, 6 hops between clock branches, flushed in the final netlist | clean-d, `make signoff-vt` | c39fe20 |
 
 The IR figure feeds each rail over its 12 M9 pin shapes as ideal sources,
 which is the sign-off's default for a block. The Vt mix excludes fill,
@@ -79,19 +87,19 @@ recovery, which no threshold swap reaches.
 ## Status
 
 The closure pass, the leakage recovery and the views are done, and release
-1.0 is declared above. The floorplan takes the outline of the freeze as
+1.1 is declared above. The floorplan takes the outline of the freeze as
 fixed settings, the power grid meets every spacing and via rule of the
 deck that a grid can meet, the clock tree stage delays a gated branch that
 the tree builder leaves early, and the scan chains are stitched within
 clock branches. The route stage gives the router the deck's rules that the
 kit's technology LEF states too loosely (`flow/router_rules.tcl`), which
-removed the router's V1.S.4, M4.S.5 and M5.S.5 markers and its share of
-M1.S.2. `make signoff` rebuilds the design from a clean checkout to a
+removed the router's V1.S.4, M4.S.5, M5.S.5, M1.S.6, M4.S.3 and M4.S.4
+markers and its share of M1.S.2. `make signoff` rebuilds the design from a clean checkout to a
 routed GDS and signs it off, the leakage-recovery ECO swaps cells to
 higher thresholds on the routed database without moving a wire (`make
 eco-vt`), and its result is signed off against a frozen start and handed
 over with the views of `make views`. The records are `runs/closure.rst`,
-`runs/leakage.rst` and `runs/release.rst`. The integration notes are
+`runs/leakage.rst`, `runs/release.rst` and `runs/router_guards.rst`. The integration notes are
 `doc/integration.rst`.
 
 The RTL is frozen at commit d9ce873 (specification, section 9.1).
@@ -106,28 +114,23 @@ Open:
   shown equivalent at the ports by a SAT proof on a scratch copy (runs,
   mutants and survivors).
 - The sign-off's DRC ran the deck on 68 of the die's 338 windows and set
-  aside 15,040 markers in 12 rules that stock blocks break too. Of the
-  router's, M1.S.6 (221, the LEF's M1 corner spacing of 18 nm against the
-  deck's 20 nm) and M4.S.3 and M4.S.4 (16, router ends beside grid stack
-  pads) remain; V5.M6.AUX.2 and V7.M8.AUX.2 flag every cut inside a
-  horizontal wire, the grid's and the router's (runs, router rules and
-  release 1.0, section 3).
+  aside 15,169 markers in 9 rules that stock blocks break too: inside the
+  kit's cells, and V5.M6.AUX.2 and V7.M8.AUX.2, which flag every cut
+  inside a horizontal M6 or M8 wire, the grid's and the router's (runs,
+  last router markers and release 1.1, section 5).
 - LVS traced metal and vias to the cell pins without a device extraction,
   since the kit has no LVS deck.
 - The Liberty models leave out the SDC's derates, so they are optimistic
   by up to 40 ps against the signed-off timing, and they hold only the late
   clock-to-output (integration notes, section 8).
-- Setup at SS holds by +1.1 ps. The router rules cost 5.7 ps of it against
-  the closure pass. The capture unit's clock branch is not balanced within
-  itself, and its registers' spread sets the worst global route path
-  (runs, closure pass, section 3).
+- Setup at SS holds by +8.0 ps on the handed-over database. The capture
+  unit's clock branch is not balanced within itself, and its registers'
+  spread sets the worst global route path (runs, closure pass, section 3).
 - The skew script judges the pairs of the four worst setup and hold paths
   into each endpoint, not every connected pair.
-- `runs/signoff.csv` was not written again after the router rules; it
-  holds the closure pass's figures.
 
 `signoff/pending` lists these misses with their figures: delay_convergence,
-drc_router_markers, drc_grid_horizontal_vias and mutant_survivors.
+drc_grid_horizontal_vias and mutant_survivors.
 
 ## Tools
 
@@ -151,8 +154,9 @@ other than the freeze), `signoff run --early` on the placed database, and
 the floorplan check.
 
 The full sign-off, outside CI (at 8 threads from a clean checkout, 2 h 32
-min as `make signoff` in run clean-a and 2 h 0 min as `make -j2 signoff`,
-which runs the closed sign-off beside the leakage recovery, in run clean-c;
+min as `make signoff` in run clean-a, and 2 h 0 min and 2 h 8 min as `make
+-j2 signoff`, which runs the closed sign-off beside the leakage recovery,
+in runs clean-c and clean-d;
 most of it in detailed routing, the threshold swaps and the two
 sign-offs):
 
