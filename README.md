@@ -128,6 +128,12 @@ Open:
   spread sets the worst global route path (runs, closure pass, section 3).
 - The skew script judges the pairs of the four worst setup and hold paths
   into each endpoint, not every connected pair.
+- The M1 corner guards of `flow/router_rules.tcl` are obstruction squares
+  added to the cell masters inside the database, and they stay in every
+  database from routing on (the DEF and GDS do not carry them). Only
+  AOI21x1 and OAI21x1, the cells with M1.S.6 markers in the sign-off's
+  windows, are guarded (runs, last router markers and release 1.1,
+  sections 3 and 6).
 
 `signoff/pending` lists these misses with their figures: delay_convergence,
 drc_grid_horizontal_vias and mutant_survivors.
