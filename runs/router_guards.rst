@@ -9,9 +9,12 @@ LAMBALLE-DME Last Router Markers and Release 1.1
 1. Runs
 =======
 
-Every run below was made on this machine at 8 threads unless noted. Runs
-guard-a and clean-d are one ``make -j2 signoff`` each, without a stop or a
-second call.
+Every run below was made on this machine at 8 threads unless noted. Run
+clean-d is one ``make -j2 signoff``, without a stop or a second call. Run
+guard-a took three calls: the first (``make signoff``) was stopped in the
+route stage after four minutes to add ``SIGNOFF_ARGS=--record``, and the
+second in the ECO stage after about two minutes to add ``-j2``; the third
+kept the finished route and extraction stages and ran to the end.
 
 ============ ============================================ ============================================================
 Run          What                                         Result
@@ -33,8 +36,7 @@ signoff-17   closed database of clean-d                   SIGNOFF PASS, 28 check
 signoff-18   recovered database of clean-d                SIGNOFF PASS, 30 checks (record and rebuilt among them),
                                                           lock not applicable; figures of signoff-16
 signoff-19   ``--release`` on clean-d's recovered         SIGNOFF PASS, 31 checks (lock, record and rebuilt among
-                                                          them), 3 not applicable; 23 min
-             database, checkout at fbfd8e5
+             database, checkout at fbfd8e5                them), 3 not applicable; 23 min
 ============ ============================================ ============================================================
 
 The build folder of guard-a was a copy of clean-c's (release 1.0, commit
@@ -61,8 +63,8 @@ with a probe script (not kept), and the cells' pins in the kit's cell LEF.
   track in every row (the rows are 7.5 M2 pitches high, so the track's
   offset alternates by half a pitch). Where the cut hangs 9 nm off the bar
   towards B, its landing (2 nm beyond the cut, as the deck's V1 enclosure
-  asks) comes to 18 nm across and 7 nm along from B's corner: 19.3 nm, in
-  each of the three markers looked at. The LEF's corner spacing
+  asks) comes to 18 nm along the bar and 7 nm across it from B's corner:
+  19.3 nm, in each of the three markers looked at. The LEF's corner spacing
   on M1 is 18 nm, so the router accepts it. The cut cannot stay there with
   a different landing: the landing must enclose the cut by 2 nm on two
   opposite sides.
@@ -74,7 +76,8 @@ with a probe script (not kept), and the cells' pins in the kit's cell LEF.
   routed wire runs 42 nm to the side of the landing, not 24 nm. The deck
   grows each M4 end by 48 nm across the track, so it judges any two facing
   ends less than 48 nm apart sideways. The router's end-of-line keep-out
-  reached 25 nm sideways (24 in the LEF, one unit more since release 1.0).
+  reached 25 nm sideways (24 in the LEF; 25 by the router rules of release
+  1.0).
 
 3. Router rules
 ===============
