@@ -175,15 +175,32 @@ signoff-final: gds
 VT_CONFIG := signoff/lamballe_dme_vt.toml
 VT_OUT    := build/signoff/lamballe_dme_vt
 
+# The committed timing models, late and early, against the flat timing of a
+# database on the sign-off's own extraction, at SS and FF: at the SDC's point,
+# and at every other point of the views' flat table (flow/check_models.sh).
+# $(call check_models,database,sign-off folder)
+MODELS_DIR ?= views
+check_models = for corner in SS FF; do name=$$(echo $$corner | tr A-Z a-z); \
+	env MODELS_CHECK_DIR=build/models_check MODELS_SWEEP_DIR=build/views THREADS=$(THREADS) OPENROAD=$(OPENROAD) PYTHON_EXE=$(PYTHON_EXE) \
+	bash flow/check_models.sh $$corner $(1) $(2)/parasitics/$$corner.spef \
+	$(MODELS_DIR)/lamballe_dme_$$name.lib $(MODELS_DIR)/lamballe_dme_$${name}_early.lib || status=1; done
+
 signoff-vt: views
 	@status=0; \
 	$(SIGNOFF) run $(VT_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(call skew,$(VT_DB),$(VT_OUT)); \
+	$(call check_models,$(VT_DB),$(VT_OUT)); \
 	SCAN_FOLDER=build/scan_vt bash tb/scan/run_scan_flush.sh $(VT_DB) || status=1; \
 	VT_DB=$(VT_DB) $(OPENROAD_RUN) flow/vt_mix.tcl || status=1; \
 	CHECK_DB=$(VT_DB) $(OPENROAD_RUN) flow/check_floorplan.tcl || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff-vt: a part failed, see above"; fi; \
 	exit $$status
+
+# The model check alone, on the sign-off's last extraction of the
+# handed-over database.
+.PHONY: check-models
+check-models:
+	@status=0; $(call check_models,$(VT_DB),$(VT_OUT)); exit $$status
 
 # Both sign-offs, then the leakage by flavour and unit before and after.
 signoff: signoff-final signoff-vt

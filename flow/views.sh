@@ -71,11 +71,23 @@ run_pair "tool netlist flow/views.tcl VIEW=netlist" "tool pins flow/pin_order.tc
 # Timing
 # ------------------------------------------------------------------------------
 
-# Both models and both constraint files read the extraction made above.
+# The models and both constraint files read the extraction made above. Each
+# corner's flat timing at the pins (flow/models.tcl) is taken in a session of
+# its own, and flow/models.py writes its late and early model from it.
+model() {
+    local corner=$1 name
+    name=$(echo "$corner" | tr 'A-Z' 'a-z')
+    rm -f "$BUILD_DIR/models_$name.tsv"
+    tool "models_$name" flow/models.tcl VIEWS_CORNER="$corner" VIEWS_SPEF="$BUILD_DIR/lamballe_dme.spef" \
+        MODELS_TABLE="$BUILD_DIR/models_$name.tsv" || return 1
+    step "liberty_$name" "${PYTHON_EXE:-python3}" flow/models.py "$BUILD_DIR/models_$name.tsv" "$corner" "$BUILD_DIR" \
+        --driver-lib "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz" \
+        --summary "$BUILD_DIR/models_${name}_moves.txt"
+}
+
 if [ -s "$BUILD_DIR/lamballe_dme.spef" ]; then
-    run_pair "tool liberty_ss flow/views.tcl VIEW=liberty VIEWS_CORNER=SS" "tool liberty_ff flow/views.tcl VIEW=liberty VIEWS_CORNER=FF"
+    run_pair "model SS" "model FF"
     run_pair "tool sdc_func flow/views.tcl VIEW=sdc VIEWS_MODE=func" "tool sdc_shift flow/views.tcl VIEW=sdc VIEWS_MODE=shift"
-    run_pair "tool compare_ss flow/compare_liberty.tcl VIEWS_CORNER=SS" "tool compare_ff flow/compare_liberty.tcl VIEWS_CORNER=FF"
 else
     failed+=("timing views, no parasitics")
 fi

@@ -7,7 +7,7 @@ source flow/load.tcl
 set_thread_count $threads
 
 set view     $::env(VIEW)
-if {$view ni {lef netlist spef liberty sdc}} { fail "unknown view $view, one of lef netlist spef liberty sdc" }
+if {$view ni {lef netlist spef sdc}} { fail "unknown view $view, one of lef netlist spef sdc" }
 set database $::env(VIEWS_DB)
 if {![file exists $database]} { fail "no database $database" }
 file mkdir $build_dir
@@ -270,66 +270,23 @@ if {$view eq "spef"} {
     if {$rule_corners != 1} { fail "$rules holds $rule_corners corners, the views extract one" }
 
     read_db $database
+    # The cut layers take the platform's via resistances, which the database
+    # leaves at zero, so that the extraction is the one that sign-off times.
+    set channel [open $platform_dir/setRC.tcl]
+    set cuts 0
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kohm]} {
+            [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kohm * 1000.0}]
+            incr cuts
+        }
+    }
+    close $channel
+    if {$cuts != 8} { fail "setRC.tcl gave $cuts via resistances, 8 expected (V1 to V8)" }
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rules
     set spef $build_dir/$design.spef
     write_spef $spef
     puts "wrote $spef"
-}
-
-# ------------------------------------------------------------------------------
-# Timing models
-# ------------------------------------------------------------------------------
-
-# One corner to a session. With several corners loaded the model takes its
-# clock-to-output from the slowest one and its hold from a corner where it
-# does not bind. Note that write_timing_model leaves out set_timing_derate,
-# so each model holds the nominal delays of its corner.
-if {$view eq "liberty"} {
-    set corner $::env(VIEWS_CORNER)
-    if {$corner ni {SS FF}} { fail "no model for corner $corner" }
-    set spef [expr {[info exists ::env(VIEWS_SPEF)] ? $::env(VIEWS_SPEF) : "$build_dir/$design.spef"}]
-    read_corner $corner
-    read_db $database
-    read_parasitics $spef
-    read_mode func flow/constraints/lamballe_dme_views.sdc
-    read_parasitics $spef
-
-    set name [string tolower $corner]
-    set liberty $build_dir/${design}_$name.lib
-    write_timing_model -library_name ${design}_$name -cell_name $design $liberty
-
-    # The writer leaves the semicolon off the cell area.
-    set channel [open $liberty]
-    set text [read $channel]
-    close $channel
-    regsub -line {^(\s*area : [0-9.]+)\s*$} $text {\1;} text
-    set channel [open $liberty w]
-    puts -nonewline $channel "/* $banner, corner $corner, mode func */\n$text"
-    close $channel
-
-    # Arcs by port. A port that the model cannot time is a fault, except the
-    # test pins, which func holds constant, and the two clocks.
-    set arcs {}
-    set pin ""
-    foreach line [split $text \n] {
-        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} continue
-        if {$pin ne "" && [regexp {timing_type : (\w+);} $line -> type]} { dict lappend arcs $pin $type }
-    }
-    set untimed {}
-    set total 0
-    set kinds {}
-    foreach port [get_ports *] {
-        set name [get_full_name $port]
-        if {[sta::port_direction $port] in {power ground}} continue
-        set types [expr {[dict exists $arcs $name] ? [dict get $arcs $name] : {}}]
-        foreach type $types { dict incr kinds $type }
-        incr total [llength $types]
-        if {![llength $types] && $name ni {core_clk ring_clk scan_en test_mode}} { lappend untimed $name }
-    }
-    puts "arcs by type: $kinds, $total in all"
-    if {[llength $untimed]} { fail "$liberty: [llength $untimed] ports without an arc, [lrange $untimed 0 9]" }
-    puts "wrote $liberty"
 }
 
 # ------------------------------------------------------------------------------

@@ -112,10 +112,20 @@ value  = "0.678673 - leakage_power_mw"
 committed = "views/lamballe_dme.lef"
 built     = "build/views/lamballe_dme.lef"
 
+# Late and early timing models of each corner, read with read_liberty -max
+# and -min.
 [[rebuilt]]
 committed = "views/lamballe_dme_ss.lib"
 built     = "build/views/lamballe_dme_ss.lib"
 
 [[rebuilt]]
+committed = "views/lamballe_dme_ss_early.lib"
+built     = "build/views/lamballe_dme_ss_early.lib"
+
+[[rebuilt]]
 committed = "views/lamballe_dme_ff.lib"
 built     = "build/views/lamballe_dme_ff.lib"
+
+[[rebuilt]]
+committed = "views/lamballe_dme_ff_early.lib"
+built     = "build/views/lamballe_dme_ff_early.lib"
