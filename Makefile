@@ -75,7 +75,7 @@ OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 # Flow
 # ------------------------------------------------------------------------------
 
-.PHONY: synth floorplan pdn place cts grt route extract eco final gds extract-final eco-vt gds-vt views signoff signoff-final signoff-vt early check-floorplan ci clean test-model reset-x signoff-function cases long-model-runs
+.PHONY: synth floorplan pdn place cts grt route extract eco final gds extract-final eco-vt gds-vt views signoff signoff-final signoff-vt early check-floorplan ci clean test-model test-flow reset-x signoff-function cases long-model-runs
 
 synth:
 	@test -n "$(VERILOG_FILES)" || { echo "synth: $(DESIGN_JSON) lists no files"; exit 1; }
@@ -214,6 +214,10 @@ signoff: signoff-final signoff-vt
 test-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
 
+# The timing-model writer's and the model check's self-tests, on made-up tables.
+test-flow:
+	$(PYTHON) -m pytest -q -p no:cacheprovider flow/test_models.py
+
 reset-x:
 	bash tb/run_reset_x.sh
 
@@ -227,7 +231,7 @@ cases:
 long-model-runs:
 	$(PYTHON) model/run_long.py --out build/model/long_runs.txt
 
-ci: test-model reset-x signoff-function place early check-floorplan
+ci: test-model test-flow reset-x signoff-function place early check-floorplan
 
 clean:
 	rm -rf $(BUILD_DIR)

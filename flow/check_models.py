@@ -86,7 +86,7 @@ def wrapper(lib, out):
     print(f"wrote {out}: {len(ports)} ports")
 
 
-def read(path, sweep=False):
+def read(path, sweep=False, may_be_empty=False):
     """{(kind, port, edge, side, point): (value, clock)}: the SDC's point, or
     with sweep every other point."""
     figures = {}
@@ -106,7 +106,7 @@ def read(path, sweep=False):
                 figures[(kind, port, edge, side, point)] = (float(value), fields[9])
             except ValueError:
                 fail(f"{path}:{number}: value '{value}'")
-    if not figures:
+    if not figures and not may_be_empty:
         fail(f"{path} holds no figure")
     return figures
 
@@ -131,7 +131,8 @@ def compare(flat_path, model_path, corner, report, sweep_path):
     for key, value in read(model_path).items():
         model[key] = value
     if sweep_path:
-        model.update(read(model_path, sweep=True))
+        # a point that the model was not read back at is a miss below
+        model.update(read(model_path, sweep=True, may_be_empty=True))
     misses = []
     for key in sorted(set(flat) - set(model)):
         misses.append(f"{' '.join(key[1:])}: no arc in the model")
