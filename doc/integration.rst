@@ -14,9 +14,10 @@ LAMBALLE-DME Integration Notes
 abstract and timed from its Liberty models or, for sign-off of the top,
 from its netlist and SPEF. Four instances serve the SoC, each daisy-chained
 on the configuration ring. The figures below come from the sign-off of the
-handed-over database of release 1.1 (run signoff-18), built by ``make -j2
-signoff`` from a clean checkout of commit c39fe20 (run clean-d), unless
-another run is named.
+handed-over database of release 1.2 (run signoff-21), built by ``make -j2
+signoff`` from a clean checkout of commit a174780 (run clean-e), unless
+another run is named. Its databases equal those of release 1.1 (run
+clean-d, commit c39fe20) byte for byte, and gave the same figures.
 
 2. Outline and pins
 ===================
@@ -81,7 +82,7 @@ supply comes through 24 nm M5 straps.
 The insertion delay below runs from the clock pin to the register clock
 pins (mean, and the spread over all registers), from the sign-off's
 extraction of the final database. The ``core_clk`` figures were measured by
-``flow/clock_skew.tcl`` on the closed database (run clean-d). The
+``flow/clock_skew.tcl`` on the closed database (runs clean-d and clean-e). The
 leakage recovery left the tree unchanged, and the same script on the
 handed-over database gave the same figures. The ``ring_clk`` figures are the sign-off's mean clock arrival.
 
@@ -167,7 +168,7 @@ from its netlist and SPEF.
 ========
 
 The views are built from the signed-off database after leakage recovery
-by ``make views`` into ``build/views``. The LEF and both Liberty models
+by ``make views`` into ``build/views``. The LEF and the four Liberty models
 are committed in ``views/`` and held to the rebuilt ones by the sign-off.
 
 ===================================== ================================================
@@ -175,44 +176,158 @@ View                                  File
 ===================================== ================================================
 Layout                                build/views/lamballe_dme.gds
 Abstract                              views/lamballe_dme.lef
-Timing model, SS (0.63 V, 100 C)      views/lamballe_dme_ss.lib
-Timing model, FF                      views/lamballe_dme_ff.lib
+Timing model, SS (0.63 V, 100 C)      views/lamballe_dme_ss.lib (late), views/lamballe_dme_ss_early.lib (early)
+Timing model, FF (0.77 V, 0 C)        views/lamballe_dme_ff.lib (late), views/lamballe_dme_ff_early.lib (early)
 Netlist                               build/views/lamballe_dme.v
 Parasitics (the kit's one corner)     build/views/lamballe_dme.spef
 Constraints, func and shift           build/views/lamballe_dme_func.sdc, lamballe_dme_shift.sdc
 Pin order                             views/lamballe_dme_pins.txt
 ===================================== ================================================
 
-Each Liberty model is written with one corner loaded, from constraints
-with no driving cell on the clock ports. ``write_timing_model`` leaves out
-the SDC's derates (5% on every cell and net, 10% on the memories), so the
-models match the block's flat timing without derates and are optimistic
-against the signed-off timing. The table gives the largest difference
-(model minus derated flat timing) of each group, from
-``flow/compare_liberty.tcl``, which the top must add as margin or cover by
-timing the block flat.
+8.1 Reading the models
+----------------------
 
-==================================== ============ ============
-Group                                SS (ps)      FF (ps)
-==================================== ============ ============
-s_main, s_peak, s_obs inputs, setup  -29.2        -16.0
-s_main, s_peak, s_obs inputs, hold   -28.8        -17.2
-m_coef_ready input, setup            -36.7        -23.3
-s_*_tready outputs                   -37.4        -20.8
-m_coef and m_delay outputs           -30.2        -16.6
-ring inputs, setup and hold          -8.7         -4.6
-ring outputs                         -35.7        -17.7
-scan inputs (core_clk and ring_clk)  -24.7        -14.8
-scan outputs                         -40.3        -22.4
-==================================== ============ ============
+Each corner has a late and an early model of the cell ``lamballe_dme``. A
+top reads both, the late one for the max analysis and the early one for the
+min analysis, for example at SS::
 
-Against the flat timing without derates every arc of both models lies
-within 0.92 ps. The models hold one clock-to-output table, the late one,
-while the flat early clock-to-output is shorter by up to 86 ps on the
-core outputs and 380 ps on the ring outputs at SS, so hold at the top's
-side of the block outputs must be judged flat or with that margin. The
-resets carry setup arcs, not recovery and removal, and ``scan_en`` and
-``test_mode`` have no arcs, since func holds them constant.
+    read_liberty -max views/lamballe_dme_ss.lib
+    read_liberty -min views/lamballe_dme_ss_early.lib
+
+(with ``-corner`` where the top defines several). Both files hold the same
+setup, hold and recovery tables and both clock tree path arcs; they differ
+in the clock to output, late in the one and early in the other, and in the
+pins' capacitance, which is the pin's load in the max analysis in the late
+model and in the min analysis in the early one. A top that reads the late
+model alone times hold at the block's outputs with the late clock to output
+and is optimistic there.
+
+8.2 What the figures hold
+-------------------------
+
+Every figure is the block's flat timing at SS or FF, taken on the
+leakage-recovered database with its extracted parasitics and the func
+constraints as signed off, counted from the block's pins
+(``flow/models.tcl``, ``flow/port_timing.tcl``, written by
+``flow/models.py``; record: runs, hand-off timing models and release 1.2):
+
+- The SDC's derates are folded in: 0.95 and 1.05 on every cell and net, and
+  0.90 and 1.10 on the memories, with on-chip variation (early data and
+  late clock for hold, late data and early clock for setup). The top must
+  not derate the block's models again: a top-wide ``set_timing_derate``
+  applies to the model's arcs too, so the top sets the block's cells back
+  to 1.0, for example ``set_timing_derate -cell_delay -early 1.0
+  [get_lib_cells {lamballe_dme_ss/lamballe_dme lamballe_dme_ss_early/lamballe_dme}]``
+  and the same with ``-late``, and likewise ``-cell_check``.
+- The block's clock uncertainty (30 ps setup, 8 ps hold) is not in the
+  models. The top applies its own uncertainty to its clocks, and with it to
+  every check at the block's pins.
+- Setup and hold requirements are tables over the data pin's slew and the
+  clock pin's slew, the clock to output a table over the clock pin's slew
+  and the output load, and the clock tree path arcs tables over the clock
+  pin's slew. Each table holds the SDC's own point (BUFx4 driving every
+  input and clock pin, 4 fF on every output), where it equals the flat
+  timing, and points with stronger cells and more load; between the points
+  the tables are never more optimistic than the flat timing that was
+  measured there, which the model check reads back (section 8.4). Below
+  the first point (BUFx16f into the pin, the sharpest edge that the kit's
+  buffers give there) the timer extends the first segment.
+  ``max_transition`` on each input and clock pin (the slew of BUFx4 under
+  80 fF of extra load on a data pin, 40 fF on a clock pin) and
+  ``max_capacitance`` of 92.16 fF on each output bound the tables.
+- The clock tree path arcs carry the insertion delay from the clock pin to
+  the registers: ``min_clock_tree_path`` the earliest arrival (early
+  derate), ``max_clock_tree_path`` the latest (late derate). At the SDC's
+  point they are (run views-2):
+
+  ============ ====== ============================ ============================
+  Clock        Edge   SS early / late (ps)         FF early / late (ps)
+  ============ ====== ============================ ============================
+  core_clk     rise   265.2 / 393.1                149.2 / 234.3
+  core_clk     fall   268.7 / 416.8                152.8 / 245.6
+  ring_clk     rise   68.4 / 90.1                  37.1 / 51.4
+  ring_clk     fall   72.5 / 93.6                  38.1 / 52.8
+  ============ ====== ============================ ============================
+
+- With ideal clocks, OpenSTA takes the top's clock for the arrival at the
+  block's registers and moves the block's clock pin back by these arcs
+  ("macro clock tree delay" in its reports), the early arc at a capture
+  and the late one at a launch. With propagated clocks the figures count
+  from the clock pin as the top's tree delivers it.
+- ``scan_en`` and ``test_mode`` have no arcs: func holds them at 0. The
+  models are of func; the shift mode has none and is timed flat.
+
+8.3 Reset pins
+--------------
+
+``core_rst_n`` and ``ring_rst_n`` carry a ``recovery_rising`` arc against
+their own clock, a rise table for the release and a fall table for the
+assertion, with no removal arc. Its figure is the delay from the pin to
+the reset's endpoints and their check, without the clock's latency, since
+the block's constraints bound the reset paths with ``set_max_delay 1000
+-ignore_clock_latency`` and check no hold: the release reaches the
+synchronizer's first two stages (recovery) and the test-mode bypass of its
+output, and the assertion the bypass, whose later arcs func holds off.
+At the SDC's point (run views-2):
+
+============ ============ ================= =================
+Pin          Clock        SS rise / fall    FF rise / fall
+============ ============ ================= =================
+core_rst_n   core_clk     38.8 / 45.8 ps    20.2 / 21.2 ps
+ring_rst_n   ring_clk     55.0 / 60.8 ps    29.7 / 30.4 ps
+============ ============ ================= =================
+
+The top times each reset pin as the block does: from its reset source to
+the pin with ``set_max_delay 1000 -ignore_clock_latency`` and
+``set_false_path -hold``. OpenSTA then adds the recovery arc's figure to
+the top's path, so that the whole path, the block's part included, stays
+within one core period.
+
+8.4 Check
+---------
+
+``make signoff`` compares both models of each corner with the flat timing
+of the handed-over database on the sign-off's own extraction
+(``flow/check_models.sh``), reading the models back in OpenSTA through a
+wrapper netlist with propagated clocks, at the SDC's point and at the 40
+other points that ``make views`` timed flat. The table gives the model minus
+the flat timing, by port group, at the SDC's point (least and most), and
+the least safe difference at the other points (negative is optimistic; for
+the early arcs the sign is turned so that negative is optimistic too).
+
+============ ======================== ================= ========= ================= =========
+Group        Arc                      SS at SDC         SS other  FF at SDC         FF other 
+============ ======================== ================= ========= ================= =========
+core_clk     insertion early          0.000 to 0.000    -0.001    0.000 to 0.000    0.000    
+core_clk     insertion late           0.000 to 0.000    0.000     0.000 to 0.000    0.000    
+core_rst_n   reset recovery           0.000 to 0.000    0.000     0.000 to 0.000    0.000    
+m_coef in    input hold               0.000 to 0.000    0.000     0.000 to 0.000    0.000    
+m_coef in    input setup              0.000 to 0.000    -0.001    0.000 to 0.000    -0.002   
+m_coef out   clock to output, early   0.000 to 0.000    -0.001    0.000 to 0.000    -0.001   
+m_coef out   clock to output, late    0.000 to 0.000    0.000     0.000 to 0.000    -0.001   
+m_delay out  clock to output, early   0.000 to 0.000    -0.001    0.000 to 0.000    -0.001   
+m_delay out  clock to output, late    0.000 to 0.000    0.000     0.000 to 0.000    -0.001   
+ring in      input hold               0.000 to 0.000    -0.001    0.000 to 0.000    -0.048   
+ring in      input setup              0.000 to 0.000    0.000     0.000 to 0.000    -0.002   
+ring out     clock to output, early   0.000 to 0.000    -0.001    0.000 to 0.000    -0.001   
+ring out     clock to output, late    0.000 to 0.000    0.000     0.000 to 0.000    -0.046   
+ring_clk     insertion early          -0.001 to 0.000   -0.001    0.000 to 0.000    0.000    
+ring_clk     insertion late           0.000 to 0.000    -0.143    0.000 to 0.000    -0.124   
+ring_rst_n   reset recovery           0.000 to 0.000    0.000     0.000 to 0.000    0.000    
+s_* in       input hold               0.000 to 0.000    -0.002    0.000 to 0.000    -0.001   
+s_* in       input setup              0.000 to 0.000    -0.002    0.000 to 0.000    -0.002   
+s_* out      clock to output, early   0.000 to 0.000    0.000     0.000 to 0.000    -0.001   
+s_* out      clock to output, late    0.000 to 0.000    0.000     0.000 to 0.000    -0.001   
+scan in      input hold               0.000 to 0.000    -0.002    0.000 to 0.000    -0.048   
+scan in      input setup              0.000 to 0.000    -0.002    0.000 to 0.000    -0.002   
+scan out     clock to output, early   0.000 to 0.000    -0.001    0.000 to 0.000    -0.001   
+scan out     clock to output, late    0.000 to 0.000    0.000     0.000 to 0.000    -0.001   
+============ ======================== ================= ========= ================= =========
+
+The figures are those of the check in run clean-e's ``make signoff``
+(commit a174780, the sign-off's extraction of run signoff-21); run check-1
+on the same models and database gave the same (runs, hand-off timing
+models and release 1.2).
 
 9. Open items
 =============
@@ -220,8 +335,9 @@ resets carry setup arcs, not recovery and removal, and ``scan_en`` and
 The open items of the block are listed in the README. Those that concern
 the top are these.
 
-- The Liberty models leave out the derates and the early clock-to-output
-  (section 8).
+- The timing models hold the block's figures for a top that drives its
+  pins with the kit's buffers, within their ``max_transition`` and
+  ``max_capacitance``; they are of func only (section 8).
 - The memories have typical views only (section 7).
 - The IR figure uses ideal sources at the block's M9 pins, so the top's
   own drop adds to it (section 3).
@@ -230,7 +346,7 @@ the top are these.
   one for some drives (specification and runs, long model runs).
 - The block's GDS keeps the DRC markers that the sign-off sets aside as
   ones that stock blocks break too (15,169 in its 68 windows, run
-  signoff-17): inside the kit's cells, and on V5 and V7 cuts in horizontal
+  signoff-20): inside the kit's cells, and on V5 and V7 cuts in horizontal
   wires (the grid's, and 303 of the router's V5). A DRC of the top with
   the kit's deck reports them in the
   block's area.

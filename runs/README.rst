@@ -144,3 +144,7 @@ The runs that removed the last router markers (guard-a with signoff-15
 and signoff-16, the route trial rroute-5, clean-d with signoff-17 and
 signoff-18, and the release run signoff-19) are listed in the record of
 the last router markers and release 1.1, section 1.
+The runs of the hand-off timing models and release 1.2 (models-1 to
+models-5, probe-1, views-2, check-1, clean-e with signoff-20 and
+signoff-21, and the release run signoff-22) are listed in the record of the
+hand-off timing models and release 1.2, section 1.

@@ -12,72 +12,101 @@ register files.
 ![Routed layout](doc/images/route.png)
 
 The picture, drawn by `flow/route_image.py` from the GDS of the
-leakage-recovered database of release 1.1 (run clean-d), shows the wiring
+leakage-recovered database of release 1.1 (run clean-d; run clean-e of
+release 1.2 drew the same file byte for byte), shows the wiring
 on M2 to M7 and the macro outlines. The capture banks MAIN, PEAK and OBS
 stand at the north-west and the two matrix banks further east, under the
 M6 and M7 straps of the power grid. The streams and DFE outputs enter on
 the south edge.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit c39fe20. One uninterrupted `make -j2 signoff` from a
-clean checkout of that commit (run clean-d) rebuilt the design from its RTL
+Release 1.2 is commit a174780. One uninterrupted `make -j2 signoff` from a
+clean checkout of that commit (run clean-e) rebuilt the design from its RTL
 and gave SIGNOFF PASS in func and shift for the closed database (run
-signoff-17, 28 checks passed, the record among them, 6 not applicable)
-and for the handed-over, leakage-recovered database (signoff-18, 30 checks
-passed, the record and the committed views among them, 4 not applicable),
-and every check of the project's own that `make signoff` runs passed. In
-that checkout the lock check found no locked limits to compare and was not
-applicable; it passed in signoff-15, signoff-16 and signoff-19. `signoff run signoff/lamballe_dme_vt.toml --release`
-on clean-d's recovered database, with the checkout at fbfd8e5 (which adds
-the recovered database's recorded figures and the shorter list of open items),
-gave SIGNOFF PASS with 31 checks passed, the lock among them, and 3 not
-applicable (signoff-19).
-The commits after c39fe20 change records, documents and the list of open
-items only, none of which is an input of a flow stage.
+signoff-20, 28 checks passed, the record among them, 6 not applicable) and
+for the handed-over, leakage-recovered database (signoff-21, 30 checks
+passed, the record and the five committed views among them, 4 not
+applicable), and every check of the project's own that `make signoff` runs
+passed, the model check at SS and FF among them (runs, hand-off timing
+models and release 1.2). In that checkout the lock check found no locked
+limits to compare and was not applicable. `signoff run
+signoff/lamballe_dme_vt.toml --release` on clean-e's recovered database,
+in a checkout next to the locked limits with its flow inputs those of
+a174780, gave SIGNOFF PASS with 31 checks passed, the lock, the record and the five
+views among them, and 3 not applicable (signoff-22, 24 min). The commits after a174780
+change records and documents only, none of which is an input of a flow
+stage.
 
-Release 1.1 differs from release 1.0 (commit 217b8d0, runs clean-c and
-signoff-12 to signoff-14) in two router rules that remove the last DRC
-markers of the router's own making (`flow/router_rules.tcl`; runs, last
-router markers and release 1.1), and in the Liberty models rebuilt from
-the new routing. The RTL, constraints, outline, grid, LEF abstract and pin
-order are those of release 1.0; the models of release 1.0 do not match the
-release 1.1 layout.
+Release 1.2 differs from release 1.1 in the hand-off timing models alone.
+The models of release 1.1, from OpenROAD's `write_timing_model`, left out
+the SDC's derates, held only the late clock to output and gave the reset
+pins setup arcs; against the signed-off timing at the SDC's point their
+setup, hold and late clock-to-output arcs were optimistic by up to 52.1 ps
+at SS, read as the early clock to output they were up to 351.6 ps too long,
+and the reset arcs stated a requirement the block does not have (run
+models-1). Each corner now has a late
+model (`views/lamballe_dme_ss.lib`, `views/lamballe_dme_ff.lib`, read with
+`read_liberty -max`) and an early one (`..._ss_early.lib`,
+`..._ff_early.lib`, read with `-min`), written by the project's own writer
+(`flow/models.tcl`, `flow/models.py`) from the flat timing of the
+handed-over database with its derates, on-chip variation and extraction,
+with tables over the data and clock pins' slew and the output load,
+recovery arcs on the resets and both clock tree path arcs. `make signoff`
+now compares both models of each corner with the flat timing on the
+sign-off's own extraction (`flow/check_models.sh`) and fails when any arc
+lies outside its bounds; on the release 1.1 models it failed (run
+models-1). The views' extraction now sets the platform's via resistances,
+as the sign-off's does. The RTL, the constraints, every stage up to `make
+eco-vt`, the layout, the LEF abstract and the pin order are those of
+release 1.1, and clean-e's DEF and GDS equal clean-d's byte for byte.
+The record is `runs/models.rst` (runs, hand-off timing models and release
+1.2); the integration notes' section 8 tells the top how to read the
+models.
+
+Release 1.1 (commit c39fe20, runs clean-d and signoff-17 to signoff-19)
+removed the last DRC markers of the router's own making; release 1.0 is
+commit 217b8d0.
 
 ## Targets and results
 
-The RTL is that of commit d9ce873, the RTL freeze. Runs signoff-17 (the
-closed database, before leakage recovery) and signoff-18 (the
+The RTL is that of commit d9ce873, the RTL freeze. Runs signoff-20 (the
+closed database, before leakage recovery) and signoff-21 (the
 leakage-recovered database that is handed over) are the sign-off's runs of
-clean-d on commit c39fe20; signoff-15 and signoff-16 of run guard-a on
-7066619 gave the same figures. The block is flat, so the sign-off's timing
-is the flat timing of the whole design. SRAM timing and power rest on
-typical-only views and are estimates. `runs/signoff.csv` holds the figures
-that signoff-15 and signoff-16 recorded.
+clean-e on commit a174780; the databases are those of release 1.1, byte for
+byte, and signoff-17 and signoff-18 of clean-d on c39fe20 gave the same
+figures. The block is flat, so the sign-off's timing is the flat timing of
+the whole design. SRAM timing and power rest on typical-only views and are
+estimates. `runs/signoff.csv` holds the figures that signoff-15 and
+signoff-16 recorded, which the record check of signoff-20 and signoff-21
+compared.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| Sign-off, closed database | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable (lock among them) | signoff-17 | c39fe20 |
-| Sign-off, handed-over database | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, 4 not applicable (lock among them); with `--release` SIGNOFF PASS, 31 checks passed, 3 not applicable | signoff-18, signoff-19 | c39fe20 |
-| Clock, core_clk | 1.0 GHz at SS and FF, func and shift | setup +8.0 ps (SS), hold +10.1 ps (FF), shift setup +4.32 ns | signoff-18 | c39fe20 |
-| core_clk skew over register pairs | 80 ps at SS, 45 ps at FF | 48.3 ps at SS, 41.7 ps at FF | clean-d, `flow/clock_skew.tcl` | c39fe20 |
-| Port registers against the mean clock arrival | 50 ps | 32.4 ps at most | signoff-18 | c39fe20 |
-| Clock slew at the clock pins | 60 ps at TT | 31.4 ps | signoff-18 | c39fe20 |
-| Update latency at two lanes | 200 cycles | 193 cycles | signoff-18, bench test=workload | c39fe20 |
-| Snapshot time | about 26,000 cycles | 25,319 cycles | signoff-18, bench test=workload | c39fe20 |
-| Cells | about 99,400 after synthesis (sign-off bar 144,000) | 99,374 after synthesis, 100,174 placed | signoff-17 | c39fe20 |
-| Outline | die 254.88 x 129.60 um | 254.88 x 129.60 um, core 250.56 x 125.28 um | signoff-17 | c39fe20 |
-| Starting utilization | 54% | 54.0% | clean-d, floorplan stage | c39fe20 |
-| Final utilization | | 57.9% with taps | signoff-17 | c39fe20 |
-| Static IR drop | 3% per rail | VDD 1.84%, VSS 2.37% | signoff-18 | c39fe20 |
-| Vt mix of placed cells | SLVT at most 28%, RVT at least 35% | before recovery RVT 83.5%, SLVT 0.6%; after RVT 96.6%, LVT 3.1%, SLVT 0.3% | clean-d, `flow/vt_mix.tcl` | c39fe20 |
-| Leakage at TT | below the closed database's | 0.679 mW before, 0.662 mW after (standard cells 34.2 to 17.5 uW) | signoff-17, signoff-18, `flow/leakage.py` | c39fe20 |
-| Power at TT | | 53.8 mW (leakage 0.66 mW, clock 7.7 mW) on test=workload | signoff-18 | c39fe20 |
-| DRC markers that the sign-off sets aside | | 15,169 in 9 rules, none on the router's shapes in a rule that the router can meet (1,742 before the router rules, 237 in release 1.0) | signoff-17 | c39fe20 |
-| Bench bit-exact against the model | all runs | 16 of 16 items pass, also on both netlists from 4 starts | signoff-18 | c39fe20 |
-| Coverage | 90% of lines and branches | 99.0% of lines, 98.8% of branches | signoff-18 | c39fe20 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | signoff-18 | c39fe20 |
-| Scan chains | 8, within one flop | 1,253 to 1,254 flops, 6 hops between clock branches, flushed in the final netlist | clean-d, `make signoff-vt` | c39fe20 |
+| Sign-off, closed database | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable (lock among them) | signoff-20 | a174780 |
+| Sign-off, handed-over database | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, 4 not applicable (lock among them); with `--release` SIGNOFF PASS, 31 checks passed, 3 not applicable | signoff-21, signoff-22 | a174780 |
+| Clock, core_clk | 1.0 GHz at SS and FF, func and shift | setup +8.0 ps (SS), hold +10.1 ps (FF), shift setup +4.32 ns | signoff-21 | a174780 |
+| core_clk skew over register pairs | 80 ps at SS, 45 ps at FF | 48.3 ps at SS, 41.7 ps at FF | clean-e, `flow/clock_skew.tcl` | a174780 |
+| Port registers against the mean clock arrival | 50 ps | 32.4 ps at most | signoff-21 | a174780 |
+| Clock slew at the clock pins | 60 ps at TT | 31.4 ps | signoff-21 | a174780 |
+| Update latency at two lanes | 200 cycles | 193 cycles | signoff-21, bench test=workload | a174780 |
+| Snapshot time | about 26,000 cycles | 25,319 cycles | signoff-21, bench test=workload | a174780 |
+| Cells | about 99,400 after synthesis (sign-off bar 144,000) | 99,374 after synthesis, 100,174 placed | signoff-20 | a174780 |
+| Outline | die 254.88 x 129.60 um | 254.88 x 129.60 um, core 250.56 x 125.28 um | signoff-20 | a174780 |
+| Starting utilization | 54% | 54.0% | clean-e, floorplan stage | a174780 |
+| Final utilization | | 57.9% with taps | signoff-20 | a174780 |
+| Static IR drop | 3% per rail | VDD 1.84%, VSS 2.37% | signoff-21 | a174780 |
+| Vt mix of placed cells | SLVT at most 28%, RVT at least 35% | before recovery RVT 83.5%, SLVT 0.6%; after RVT 96.6%, LVT 3.1%, SLVT 0.3% | clean-e, `flow/vt_mix.tcl` | a174780 |
+| Leakage at TT | below the closed database's | 0.679 mW before, 0.662 mW after (standard cells 34.2 to 17.5 uW) | signoff-20, signoff-21, `flow/leakage.py` | a174780 |
+| Power at TT | | 53.8 mW (leakage 0.66 mW, clock 7.7 mW) on test=workload | signoff-21 | a174780 |
+| DRC markers that the sign-off sets aside | | 15,169 in 9 rules, none on the router's shapes in a rule that the router can meet (1,742 before the router rules, 237 in release 1.0) | signoff-20 | a174780 |
+| Bench bit-exact against the model | all runs | 16 of 16 items pass, also on both netlists from 4 starts | signoff-21 | a174780 |
+| Coverage | 90% of lines and branches | 99.0% of lines, 98.8% of branches | signoff-21 | a174780 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | signoff-21 | a174780 |
+| Scan chains | 8, within one flop | 1,253 to 1,254 flops, 6 hops between clock branches, flushed in the final netlist | clean-e, `make signoff-vt` | a174780 |
+| Timing models against the flat timing at the SDC's driving cell and load | optimism at most 0.5 ps, pessimism at most 3 ps per arc, SS and FF, both clock-to-output edges | 836 arcs per corner, every one within 0.001 ps | clean-e, `make signoff` (`flow/check_models.sh`) | a174780 |
+| Timing models at the tables' other points | no arc more optimistic than at the SDC's point | 40 points per corner read back: least safe 0.143 ps optimistic (SS), 0.124 ps (FF), within the 0.5 ps bound | clean-e, `make signoff` | a174780 |
+| Release 1.1 models, same check | fails | MODEL CHECK FAIL, 825 (SS) and 834 (FF) of 836 arcs outside the bounds at the SDC's point | models-1 | a174780 on c39fe20's models |
 
 The IR figure feeds each rail over its 12 M9 pin shapes as ideal sources,
 which is the sign-off's default for a block. The Vt mix excludes fill,
@@ -87,7 +116,7 @@ recovery, which no threshold swap reaches.
 ## Status
 
 The closure pass, the leakage recovery and the views are done, and release
-1.1 is declared above. The floorplan takes the outline of the freeze as
+1.2 is declared above. The floorplan takes the outline of the freeze as
 fixed settings, the power grid meets every spacing and via rule of the
 deck that a grid can meet, the clock tree stage delays a gated branch that
 the tree builder leaves early, and the scan chains are stitched within
@@ -98,9 +127,10 @@ markers and its share of M1.S.2. `make signoff` rebuilds the design from a clean
 routed GDS and signs it off, the leakage-recovery ECO swaps cells to
 higher thresholds on the routed database without moving a wire (`make
 eco-vt`), and its result is signed off against a frozen start and handed
-over with the views of `make views`. The records are `runs/closure.rst`,
-`runs/leakage.rst`, `runs/release.rst` and `runs/router_guards.rst`. The integration notes are
-`doc/integration.rst`.
+over with the views of `make views`, whose timing models are compared with
+the flat timing in `make signoff`. The records are `runs/closure.rst`,
+`runs/leakage.rst`, `runs/release.rst`, `runs/router_guards.rst` and
+`runs/models.rst`. The integration notes are `doc/integration.rst`.
 
 The RTL is frozen at commit d9ce873 (specification, section 9.1).
 
@@ -120,9 +150,13 @@ Open:
   last router markers and release 1.1, section 5).
 - LVS traced metal and vias to the cell pins without a device extraction,
   since the kit has no LVS deck.
-- The Liberty models leave out the SDC's derates, so they are optimistic
-  by up to 40 ps against the signed-off timing, and they hold only the late
-  clock-to-output (integration notes, section 8).
+- The timing models are of func only; the shift mode is timed flat. They
+  hold for a top that drives the block's pins with the kit's buffers
+  within their `max_transition` and `max_capacitance`; between the points
+  timed flat they rest on linear reading and on a table being the sum of a
+  data and a clock part, which the flat timing at two corners of every
+  table bears out to 0.002 ps (runs, hand-off timing models and release
+  1.2, section 5).
 - Setup at SS holds by +8.0 ps on the handed-over database. The capture
   unit's clock branch is not balanced within itself, and its registers'
   spread sets the worst global route path (runs, closure pass, section 3).
@@ -142,7 +176,8 @@ drc_grid_horizontal_vias and mutant_survivors.
 
 The project needs the machine's `signoff` command, which is its sign-off:
 only SIGNOFF PASS signs the design off. It also needs Yosys with read_slang,
-OpenROAD, Verilator 5, Icarus Verilog, Python 3 with pytest and NumPy, the
+OpenROAD, OpenSTA's own `sta` (for the model check), Verilator 5, Icarus
+Verilog, Python 3 with pytest and NumPy, the
 klayout Python module (for `flow/stream_gds.py` and `flow/drc_markers.py`),
 and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 
@@ -152,7 +187,8 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs the model's self-tests, the four-state reset simulation,
+It runs the model's self-tests, the self-tests of the timing-model writer
+and the model check (`make test-flow`), the four-state reset simulation,
 `signoff run --only lock,design,bench,coverage,mutants`, the flow through
 placement (which fails on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro, an unconnected supply or an outline
@@ -160,25 +196,27 @@ other than the freeze), `signoff run --early` on the placed database, and
 the floorplan check.
 
 The full sign-off, outside CI (at 8 threads from a clean checkout, 2 h 32
-min as `make signoff` in run clean-a, and 2 h 0 min and 2 h 8 min as `make
--j2 signoff`, which runs the closed sign-off beside the leakage recovery,
-in runs clean-c and clean-d;
-most of it in detailed routing, the threshold swaps and the two
-sign-offs):
+min as `make signoff` in run clean-a, and 2 h 0 min, 2 h 8 min and
+2 h 20 min as `make -j2 signoff`, which runs the closed sign-off
+beside the leakage recovery, in runs clean-c, clean-d and clean-e; most of
+it in detailed routing, the threshold swaps, the two sign-offs and, since
+release 1.2, the flat timing of the models' tables):
 
     make signoff
 
 It runs `make signoff-final` (the sign-off of the closed database, then the
 skew at SS and FF, the scan flush, the reset simulation, the Vt mix and the
 floorplan check), `make signoff-vt` (the views, the sign-off of the
-leakage-recovered database, and the same own checks on it), and the
-leakage by flavour and unit before and after.
+leakage-recovered database, the model check at SS and FF, and the same own
+checks on it), and the leakage by flavour and unit before and after.
 
 Stages, each rerun only when the contents of its inputs change: `make
 synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `extract`,
 `eco` (timing repair on the routed database), `final` (fill and the final
 views), `gds`, `extract-final`, `eco-vt` (leakage recovery) and `gds-vt`.
-`make views` builds the hand-off views into `build/views`. Other targets:
+`make views` builds the hand-off views into `build/views`, and `make
+check-models` compares the committed models with the flat timing of the
+handed-over database on the sign-off's last extraction. Other targets:
 `make scan-flush` (the eight chains of the placed netlist), `make cases`
 (regenerates tests/cases from the model) and `make long-model-runs` (the
 long runs, outside CI).
