@@ -39,7 +39,7 @@ COMMON    := flow/settings.tcl flow/load.tcl flow/constraints/lamballe_dme.sdc
 SYNTH_IN  := $(DESIGN_JSON) $(VERILOG_FILES) flow/synth.tcl flow/settings.tcl
 FLOOR_IN  := $(BUILD_DIR)/1_synth.v flow/floorplan.tcl flow/scan_swap.tcl flow/dfe_ports.txt $(COMMON)
 PDN_IN    := $(BUILD_DIR)/2_floorplan.odb flow/pdn.tcl $(COMMON)
-PLACE_IN  := $(BUILD_DIR)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(COMMON)
+PLACE_IN  := $(BUILD_DIR)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(COMMON)
 CTS_IN    := $(BUILD_DIR)/4_place.odb flow/cts.tcl $(COMMON)
 GRT_IN    := $(BUILD_DIR)/5_cts.odb flow/route.tcl flow/clock_ports.tcl $(COMMON)
 ROUTE_IN  := $(BUILD_DIR)/6_grt.odb flow/droute.tcl flow/router_rules.tcl flow/settings.tcl flow/load.tcl
@@ -140,6 +140,25 @@ early: place
 check-floorplan: place
 	CHECK_DB=$(BUILD_DIR)/4_place.odb $(OPENROAD_RUN) flow/check_floorplan.tcl
 
+# The spare check on a copy of the placed design with a spare removed, an
+# input left open, a spare moved and one resized: the floorplan check must
+# fail, naming each of the four.
+SPARES_BAD := $(BUILD_DIR)/spares_bad
+.PHONY: test-spares
+test-spares: place
+	@mkdir -p $(SPARES_BAD)
+	SPARES_IN=$(BUILD_DIR)/4_place.odb SPARES_OUT=$(SPARES_BAD)/4_place.odb $(OPENROAD_RUN) flow/spares_bad.tcl > $(SPARES_BAD)/faults.log 2>&1 \
+		|| { cat $(SPARES_BAD)/faults.log; echo "test-spares: no faulty copy"; exit 1; }
+	@status=0; CHECK_DB=$(SPARES_BAD)/4_place.odb $(OPENROAD_RUN) flow/check_floorplan.tcl > $(SPARES_BAD)/check.log 2>&1 || status=$$?; \
+	grep -E "^(MISS|pass) +spare|FLOORPLAN CHECK" $(SPARES_BAD)/check.log; \
+	missing=""; \
+	for item in "spare cells of the plan" "spare inputs tied" "spare places" "spare masters"; do \
+		grep -Eq "^MISS +$$item " $(SPARES_BAD)/check.log || missing="$$missing, $$item"; \
+	done; \
+	if [ $$status -ne 1 ] || ! grep -q "^FLOORPLAN CHECK FAIL" $(SPARES_BAD)/check.log || [ -n "$$missing" ]; then \
+		echo "test-spares: FAIL, the check passed a faulty database or missed$${missing#,}"; exit 1; fi; \
+	echo "test-spares: PASS, the check failed the faulty copy on all four faults"
+
 # Outside CI: gate-level shift through the eight chains of the placed design.
 .PHONY: scan-flush
 scan-flush: place
@@ -231,7 +250,7 @@ cases:
 long-model-runs:
 	$(PYTHON) model/run_long.py --out build/model/long_runs.txt
 
-ci: test-model test-flow reset-x signoff-function place early check-floorplan
+ci: test-model test-flow reset-x signoff-function place early check-floorplan test-spares
 
 clean:
 	rm -rf $(BUILD_DIR)

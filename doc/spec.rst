@@ -713,3 +713,104 @@ FF     45            ``flow/clock_skew.tcl``, in ``make signoff``
 Registers and clock buffers are RVT. Synthesis maps to RVT and LVT, and
 repair may use SLVT. The leakage-recovery step later brings SLVT to at most
 28% of the cells and RVT to at least 35%.
+
+9.4 Spare cells
+---------------
+
+The base layout holds spare cells, so that a late logic fix can be made in
+metal alone once the top has taken the block. The spares are a reserve for
+such an ECO and carry no function of the design. Every figure of the block
+(cells, area, Vt mix, leakage) gives them apart from the design's own cells.
+
+The spares stand in clusters, and each cluster holds one full set. The set
+gives the gates that a fix of a few gates needs, and a two-bit register
+cleared by a synchronous condition (two plain flops, an inverter and two
+NOR2 or AOI21 gates). It has one flop of each kind that the design uses, the
+scan flop (no reset) and the set/reset flop. All spares are RVT, the lowest
+leakage of the three flavours.
+
+=========== ======================= ========== =======================================
+Kind        Cell                    Per set    Inputs held
+=========== ======================= ========== =======================================
+inverter    INVx2                   1          A
+buffer      BUFx4                   1          A
+NAND        NAND2x1, NAND3x1        1 each     all
+NOR         NOR2x1, NOR3x1          1 each     all
+AOI, OAI    AOI21x1, OAI21x1,       1 each     all
+            AOI22x1, OAI22x1
+XOR, XNOR   XOR2x1, XNOR2x1         1 each     all
+flop        SDFHx1                  2          D, SI and SE low
+reset flop  DFFASRHQNx1             1          D and RESETN low, SETN high
+tie         TIEHIx1, TIELOx1        1 each     none (outputs for the fix)
+=========== ======================= ========== =======================================
+
+The drive follows from the reach below. An ECO gate drives at most 25 um of
+wire (4.3 fF at the platform's 0.173 fF/um) and a few loads of about 0.9 fF,
+so about 7 fF. At SS a NAND2x1 rises in about 55 ps into 7 fF, and the x1
+gates allow 46 fF, so x1 serves every gate. The inverter is x2 and the
+buffer x4, so that either can also drive a longer net or a group of loads.
+
+Clusters stand on a lattice of rows 20.88 um apart (the core height in six
+steps). Centres along a row are 35.79 um apart (twice the core width in
+fourteen steps), and alternate rows are shifted by half that. Every point
+of the core then lies within (17.90 + 20.88) / 2 = 19.39 um (Manhattan) of
+a centre, and the lattice's outer rows and columns lie on the core's edges.
+A cluster takes three rows, 0.81 um, and about 4.9 um along them. Its cells'
+centres lie within 2.5 um of its centre, so one full set lies within 21.9
+um of every point. The place of a cluster is the nearest to its lattice
+point at which its three rows fit, whole groups stepping over a tap, within
+one row segment. A lattice point on a macro or its halo moves to the nearest
+rows beside it. A further cluster is then placed at any row point that is
+still more than 23.5 um from a full set. The check samples the rows every
+1 um along every fourth row, which can miss the worst point by 1.2 um, so
+23.5 um keeps the reach within 25 um with 0.3 um to spare.
+
+The release 1.3 floorplan gives 53 lattice clusters and one more in the
+channel between the matrix banks at the north edge, 54 in all. A cluster
+holds 17 spares and 16 ties, so the reserve is 1,782 cells and 185.0 um2,
+1.4% of the 13,294 um2 of the design's own standard cells in release 1.2,
+and 0.7% of the row area. The control units get no extra clusters, because
+the uniform lattice already reaches them within 25 um and the site of a fix
+is not known beforehand.
+
+Every spare input is held by a tie cell of its own, placed just west of the
+spare, on a net named after the spare. No input is tied to a rail, and every
+output is left unconnected. To use a spare, an ECO removes the wires of its
+tie net, joins the inputs to the fix's nets and its output to the loads. The
+tie stays in place, driving nothing. Cutting a tie net leaves every other
+spare held.
+
+The spare flops' clock pins are leaves of the ``core_clk`` tree, on its
+ungated branch. A clock pin tied low would leave an unclocked register pin,
+which the timing checks refuse (the placement stage stopped on 162 of them
+in run spare-1). The tree then carries 162 more sinks, about 130 fF (0.45 fF
+of pin and 2 um of wire each), about 63 uW at 0.7 V and 1 GHz before the
+buffers that drive it. The builder balances them with the other leaves, so
+the skew budget holds as before. A fix in ``core_clk`` uses a spare flop with
+its clock as it stands. A fix in ``ring_clk`` cuts the clock pin from its
+leaf and joins it to a ``ring_clk`` leaf, which the ECO's own sign-off then
+times. No spare is in a scan chain. The spare flops hold scan enable and scan
+input low and drive nothing, and the chain trace and the flow's checks find
+them by name and count them apart. A spare flop taken by an ECO stays out of
+the chains.
+
+The spares are placed in the placement stage, after global placement and
+scan stitching and before port buffering, repair and legalization. After
+stitching the chains are fixed, so no spare flop can join one. Before
+legalization every other cell is still movable and is legalized around the
+spares. Every spare and tie is placed FIRM. The gates, the ties and the tie
+nets carry dont_touch. The spare flops are not marked dont_touch, because
+the tree builder then stops (ODB-0370), but they are FIRM and their inputs
+are dont_touch nets. No later stage sizes, buffers, moves, removes or swaps
+a FIRM cell. The timing ECO locks only PLACED cells, the leakage ECO refuses
+every cell named spare_* and swaps only LVT and SLVT cells, and fill takes
+only empty sites. The spares are found by name. The cells are
+spare_NN_KIND, their ties spare_NN_KIND_hold (and spare_NN_dffr_holdhi for
+the set pin of the reset flop), and each tie's net has the tie's name.
+
+A metal-only ECO keeps the base, which is every cell with its placement and
+its own layers up to and including M1, the power grid (M1 rails, straps on
+M5 to M9, and their vias) and the block's pins. It may change the signal
+wiring, V1 to V6 and M2 to M7. The ECO's own sign-off configuration keeps
+the base with a [frozen] table (base_layers, placement, pins).
+

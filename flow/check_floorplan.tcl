@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/load.tcl
+source flow/spares.tcl
 
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/4_place.odb"}]
 if {![file exists $database]} { fail "no database $database" }
@@ -137,9 +138,11 @@ judge [expr {![llength $high]}] "signal pin layers" "[llength $high] signal pins
 # Scan
 # ------------------------------------------------------------------------------
 
+# The spare flops stand outside the chains and are counted apart.
 set plain 0
 set scan  0
 foreach inst [$block getInsts] {
+    if {[spare::is_spare $inst]} continue
     set name [[$inst getMaster] getName]
     if {[dict exists $scan_swap $name]} { incr plain }
     if {[string match SDFH* $name]} { incr scan }
@@ -209,6 +212,34 @@ for {set chain 0} {$chain < 8} {incr chain} {
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
 judge [expr {$scan_chains == 8 && $spread <= 1 && [tcl::mathop::+ {*}$lengths] == $scan}] "scan balance" \
     "8 chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, [tcl::mathop::+ {*}$lengths] of $scan"
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# The spares against the plan that flow/spares.tcl computes from this
+# database's floorplan: count by type, cells, masters, places, fixed status,
+# reach, tied inputs and open outputs. A spare flop in a chain would show as
+# a spare input held by another net or a spare output connected.
+foreach result [spare::check $block] {
+    judge {*}$result
+}
+set spare_area 0.0
+set design_area 0.0
+set spare_cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[spare::is_spare $inst]} {
+        set spare_area [expr {$spare_area + $area}]
+        incr spare_cells
+    } else {
+        set design_area [expr {$design_area + $area}]
+    }
+}
+puts [format "spare area: %d cells, %.1f um2, %.2f%% of the design's %.1f um2 of standard cells" \
+    $spare_cells $spare_area [expr {100 * $spare_area / $design_area}] $design_area]
 
 # ------------------------------------------------------------------------------
 # Verdict

@@ -111,12 +111,17 @@ proc leak {master} {
 set kept_names {^(scan_lockup|u_ring_node|u_ring_rst_sync)}
 set kept_ports {^(scan_in|scan_out|scan_en|test_mode|ring_)}
 
-set refused [dict create clock 0 scan_ring 0 no_twin 0 setup_before 0 setup 0 hold 0 slew 0]
+# Spare cells and their ties (spare_*) are RVT already and are never swapped.
+set refused [dict create spare 0 clock 0 scan_ring 0 no_twin 0 setup_before 0 setup 0 hold 0 slew 0]
 set candidates {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
     if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    if {[string match spare_* [$inst getName]]} {
+        dict incr refused spare
+        continue
+    }
     if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $name -> base flavour]} continue
     if {[regexp {^(FILLER|TAPCELL|DECAP|TIE)} $name]} continue
 

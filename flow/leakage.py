@@ -19,6 +19,10 @@ FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 CLOCK_PINS = {"CLK", "clk"}
 CLOCK_TREE = "(clock tree)"
 TOP = "(top)"
+# Spare cells and the ties that hold their inputs, found by name; a reserve
+# for metal-only ECOs, counted apart from the design's own cells.
+SPARES = "(spare cells)"
+SPARE = re.compile(r"^spare_")
 
 
 class LeakageError(Exception):
@@ -118,7 +122,8 @@ def hierarchy(instance):
 def units(cells, outputs):
     """{instance: unit}, and how many were named against found by connection.
 
-    Registers and macros keep their module path in the flat netlist; other
+    Spare cells and their ties, by name, form a unit of their own. Registers
+    and macros keep their module path in the flat netlist; other
     cells take the unit of the nearest such cell that they feed, and cells
     that feed none take the unit of their drivers. The clock network is
     traced from the clock pins first, so that it is not spread over the
@@ -134,9 +139,11 @@ def units(cells, outputs):
                     drivers[net] = instance
     by_name = {instance: (master, pins) for instance, master, pins in cells}
 
-    unit = {}
+    unit = {instance: SPARES for instance, master, pins in cells if SPARE.match(instance)}
     queue = collections.deque()
     for instance, master, pins in cells:
+        if instance in unit:
+            continue
         for pin, nets in pins.items():
             if pin in CLOCK_PINS and pin not in outputs[master]:
                 queue.extend(drivers[net] for net in nets if net in drivers)

@@ -18,6 +18,28 @@ set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 
 global_placement -density $place_density -pad_left 1 -pad_right 1 -timing_driven
 source flow/scan_stitch.tcl
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# The spares are placed once the chains are stitched, so no spare flop joins
+# a chain, and before any repair or legalization, so that every later stage
+# finds them FIRM and dont_touch and places its own cells around them. The
+# plan follows from the floorplan alone (flow/spares.tcl).
+source flow/spares.tcl
+lassign [spare::place $block] clusters spares
+global_connect
+set spare_area 0.0
+set design_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    set area [expr {double([$master getWidth]) * [$master getHeight] / 1e6}]
+    if {[spare::is_spare $inst]} { set spare_area [expr {$spare_area + $area}] } else { set design_area [expr {$design_area + $area}] }
+}
+puts [format "spares: %d clusters, %d cells, %.1f um2, %.2f%% of the design's %.1f um2 of standard cells" \
+    $clusters $spares $spare_area [expr {100 * $spare_area / $design_area}] $design_area]
 write_stage $build_dir/4_1_global.odb
 
 # ------------------------------------------------------------------------------

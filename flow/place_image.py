@@ -3,6 +3,7 @@
 # ==============================================================================
 
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -27,7 +28,7 @@ top = placed.top_cell()
 picture = db.Layout()
 picture.dbu = placed.dbu
 canvas = picture.create_cell("lamballe_dme")
-kinds = {"die": 1, "macro": 2, "cell": 3, "flop": 4, "tap": 5}
+kinds = {"die": 1, "macro": 2, "cell": 3, "flop": 4, "tap": 5, "spare": 6}
 layers = {name: picture.layer(number, 0) for name, number in kinds.items()}
 canvas.shapes(layers["die"]).insert(top.bbox())
 for instance in top.each_inst():
@@ -43,12 +44,31 @@ for instance in top.each_inst():
         kind = "cell"
     canvas.shapes(layers[kind]).insert(box)
 
+# Spare cells, found by name in the DEF's components and drawn over the rest
+# with a frame around each cluster, so that each shows at the picture's scale.
+clusters = {}
+component = re.compile(r"^\s*-\s+(spare_(\d+)_\S+)\s+(\S+).*\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+with open(def_file) as text:
+    for line in text:
+        match = component.match(line)
+        if match:
+            name, cluster, master, x, y = match.groups()
+            cell = placed.cell(master)
+            width = cell.bbox().width() if cell else 0
+            height = cell.bbox().height() if cell else 0
+            box = db.Box(int(x), int(y), int(x) + width, int(y) + height)
+            clusters.setdefault(cluster, db.Box())
+            clusters[cluster] += box
+for box in clusters.values():
+    canvas.shapes(layers["spare"]).insert(box.enlarged(400, 400))
+print(f"place_image: {len(clusters)} spare clusters marked")
+
 # Render
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.show_layout(picture, False)
-colours = {"die": 0x000000, "macro": 0x3060c0, "cell": 0x909090, "flop": 0xd04020, "tap": 0x40a040}
+colours = {"die": 0x000000, "macro": 0x3060c0, "cell": 0x909090, "flop": 0xd04020, "tap": 0x40a040, "spare": 0xff00ff}
 for name, number in kinds.items():
     properties = lay.LayerPropertiesNode()
     properties.source = f"{number}/0"

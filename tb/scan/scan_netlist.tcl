@@ -39,8 +39,9 @@ proc driver_of {net} {
 
 # Each chain is walked back from its scan_out pin, because a flop output also
 # drives functional loads while a scan input has exactly one driver.
+# Spare flops (spare_*) stand outside the chains by design and are not counted.
 set scan_flops [llength [lmap inst [$block getInsts] {
-    expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]}
+    expr {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] ? $inst : [continue]}
 }]]
 set traced     0
 set output     [open $chains w]
