@@ -16,6 +16,7 @@ namespace eval spare {
     variable kinds {
         inv   {INVx2_ASAP7_75t_R       1}
         buf   {BUFx4_ASAP7_75t_R       1}
+        delay {HB4xp67_ASAP7_75t_R     1}
         nand2 {NAND2x1_ASAP7_75t_R     1}
         nand3 {NAND3x1_ASAP7_75t_R     1}
         nor2  {NOR2x1_ASAP7_75t_R      1}
@@ -39,7 +40,7 @@ namespace eval spare {
     # Three rows of one cluster, west to east; each spare with inputs stands
     # just east of its own tie.
     variable layout {
-        {dff0 dff1 inv tiehi tielo}
+        {dff0 dff1 inv delay tiehi tielo}
         {dffr xor2 xnor2 buf nand2}
         {nand3 nor2 nor3 aoi21 oai21 aoi22 oai22}
     }
