@@ -140,12 +140,14 @@ early: place
 check-floorplan: place
 	CHECK_DB=$(BUILD_DIR)/4_place.odb $(OPENROAD_RUN) flow/check_floorplan.tcl
 
-# The spare check on a copy of the placed design with a spare removed, an
-# input left open, a spare moved and one resized: the floorplan check must
-# fail, naming each of the four.
+# The two-bit register of one spare set, from the kit's cell models, then the
+# spare check on a copy of the placed design with a spare removed, an input
+# left open, a spare moved and one resized: the floorplan check must fail,
+# naming each of the four.
 SPARES_BAD := $(BUILD_DIR)/spares_bad
 .PHONY: test-spares
 test-spares: place
+	bash tb/spares/run_spare_register.sh
 	@mkdir -p $(SPARES_BAD)
 	SPARES_IN=$(BUILD_DIR)/4_place.odb SPARES_OUT=$(SPARES_BAD)/4_place.odb $(OPENROAD_RUN) flow/spares_bad.tcl > $(SPARES_BAD)/faults.log 2>&1 \
 		|| { cat $(SPARES_BAD)/faults.log; echo "test-spares: no faulty copy"; exit 1; }

@@ -151,3 +151,77 @@ DR-13. Reset synchronizer outputs change between clock edges (high)
    fourth stage, both passed on the routed design (runs, first full pass,
    run signoff-1). RTL simulation cannot show the race, because it resets
    every flop on one edge.
+
+3. Findings of the spare-cell review
+====================================
+
+The spare cells of the specification's section 9.4 changed the floorplan
+after the release 1.2 hand-off, so the section was reviewed on its own
+against the requirements and the plan. The review worked reach, drive, tie
+fan-out, clocking, the later two-bit register and the ECO's layers through
+the section, and gave five faults. The first placement run gave one more.
+
+DR-14. Base layers and ECO layers disagree (medium)
+   *Case.* Section 9.3 stated signals on M1 to M7 while section 9.4 put M1
+   in the base, so a tie net joined on M1 could not be cut in the layers
+   that the ECO may change. The sign-off's base_layers item holds cells and
+   their places, not wires.
+   *Fix.* Section 9.3 now states the routing layers that the flow sets (M2
+   to M7). Section 9.4 names the ECO's [frozen] table with M1, V7, M8, V8
+   and M9 held whole, pins, pin order and outline, and leaves the grid on
+   the shared layers to the sign-off's grid and IR checks.
+   *Cover.* The floorplan check's routing-layer item (signals M2 to M7) in
+   ``make ci`` and ``make signoff``. The ECO's own configuration belongs to
+   the later ECO and is not written yet.
+
+DR-15. Spare flop clocked from the nearest leaf (medium)
+   *Case.* At FF the pair budget is 45 ps with 41.7 ps used in release 1.2,
+   and a direct hop stands 22 ps of skew without hold buffers. A spare flop
+   joined to whichever leaf lies nearest could break both, and the set held
+   no cell that a metal-only fix could use to add delay.
+   *Fix.* The spare flops are leaves of the ungated ``core_clk`` branch from
+   the start, balanced by the tree builder and timed by every sign-off. The
+   ECO's sign-off times each new pair against the budget, and every set
+   holds a delay buffer (HB4xp67, about 36 ps at FF).
+   *Cover.* The floorplan check's items on spare flop clocks and on the
+   count by type, on the placed database in ``make ci`` and on the closed
+   and handed-over databases in ``make signoff``, and the skew script of
+   ``make signoff`` on both.
+
+DR-16. Two-bit register recipe does not fit one set (medium)
+   *Case.* SDFHx1 has only QN, so the recipe of two NOR2 or AOI21 gates
+   needed the true data inverted, a second inverter that one set does not
+   hold, and it left out the domain's synchronous reset.
+   *Fix.* With n = NOR2(clr, rst), bit 1 takes NAND2(d1, n) and bit 0 takes
+   AOI21(d0, n) with B held low, so each QN is d AND NOT clr AND NOT rst
+   (section 9.4).
+   *Cover.* ``make test-spares``, in ``make ci``, simulates that register
+   built from the kit's cell models against its behaviour over random
+   cycles.
+
+DR-17. Retiring a tie leaves inputs floating (medium)
+   *Case.* One tie holds every input of its spare. Retiring the tie of a
+   used SDFHx1 would leave its scan enable and scan input floating, and the
+   section gave no held level for the gates.
+   *Fix.* The table gives every held level. An ECO cuts only the branches
+   to the pins that it reconnects, unused pins stay at their level, and a
+   tie is retired once no pin is left on it.
+   *Cover.* The floorplan check's items on tied inputs and on ties that hold
+   only their own spare, and ``make test-spares``, which shows the check
+   failing on a copy with an input left open.
+
+DR-18. DRC markers of the new cells are not counted (low)
+   *Case.* The spares add 972 tie cells and 54 set/reset flops, whose own
+   layouts give markers in classes that the sign-off sets aside, so the
+   count given to the top would rise unstated.
+   *Fix.* The count by rule is measured again and stated with its run.
+   *Cover.* The DRC check of the release 1.3 sign-off runs, by rule, in the
+   run record of the spare cells.
+
+DR-19. Tied-off spare clocks are unclocked registers (high)
+   *Case.* With the spare flops' clock pins on their ties, the placement
+   stage stopped on 162 unclocked register pins (run spare-1).
+   *Fix.* The spare flops' clock pins are leaves of the ``core_clk`` tree
+   (section 9.4).
+   *Cover.* The placement stage's check_setup and ``signoff run --early``
+   in ``make ci``, and the sign-off's constrained check on both databases.

@@ -673,9 +673,10 @@ and M9 at the top's pitch, which carry the block's power pins. The M5 and
 M7 straps take the widths of the kit's wide power vias (0.216 um and
 0.288 um), so that each via bar spans its strap, and the M8 and M9 pairs
 stand 1.0 um apart. Over the memories the core straps stop at the halo and
-24 nm M5 straps, one V4 cut wide, reach the memories' M4 supply pins. Signals use M1
-to M7. Static drop is judged at 3% per rail, with 2 mW for each capture bank
-and 1.5 mW for each matrix bank.
+24 nm M5 straps, one V4 cut wide, reach the memories' M4 supply pins.
+Signals are routed on M2 to M7, and M1 holds only the cells' own shapes and
+the rails. Static drop is judged at 3% per rail, with 2 mW for each capture
+bank and 1.5 mW for each matrix bank.
 
 The ``core_clk`` tree starts at its south-edge pin. The SRAM clock pins are
 hung on the register tree after it is built. Unit clock gates (ICGx1, test
@@ -723,17 +724,18 @@ such an ECO and carry no function of the design. Every figure of the block
 (cells, area, Vt mix, leakage) gives them apart from the design's own cells.
 
 The spares stand in clusters, and each cluster holds one full set. The set
-gives the gates that a fix of a few gates needs, and a two-bit register
-cleared by a synchronous condition (two plain flops, an inverter and two
-NOR2 or AOI21 gates). It has one flop of each kind that the design uses, the
-scan flop (no reset) and the set/reset flop. All spares are RVT, the lowest
-leakage of the three flavours.
+gives the gates that a fix of a few gates needs, a delay buffer for a hold
+fix, and a two-bit register cleared by a synchronous condition. It has one
+flop of each kind that the design uses, the scan flop (no reset) and the
+set/reset flop. All spares are RVT, the lowest leakage of the three
+flavours.
 
 =========== ======================= ========== =======================================
-Kind        Cell                    Per set    Inputs held
+Kind        Cell                    Per set    Inputs held (all low unless stated)
 =========== ======================= ========== =======================================
 inverter    INVx2                   1          A
 buffer      BUFx4                   1          A
+delay       HB4xp67                 1          A
 NAND        NAND2x1, NAND3x1        1 each     all
 NOR         NOR2x1, NOR3x1          1 each     all
 AOI, OAI    AOI21x1, OAI21x1,       1 each     all
@@ -749,6 +751,16 @@ wire (4.3 fF at the platform's 0.173 fF/um) and a few loads of about 0.9 fF,
 so about 7 fF. At SS a NAND2x1 rises in about 55 ps into 7 fF, and the x1
 gates allow 46 fF, so x1 serves every gate. The inverter is x2 and the
 buffer x4, so that either can also drive a longer net or a group of loads.
+The delay buffer adds about 36 ps at FF and 73 ps at SS, enough for a hold
+miss of the size that a direct hop across two clock branches can show
+(section 9.3), and a metal-only fix cannot add a cell.
+
+The two-bit register takes one set. SDFHx1 has only the inverted output, so
+each flop stores the complement. With n = NOR2(clr, rst), bit 1 takes D =
+NAND2(d1, n) and bit 0 takes D = AOI21(d0, n) with its B input left on its
+tie, so that each QN is d AND NOT clr AND NOT rst. The domain's synchronous
+reset (section 2.3) is rst. The inverter, the buffer and the delay buffer
+stay free.
 
 Clusters stand on a lattice of rows 20.88 um apart (the core height in six
 steps). Centres along a row are 35.79 um apart (twice the core width in
@@ -767,18 +779,22 @@ still more than 23.5 um from a full set. The check samples the rows every
 
 The release 1.3 floorplan gives 53 lattice clusters and one more in the
 channel between the matrix banks at the north edge, 54 in all. A cluster
-holds 17 spares and 16 ties, so the reserve is 1,782 cells and 185.0 um2,
-1.4% of the 13,294 um2 of the design's own standard cells in release 1.2,
-and 0.7% of the row area. The control units get no extra clusters, because
+holds 18 spares and 17 ties, so the reserve is 1,890 cells and 192.9 um2,
+1.5% of the 13,294 um2 of the design's own standard cells in release 1.2,
+and 0.8% of the row area. The control units get no extra clusters, because
 the uniform lattice already reaches them within 25 um and the site of a fix
 is not known beforehand.
 
-Every spare input is held by a tie cell of its own, placed just west of the
-spare, on a net named after the spare. No input is tied to a rail, and every
-output is left unconnected. To use a spare, an ECO removes the wires of its
-tie net, joins the inputs to the fix's nets and its output to the loads. The
-tie stays in place, driving nothing. Cutting a tie net leaves every other
-spare held.
+Every spare's inputs are held by a tie cell of its own, placed just west of
+the spare, on a net named after the spare. The reset flop has a second,
+high tie for its set pin. No input is tied to a rail, and every output is
+left unconnected. To use a spare, an ECO cuts from the tie net only the
+branches to the pins that it reconnects, joins those pins to the fix's nets
+and the output to its loads. Pins that the fix leaves unused stay on the
+tie at their held level, and a pin that needs the other level takes the
+set's spare TIEHIx1 or TIELOx1. A tie with no pin left on it is retired. It
+stays in place and drives nothing. Cutting one spare's tie net leaves every
+other spare held.
 
 The spare flops' clock pins are leaves of the ``core_clk`` tree, on its
 ungated branch. A clock pin tied low would leave an unclocked register pin,
@@ -787,7 +803,10 @@ in run spare-1). The tree then carries 162 more sinks, about 130 fF (0.45 fF
 of pin and 2 um of wire each), about 63 uW at 0.7 V and 1 GHz before the
 buffers that drive it. The builder balances them with the other leaves, so
 the skew budget holds as before. A fix in ``core_clk`` uses a spare flop with
-its clock as it stands. A fix in ``ring_clk`` cuts the clock pin from its
+its clock as it stands, so the flop's arrival is the one that the sign-off
+measured. The ECO's sign-off times every new pair against the skew budget
+of section 9.3 and the hold margin at SS and FF, and a hold miss takes the
+delay buffer of a set in reach. A fix in ``ring_clk`` cuts the clock pin from its
 leaf and joins it to a ``ring_clk`` leaf, which the ECO's own sign-off then
 times. No spare is in a scan chain. The spare flops hold scan enable and scan
 input low and drive nothing, and the chain trace and the flow's checks find
@@ -809,8 +828,18 @@ spare_NN_KIND, their ties spare_NN_KIND_hold (and spare_NN_dffr_holdhi for
 the set pin of the reset flop), and each tie's net has the tie's name.
 
 A metal-only ECO keeps the base, which is every cell with its placement and
-its own layers up to and including M1, the power grid (M1 rails, straps on
-M5 to M9, and their vias) and the block's pins. It may change the signal
-wiring, V1 to V6 and M2 to M7. The ECO's own sign-off configuration keeps
-the base with a [frozen] table (base_layers, placement, pins).
+its own layers up to and including M1, the power grid (M1 and M2 rails,
+straps on M5 to M9, and their vias) and the block's pins. It may change the
+signal wiring only, on V1 to V6 and M2 to M7. Since no signal is routed on
+M1, a tie net runs from M2 up and can be cut there. The ECO's own sign-off
+configuration keeps the base with a [frozen] table (base_layers,
+placement, pins, pin_order and outline, with M1, V7, M8, V8 and M9 held
+whole). The grid on M2 and M5 to M7 shares those layers with the fix's
+signals, so it is held there by the sign-off's grid and IR checks, and by
+an ECO script that touches signal nets only.
+
+The spares add tie cells and set/reset flops to the layout, whose own
+shapes give DRC markers in the classes that the sign-off sets aside for the
+kit's cells (LIG.LISD.S.7 and V0.S.1 among them). Their count in release 1.3
+is given in the run record.
 
