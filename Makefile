@@ -206,9 +206,12 @@ check_models = for corner in SS FF; do name=$$(echo $$corner | tr A-Z a-z); \
 	bash flow/check_models.sh $$corner $(1) $(2)/parasitics/$$corner.spef \
 	$(MODELS_DIR)/lamballe_dme_$$name.lib $(MODELS_DIR)/lamballe_dme_$${name}_early.lib || status=1; done
 
+# RELEASE_ARGS=--release holds this run to the release bars as well.
+RELEASE_ARGS ?=
+
 signoff-vt: views
 	@status=0; \
-	$(SIGNOFF) run $(VT_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run $(VT_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) $(RELEASE_ARGS) || status=1; \
 	$(call skew,$(VT_DB),$(VT_OUT)); \
 	$(call check_models,$(VT_DB),$(VT_OUT)); \
 	SCAN_FOLDER=build/scan_vt bash tb/scan/run_scan_flush.sh $(VT_DB) || status=1; \

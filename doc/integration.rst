@@ -329,8 +329,60 @@ The figures are those of the check in run clean-e's ``make signoff``
 on the same models and database gave the same (runs, hand-off timing
 models and release 1.2).
 
-9. Open items
-=============
+9. Spare cells
+==============
+
+The base layout holds spare cells for a later fix in metal only
+(specification, section 9.4). They carry no function and are counted apart
+from the design's own cells in every figure of these notes. The top sees
+them only as cells inside the block's outline: they add no pin, no arc and
+no path at the block's ports, and the LEF abstract and the timing models
+are those of a block that holds them.
+
+The spares stand in 54 clusters on a lattice over the core, each of three
+rows (0.81 um) and about 4.9 um wide, so that one full set lies within 25
+um (Manhattan) of every row site of the core. The table gives one set.
+
+=========== ======================= ======== ==========================================
+Kind        Cell (RVT)              Per set  Inputs held
+=========== ======================= ======== ==========================================
+inverter    INVx2                   1        A low
+buffer      BUFx4                   1        A low
+delay       HB4xp67                 1        A low
+NAND        NAND2x1, NAND3x1        1 each   all low
+NOR         NOR2x1, NOR3x1          1 each   all low
+AOI, OAI    AOI21x1, OAI21x1,       1 each   all low
+            AOI22x1, OAI22x1
+XOR, XNOR   XOR2x1, XNOR2x1         1 each   all low
+flop        SDFHx1                  2        D, SI and SE low, CLK on ``core_clk``
+reset flop  DFFASRHQNx1             1        D and RESETN low, SETN high, CLK on ``core_clk``
+tie         TIEHIx1, TIELOx1        1 each   none
+=========== ======================= ======== ==========================================
+
+The cells are named spare_NN_KIND (NN is the cluster, 00 to 53, and KIND
+is inv, buf, delay, nand2, nand3, nor2, nor3, aoi21, oai21, aoi22, oai22,
+xor2, xnor2, dff0, dff1, dffr, tiehi or tielo). Each spare with inputs has
+its own tie, spare_NN_KIND_hold, on the net of the same name, placed just
+west of it. The reset flop's set pin has spare_NN_dffr_holdhi. A query
+such as ``get_cells spare_*`` in OpenSTA, or a match on the instance name
+in OpenDB, finds them all. Every spare and tie is placed FIRM, the gates,
+ties and tie nets carry dont_touch, and every spare output is unconnected.
+The spare flops are leaves of the ungated ``core_clk`` branch and stand
+outside the scan chains.
+
+A metal-only fix changes the signal wiring only, on V1 to V6 and M2 to M7.
+The base stays: every cell with its placement and its own layers up to M1,
+the power grid and the pins. To use a spare, the fix cuts from its tie net
+the branches to the pins that it reconnects, joins them to the fix's nets
+and joins the output to its loads. Unused pins stay on the tie, and a tie
+with no pin left drives nothing and stays in place. A spare flop keeps its
+``core_clk`` leaf; one for ``ring_clk`` is moved to a ``ring_clk`` leaf.
+The fix is then timed with the new pairs against the skew budget, and a
+hold miss takes a set's delay buffer. A fix changes the block's netlist,
+SPEF and timing models, so the top takes all three again.
+
+10. Open items
+==============
 
 The open items of the block are listed in the README. Those that concern
 the top are these.
