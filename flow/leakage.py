@@ -279,7 +279,9 @@ def main():
     lines.append("")
     modules = sorted({key for run in runs for key in run[1]}, key=lambda key: -runs[0][1].get(key, (0, 0.0))[1])
     lines += table("standard cells by unit", modules, [run[1] for run in runs])
-    lines += ["", f"units: {named} cells by their own name, {len(unit) - named} by connection or clock tracing"]
+    spares = sum(1 for value in unit.values() if value == SPARES)
+    lines += ["", f"units: {named} cells by their own name, {spares} spare cells by theirs, "
+                  f"{len(unit) - named - spares} by connection or clock tracing"]
     text = "\n".join(lines)
     print(text)
     if args.out:
