@@ -29,7 +29,6 @@ source flow/scan_stitch.tcl
 # plan follows from the floorplan alone (flow/spares.tcl).
 source flow/spares.tcl
 lassign [spare::place $block] clusters spares
-global_connect
 set spare_area 0.0
 set design_area 0.0
 foreach inst [$block getInsts] {

@@ -480,6 +480,12 @@ proc spare::place {block} {
             $low_net setDoNotTouch 1
             if {$high_net ne "NULL"} { $high_net setDoNotTouch 1 }
         }
+    }
+
+    # Supply pins join the grid's nets before dont_touch is set, since
+    # global_connect passes over dont_touch cells (ODB-0383).
+    global_connect
+    foreach cells $clusters {
         foreach cell $cells {
             set inst [$block findInst [lindex $cell 0]]
             if {![string match {SDFH*} [lindex $cell 1]] && ![string match {DFF*} [lindex $cell 1]]} { $inst setDoNotTouch 1 }
@@ -570,6 +576,7 @@ proc spare::check {block} {
     set floating {}
     set railed {}
     set unclocked {}
+    set unpowered {}
     set clocks 0
     set driven {}
     set ties_bad {}
@@ -578,7 +585,11 @@ proc spare::check {block} {
         if {![string match spare_* $name]} continue
         set tie [spare::is_hold $name]
         foreach iterm [$inst getITerms] {
-            if {[$iterm getSigType] in {POWER GROUND}} continue
+            if {[$iterm getSigType] in {POWER GROUND}} {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne [$iterm getSigType]} { lappend unpowered $name/[[$iterm getMTerm] getName] }
+                continue
+            }
             set net [$iterm getNet]
             set pin [[$iterm getMTerm] getName]
             if {[$iterm isInputSignal]} {
@@ -610,6 +621,7 @@ proc spare::check {block} {
     }
     lappend results [list [expr {![llength $floating] && ![llength $railed]}] "spare inputs tied" \
         "[llength $floating] not held by their own tie [lrange $floating 0 2], [llength $railed] on a rail [lrange $railed 0 2]"]
+    lappend results [list [expr {![llength $unpowered]}] "spare supply pins" "[llength $unpowered] not on their supply net [lrange $unpowered 0 2]"]
     lappend results [list [expr {$clocks && ![llength $unclocked]}] "spare flop clocks" "$clocks clock pins, [llength $unclocked] not on the $clock tree [lrange $unclocked 0 2]"]
     lappend results [list [expr {![llength $ties_bad]}] "spare ties" "[llength $ties_bad] holding more than their spare [lrange $ties_bad 0 2]"]
     lappend results [list [expr {![llength $driven]}] "spare outputs open" "[llength $driven] connected [lrange $driven 0 2]"]
