@@ -8,8 +8,10 @@
 # so the check recomputes it on any later database and compares.
 #
 # Every spare is named spare_<cluster>_<kind>; the tie cell that holds its
-# inputs is spare_<cluster>_<kind>_hold (a second, high tie of the reset flop
-# is spare_<cluster>_dffr_holdhi), on the net of the same name.
+# inputs is spare_<cluster>_<kind>_hold on the net spare_<cluster>_<kind>_low
+# (a second, high tie of the reset flop is spare_<cluster>_dffr_holdhi on
+# spare_<cluster>_dffr_high). A net may not share a cell's name, since the
+# written netlist then declares one name twice.
 
 namespace eval spare {
     # Kinds of one full set: name, master and how many per cluster. RVT only.
@@ -455,11 +457,11 @@ proc spare::place {block} {
             set low  [$block findInst ${name}_hold]
             set high [$block findInst ${name}_holdhi]
             if {$low eq "NULL"} continue
-            set low_net [odb::dbNet_create $block ${name}_hold]
+            set low_net [odb::dbNet_create $block ${name}_low]
             [$low findITerm L] connect $low_net
             set high_net NULL
             if {$high ne "NULL"} {
-                set high_net [odb::dbNet_create $block ${name}_holdhi]
+                set high_net [odb::dbNet_create $block ${name}_high]
                 [$high findITerm H] connect $high_net
             }
             # The reset flop is held in reset: RESETN low, SETN high. Flop
