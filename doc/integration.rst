@@ -362,8 +362,9 @@ tie         TIEHIx1, TIELOx1        1 each   none
 The cells are named spare_NN_KIND (NN is the cluster, 00 to 53, and KIND
 is inv, buf, delay, nand2, nand3, nor2, nor3, aoi21, oai21, aoi22, oai22,
 xor2, xnor2, dff0, dff1, dffr, tiehi or tielo). Each spare with inputs has
-its own tie, spare_NN_KIND_hold, on the net of the same name, placed just
-west of it. The reset flop's set pin has spare_NN_dffr_holdhi. A query
+its own tie, spare_NN_KIND_hold on the net spare_NN_KIND_low, placed just
+west of it. The reset flop's set pin has spare_NN_dffr_holdhi on
+spare_NN_dffr_high. A query
 such as ``get_cells spare_*`` in OpenSTA, or a match on the instance name
 in OpenDB, finds them all. Every spare and tie is placed FIRM, the gates,
 ties and tie nets carry dont_touch, and every spare output is unconnected.

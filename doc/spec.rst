@@ -824,8 +824,10 @@ are dont_touch nets. No later stage sizes, buffers, moves, removes or swaps
 a FIRM cell. The timing ECO locks only PLACED cells, the leakage ECO refuses
 every cell named spare_* and swaps only LVT and SLVT cells, and fill takes
 only empty sites. The spares are found by name. The cells are
-spare_NN_KIND, their ties spare_NN_KIND_hold (and spare_NN_dffr_holdhi for
-the set pin of the reset flop), and each tie's net has the tie's name.
+spare_NN_KIND and their ties spare_NN_KIND_hold on the net
+spare_NN_KIND_low. The reset flop's set pin has spare_NN_dffr_holdhi on
+spare_NN_dffr_high. A net may not take a cell's name, because the written
+netlist would then declare one name twice.
 
 A metal-only ECO keeps the base, which is every cell with its placement and
 its own layers up to and including M1, the power grid (M1 and M2 rails,
