@@ -61,6 +61,14 @@ foreach inst [$block getInsts] {
 
 set_dont_use $dont_use
 global_route -start_incremental -allow_congestion
+
+# Slew on the extracted wires, ahead of the timing repair. The margin covers
+# the difference from the sign-off's own extraction, which found three pins
+# up to 8 ps over the 320 ps limit at SS after a repair without it.
+set eco_slew_margin 5
+lappend lines "max slew violations before repair: [sta::max_slew_violation_count]"
+repair_design -slew_margin $eco_slew_margin
+lappend lines "max slew violations after repair: [sta::max_slew_violation_count]"
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
