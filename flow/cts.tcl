@@ -49,6 +49,24 @@ foreach inst [$block getInsts] {
 if {[llength $macro_clocks] != 7} { fail "expected 7 SRAM clock pins, found [llength $macro_clocks]" }
 
 # ------------------------------------------------------------------------------
+# Spare flop clock pins
+# ------------------------------------------------------------------------------
+
+# Given to the builder, the 162 spare flops reshaped the ungated branch and
+# spread the DFE output queue's registers to 55.5 ps of pair skew at FF. They
+# are taken off here and hung on the nearest leaf of that branch once it is
+# built, as sinks that the builder does not balance.
+set spare_clocks {}
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    lappend spare_clocks [list $iterm [$iterm getNet]]
+    $iterm disconnect
+}
+if {![llength $spare_clocks]} { fail "no spare flop clock pins found" }
+
+# ------------------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------------------
 
@@ -255,6 +273,38 @@ dict for {inst entries} $banks {
     $buffer_input connect [lindex $best 0]
     puts [format "cts: %s kept on %s, %.1f ps" [$inst getName] [[lindex $best 0] getName] [lindex $best 1]]
 }
+
+# Each spare flop joins the leaf net of the ungated branch whose driver lies
+# nearest, among the nets that already clock registers.
+set leaves {}
+foreach entry $spare_clocks {
+    set root [lindex $entry 1]
+    if {![dict exists $leaves [$root getName]]} {
+        set found {}
+        dict for {net depth} [tree_nets $root] {
+            if {[string match *_clock [$net getName]]} continue
+            set driver [net_driver $net]
+            if {$driver eq ""} continue
+            set clocks_registers 0
+            foreach iterm [$net getITerms] {
+                if {[dict exists $register_clocks $iterm]} { set clocks_registers 1 }
+            }
+            if {$clocks_registers} { lappend found [list $net {*}[lrange [$driver getAvgXY] 1 2]] }
+        }
+        if {![llength $found]} { fail "no leaf net of [$root getName] for the spare flops" }
+        dict set leaves [$root getName] $found
+    }
+    set iterm [lindex $entry 0]
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    foreach leaf [dict get $leaves [$root getName]] {
+        lassign $leaf net net_x net_y
+        set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} { set best [list $net $distance] }
+    }
+    $iterm connect [lindex $best 0]
+}
+puts "cts: [llength $spare_clocks] spare flop clock pins hung on leaves of the ungated tree"
 
 # ------------------------------------------------------------------------------
 # Port budgets from the built tree

@@ -250,7 +250,9 @@ if {$view eq "netlist"} {
     set channel [open $netlist]
     set text [read $channel]
     close $channel
-    set written [regexp -all -line {^ [A-Za-z_][A-Za-z0-9_]* .*\(\.} $text]
+    # A cell with no pin connected, such as a spare tie, is written with an
+    # empty port list.
+    set written [regexp -all -line {^ [A-Za-z_][A-Za-z0-9_]* .*\((\.|\);$)} $text]
     if {$written != $kept} { fail "$netlist holds $written instances, the database $kept outside fill and taps" }
     puts "wrote $netlist: $written instances, left out [join $physical { }]"
 }

@@ -15,7 +15,29 @@ d9ce873), and the synthesis, floorplan and power grid stages are those of
 release 1.2, whose stage inputs did not change. Every run below was made on
 this machine at 8 threads.
 
-@@RUNS@@
+============ ============================================ ============================================================
+Run          What                                         Result
+============ ============================================ ============================================================
+spare-1      ``make place`` at 00a9651 with the spare     placement stage stopped on 162 unclocked register pins
+             flops' clock pins tied low                   (section 2)
+spare-2      ``make place``, spare flop clocks on         floorplan check PASS with the spare items, WNS -55.4 ps
+             ``core_clk`` (commit 00a9651)                as in release 1.2
+bad-1        ``make test-spares`` on spare-2's placement  FLOORPLAN CHECK FAIL with the four planted faults named,
+                                                          the target passes (section 3)
+spare-3      ``make -j2 signoff`` from placement at       routed and repaired; the final stage stopped on 3,456
+             f612848 (delay buffer added to the set)      spare supply pins on no net (section 4)
+probe-2      sign-off's logic and layout checks on        placement, grid, LVS, macros PASS; structure, crossings and
+             spare-3's database, supply pins joined by    equiv stopped reading the netlist, where a tie net shared its
+             a script                                     tie cell's name (section 4)
+probe-3      probe-2's database with the tie nets         structure, crossings, equiv, routing, gatesim and DRC PASS
+             renamed                                      (section 5)
+spare-4      ``make -j2 signoff SIGNOFF_ARGS=--record``   routed without markers; signoff-23 on the closed database
+             from placement at c647c76                    SIGNOFF FAIL, electrical: one net over the slew limit
+                                                          (section 4); stopped before the leakage recovery
+spare-5      the same from the ECO stage at b49566f       @@SPARE5@@
+             (slew repair in the ECO)
+============ ============================================ ============================================================
+
 
 2. Plan and placement
 =====================
@@ -97,4 +119,55 @@ one set's cells with the kit's cell models (``tb/spares``), over 2,000
 random cycles of data, clear and reset, and requires a variant whose clear
 ignores the reset to fail (141 of 2,000 cycles wrong).
 
+4. Faults found on the way
+==========================
+
+Run spare-3 reached the final stage, which stopped because no spare but
+the flops had supply pins on a net:
+
+.. code-block:: text
+
+   [WARNING ODB-0383] spare_01_oai22 is marked do not touch and will be skipped in global connections.
+   FLOW FAIL: 3456 supply pins are on no net, spare_01_oai22/VDD spare_01_oai22/VSS ...
+
+``global_connect`` passes over dont_touch cells, and the placement set
+dont_touch before it joined the supplies. The spares are now joined to the
+grid first, and the spare check judges their supply pins as well. On
+spare-3's ECO database the check failed on exactly that item (3,456 pins,
+``runs/excerpts/spares_check_supply_spare-3.txt``), which no other stage
+before the final one had reported.
+
+Run probe-2 took spare-3's database, joined the supplies by a script and
+ran the final stage and the sign-off's logic and layout checks on it. The
+netlist that the sign-off writes could not be read, because each tie net
+had its tie cell's name:
+
+.. code-block:: text
+
+   ERROR: Cannot add cell `\spare_00_aoi21_hold' because a signal with the
+   same name was already created
+
+The nets are now spare_NN_KIND_low and spare_NN_KIND_high. With the nets
+renamed on the same database (probe-3), structure, crossings, equiv,
+routing and gatesim passed, and so did the DRC deck.
+
+The sign-off of spare-4's closed database (signoff-23) failed one item:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 412 s
+           fail slew/func/SS: 3 pins over; worst u_sequencer.lane_hold$_SDFF_PN0_/SI 0.3284 ns (at most 0.32), _183506_/A 0.322 ns (at most 0.32)
+
+The three pins lie on one net, the output of
+``u_sequencer.u_matrix.delay2_col[1]`` that feeds the next scan flop and a
+gate, 328.4 ps at the far pin against the 320 ps limit. The flow's own
+extraction gives the same 328.4 ps, so the miss was not a difference of
+extraction. The ECO stage repaired timing only, and the route stage's slew
+repair had seen the net on estimated wires. The ECO stage now repairs slew
+on the extracted wires first, with a 5% margin, and reports the count
+before and after (3 and 0 in spare-5, with two buffers on that net).
+Release 1.2's sign-off found no pin over the limit, and the spares changed
+the placement around this hop.
+
 @@CLOSURE@@
+
