@@ -159,7 +159,7 @@ The spare cells of the specification's section 9.4 changed the floorplan
 after the release 1.2 hand-off, so the section was reviewed on its own
 against the requirements and the plan. The review worked reach, drive, tie
 fan-out, clocking, the later two-bit register and the ECO's layers through
-the section, and gave five faults. The first placement run gave one more.
+the section, and gave five faults. The runs that followed gave one more.
 
 DR-14. Base layers and ECO layers disagree (medium)
    *Case.* Section 9.3 stated signals on M1 to M7 while section 9.4 put M1
@@ -179,10 +179,10 @@ DR-15. Spare flop clocked from the nearest leaf (medium)
    and a direct hop stands 22 ps of skew without hold buffers. A spare flop
    joined to whichever leaf lies nearest could break both, and the set held
    no cell that a metal-only fix could use to add delay.
-   *Fix.* The spare flops are leaves of the ungated ``core_clk`` branch from
-   the start, balanced by the tree builder and timed by every sign-off. The
-   ECO's sign-off times each new pair against the budget, and every set
-   holds a delay buffer (HB4xp67, about 36 ps at FF).
+   *Fix.* The spare flops are on the ungated ``core_clk`` branch from the
+   start, hung on its nearest leaves once the tree is built, and timed by
+   every sign-off. The ECO's sign-off times each new pair against the
+   budget, and every set holds a delay buffer (HB4xp67, about 36 ps at FF).
    *Cover.* The floorplan check's items on spare flop clocks and on the
    count by type, on the placed database in ``make ci`` and on the closed
    and handed-over databases in ``make signoff``, and the skew script of
@@ -220,8 +220,11 @@ DR-18. DRC markers of the new cells are not counted (low)
 
 DR-19. Tied-off spare clocks are unclocked registers (high)
    *Case.* With the spare flops' clock pins on their ties, the placement
-   stage stopped on 162 unclocked register pins (run spare-1).
-   *Fix.* The spare flops' clock pins are leaves of the ``core_clk`` tree
-   (section 9.4).
+   stage stopped on 162 unclocked register pins (run spare-1). Given to the
+   tree builder instead, they spread the DFE output queue to 55.5 ps of
+   pair skew at FF, over the 45 ps budget (run spare-5).
+   *Fix.* The spare flops' clock pins join ``core_clk`` at placement, are
+   taken off for the tree build and hung on the nearest leaf of the ungated
+   branch after it (section 9.4).
    *Cover.* The placement stage's check_setup and ``signoff run --early``
    in ``make ci``, and the sign-off's constrained check on both databases.

@@ -368,8 +368,8 @@ spare_NN_dffr_high. A query
 such as ``get_cells spare_*`` in OpenSTA, or a match on the instance name
 in OpenDB, finds them all. Every spare and tie is placed FIRM, the gates,
 ties and tie nets carry dont_touch, and every spare output is unconnected.
-The spare flops are leaves of the ungated ``core_clk`` branch and stand
-outside the scan chains.
+The spare flops hang on the nearest leaves of the ungated ``core_clk``
+branch, added after the tree was built, and stand outside the scan chains.
 
 A metal-only fix changes the signal wiring only, on V1 to V6 and M2 to M7.
 The base stays: every cell with its placement and its own layers up to M1,

@@ -796,17 +796,20 @@ set's spare TIEHIx1 or TIELOx1. A tie with no pin left on it is retired. It
 stays in place and drives nothing. Cutting one spare's tie net leaves every
 other spare held.
 
-The spare flops' clock pins are leaves of the ``core_clk`` tree, on its
-ungated branch. A clock pin tied low would leave an unclocked register pin,
+The spare flops' clock pins are on the ``core_clk`` tree, each hung on the
+nearest leaf net of its ungated branch after the tree is built, as the SRAM
+clock pins are. A clock pin tied low would leave an unclocked register pin,
 which the timing checks refuse (the placement stage stopped on 162 of them
-in run spare-1). The tree then carries 162 more sinks, about 130 fF (0.45 fF
-of pin and 2 um of wire each), or about 63 uW at 0.7 V and 1 GHz in the
-wires and pins. Each spare flop also spends its own internal energy at
-every clock edge. The sign-off's power run measured 0.42 mW more clock
-power than in release 1.2 on the same workload (8.11 against 7.70 mW, run
-record in runs), which is the price of clocked spares. The builder
-balances the new sinks with the other leaves, so the skew budget holds as
-before. A fix in ``core_clk`` uses a spare flop with
+in run spare-1). Given to the tree builder as sinks, the 162 pins reshaped
+the ungated branch, and the DFE output queue's registers then reached 55.5
+ps of pair skew at FF against the 45 ps budget (run spare-5). Hung after
+the build, each adds about 0.45 fF of pin and a few microns of wire to a
+leaf that the builder balanced without it, which moves that leaf by about
+a picosecond. The wires and pins take about 63 uW at 0.7 V and 1 GHz, and
+each spare flop also spends its own internal energy at every clock edge.
+The sign-off's power run of spare-5 gave 0.42 mW more clock power than
+release 1.2 on the same workload (8.11 against 7.70 mW), which is the price
+of clocked spares. A fix in ``core_clk`` uses a spare flop with
 its clock as it stands, so the flop's arrival is the one that the sign-off
 measured. The ECO's sign-off times every new pair against the skew budget
 of section 9.3 and the hold margin at SS and FF, and a hold miss takes the
