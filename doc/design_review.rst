@@ -227,4 +227,5 @@ DR-19. Tied-off spare clocks are unclocked registers (high)
    taken off for the tree build and hung on the nearest leaf of the ungated
    branch after it (section 9.4).
    *Cover.* The placement stage's check_setup and ``signoff run --early``
-   in ``make ci``, and the sign-off's constrained check on both databases.
+   in ``make ci``, the sign-off's constrained check on both databases, and
+   the skew script of ``make signoff`` at SS and FF.
