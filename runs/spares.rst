@@ -34,8 +34,13 @@ probe-3      probe-2's database with the tie nets         structure, crossings, 
 spare-4      ``make -j2 signoff SIGNOFF_ARGS=--record``   routed without markers; signoff-23 on the closed database
              from placement at c647c76                    SIGNOFF FAIL, electrical: one net over the slew limit
                                                           (section 4); stopped before the leakage recovery
-spare-5      the same from the ECO stage at b49566f       @@SPARE5@@
-             (slew repair in the ECO)
+spare-5      the same from the ECO stage at b49566f       ECO: slew misses 3 to 0; signoff-24 on the closed database
+             (slew repair in the ECO)                     SIGNOFF PASS (27 checks, figures recorded); spare check PASS
+                                                          on the closed and the recovered database; skew script FAIL
+                                                          at FF, 55.5 ps against 45 ps (section 5); stopped in the
+                                                          views
+spare-6      ``make -j2 signoff SIGNOFF_ARGS=--record``   spare flop clocks hung on the nearest ungated leaves after
+             from the tree stage at 36bd985               the build; not finished at the time of this record
 ============ ============================================ ============================================================
 
 
@@ -169,5 +174,87 @@ before and after (3 and 0 in spare-5, with two buffers on that net).
 Release 1.2's sign-off found no pin over the limit, and the spares changed
 the placement around this hop.
 
-@@CLOSURE@@
+5. Closure so far
+=================
+
+The table sets the closed database of spare-5 (sign-off run signoff-24)
+against that of release 1.2 (signoff-20, run clean-e). Both are the
+sign-off's own figures at the stated corner, in func.
+
+============================== ================ ================ ==========================
+Figure                         Release 1.2      spare-5          Note
+============================== ================ ================ ==========================
+Setup slack, SS                +7.5 ps          +7.6 ps
+Setup slack, FF                +243.6 ps        +263.6 ps
+Hold slack, SS                 +30.5 ps         +39.9 ps
+Hold slack, FF                 +9.7 ps          +10.2 ps
+Placed cells                   100,174          102,690          1,890 spares among them
+Design cells                   100,174          100,800          ECO and repair cells
+Cell area (um2)                13,294.2         13,540.4         spares 192.9
+Utilization, cells and macros  57.9%            58.7%
+Wire length (um)               503,631          506,897          +0.6%
+Static IR drop, VDD / VSS      1.84% / 2.37%    1.84% / 2.37%
+Power at TT                    53.93 mW         54.56 mW
+Clock power at TT              7.70 mW          8.11 mW          spare flop clock pins
+Leakage at TT                  0.6787 mW        0.6782 mW
+Vt mix, design cells           RVT 83.5%,       RVT 83.6%,       with spares RVT 83.9%
+                               SLVT 0.6%        SLVT 0.5%
+core_clk skew over pairs, SS   48.3 ps          56.4 ps          budget 80 ps
+core_clk skew over pairs, FF   41.7 ps          55.5 ps          budget 45 ps, failed
+Port registers from the mean   32.4 ps          44.6 ps          limit 50 ps
+DRC markers set aside          15,169           16,200           9 rules in both
+============================== ================ ================ ==========================
+
+No margin fell by more than 2 ps. Clock power rose by 0.42 mW, which is the
+spare flops' own clock pins: each takes internal energy at every edge
+though its data never changes. The pair skew at FF rose by 13.8 ps, within
+the DFE output queue (``u_dfe_out.queue_re[260]`` to ``queue_re[212]``
+capture later by 55.5 ps), and the port registers spread by 12 ps more.
+Given to the builder as 162 more sinks of the ungated branch, the spare
+flops changed its clustering (the builder made 114 buffers for that
+branch where release 1.2 had 92), and the queue's registers came out on leaves far apart in
+latency. The tree stage now takes the spare clock pins off before the
+build and hangs each on the nearest leaf net of the ungated branch after
+it, so that the builder sees the sinks of release 1.2 (run spare-6). In the
+tree stage of spare-6 the spare pins lie 1.3 to 113.8 um from their leaf's
+driver (26.3 um at the median), so the far ones add wire to a few leaves.
+Whether that holds the skew and the clock slew within their limits is
+for spare-6's sign-off to show.
+
+The leakage recovery of spare-5 refused the 864 spare gates by name before
+any trial, and the recovered database kept the Vt mix (design cells RVT
+96.6%, LVT 3.1%, SLVT 0.3%; with the spares RVT 96.7%). Its spare check
+passed on every item (``runs/excerpts/spares_check_spare-5.txt``).
+
+The DRC markers rose in the classes that the kit's own cells carry, as the
+review expected (DR-18): LIG.LISD.S.7 from 52 to 1,068 (936 in TIELOx1,
+132 in TIEHIx1), V0.S.1 from 18 to 285, V1.S.4 from 8 to 33 and
+LIG.SDT.S.8 from 4 to 16 (DFFASRHQNx1), by ``flow/drc_markers.py`` on the
+deck's markers of probe-3. V5.M6.AUX.2 on the router's VIA56 fell from 303
+to 279, and no marker lies on the router's shapes in another rule.
+
+6. Where the tools see the spares
+=================================
+
+The sign-off's equivalence proof (signoff-24, and probe-3 before it) lists
+only ``scan_lockup_7`` as a point of the final netlist alone. The spares
+drive nothing, so their cones do not reach any compared point and are
+left out of the proof, and the result stands for the design's own logic.
+The structure check and LVS passed with them (7 of 7 items each), and so
+did the bench on both netlists (gatesim, 24 of 24), where the spares hold
+constants. In spare-5's ``make signoff-final`` the scan trace found the
+10,031 chain flops in 8 chains, with the 108 spare scan flops counted apart
+by name; that run was stopped before its flush result was recorded. The four-state reset
+simulation runs on the RTL, which holds no spares, so it does not see
+them.
+
+7. Not done
+===========
+
+The handed-over database of the final flow has not been signed off, the
+views and the model check have not been rebuilt, and no clean-checkout
+``make signoff`` has run on the spare-cell flow, so release 1.3 is not
+declared. ``runs/signoff.csv`` still holds the figures that release 1.2's
+runs compared.
+
 

@@ -7,7 +7,8 @@ runs a complex RLS estimator of 12 memory-polynomial terms over every eighth
 sample, refines the peaking branch delay by one clamped Newton step per
 snapshot, and writes the coefficients and the delay to the DFE. It is one
 flat ASAP7 partition at 1.0 GHz with three capture SRAMs and two matrix
-register files.
+register files. From release 1.3 on, the base layout also holds 54 clusters
+of spare cells for fixes in metal only.
 
 ![Routed layout](doc/images/route.png)
 
@@ -18,6 +19,38 @@ on M2 to M7 and the macro outlines. The capture banks MAIN, PEAK and OBS
 stand at the north-west and the two matrix banks further east, under the
 M6 and M7 straps of the power grid. The streams and DFE outputs enter on
 the south edge.
+
+## Release 1.3 (in progress)
+
+Release 1.3 adds spare cells to the base layout and closes it again at the
+same targets. It is not declared yet. The specification's section 9.4 plans
+them: 54 clusters, each one full set of 18 RVT spares (inverter, buffer,
+delay buffer, NAND2/3, NOR2/3, AOI21/22, OAI21/22, XOR2, XNOR2, two scan
+flops and a set/reset flop, and both tie cells) with a tie of its own on
+every spare's inputs, so that one full set lies within 25 um of every row
+site. They take 1,890 cells and 192.9 um2, 1.5% of the design's own
+standard-cell area. `flow/spares.tcl` places them FIRM after global
+placement and scan stitching, and the floorplan check holds every database
+to the plan (count by type, names, masters, places, fixed status, reach,
+tied inputs, clocks, supplies, open outputs), in `make ci` on the placed
+design and in `make signoff` on the closed and the handed-over one. `make
+test-spares` in `make ci` shows the check failing on a copy with four
+planted faults and simulates the two-bit register that one set builds.
+The review of the section gave five faults, now fixed and listed in the
+design review (DR-14 to DR-19 with one from the runs).
+
+The rebuilt base was taken to sign-off in run spare-5 (flow of commit
+b49566f). The sign-off of its closed database passed (signoff-24, SIGNOFF
+PASS, 27 checks, with `--record`), and the spare check passed on the closed
+and on the leakage-recovered database, so no later stage moved, sized,
+swapped or removed a spare. The project's skew script failed at FF (55.5 ps
+over pairs of the DFE output queue, against the 45 ps budget), because the
+162 spare flop clock pins had been given to the tree builder. The tree
+stage now hangs them on the nearest leaves of the ungated branch after the
+tree is built (commit 36bd985), and that version (run spare-6) had not
+reached sign-off when this was written. The views, the handed-over
+database's sign-off and the clean-checkout `make signoff` that a release
+needs are still to come. The record is `runs/spares.rst`.
 
 ## Release 1.2
 
@@ -69,6 +102,9 @@ removed the last DRC markers of the router's own making; release 1.0 is
 commit 217b8d0.
 
 ## Targets and results
+
+The table gives release 1.2, the release in force; the figures of the
+spare-cell base so far are in `runs/spares.rst`, section 5.
 
 The RTL is that of commit d9ce873, the RTL freeze. Runs signoff-20 (the
 closed database, before leakage recovery) and signoff-21 (the
@@ -192,8 +228,10 @@ and the model check (`make test-flow`), the four-state reset simulation,
 `signoff run --only lock,design,bench,coverage,mutants`, the flow through
 placement (which fails on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro, an unconnected supply or an outline
-other than the freeze), `signoff run --early` on the placed database, and
-the floorplan check.
+other than the freeze), `signoff run --early` on the placed database, the
+floorplan check with the spare cells, and `make test-spares` (the spare
+check failing on a faulty copy, and the spare two-bit register in
+simulation).
 
 The full sign-off, outside CI (at 8 threads from a clean checkout, 2 h 32
 min as `make signoff` in run clean-a, and 2 h 0 min, 2 h 8 min and
@@ -204,7 +242,9 @@ release 1.2, the flat timing of the models' tables):
 
     make signoff
 
-It runs `make signoff-final` (the sign-off of the closed database, then the
+`make signoff RELEASE_ARGS=--release` holds the handed-over database's
+sign-off to the release bars as well. It runs `make signoff-final` (the
+sign-off of the closed database, then the
 skew at SS and FF, the scan flush, the reset simulation, the Vt mix and the
 floorplan check), `make signoff-vt` (the views, the sign-off of the
 leakage-recovered database, the model check at SS and FF, and the same own
