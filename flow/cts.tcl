@@ -54,8 +54,8 @@ if {[llength $macro_clocks] != 7} { fail "expected 7 SRAM clock pins, found [lle
 
 # Given to the builder, the 162 spare flops reshaped the ungated branch and
 # spread the DFE output queue's registers to 55.5 ps of pair skew at FF. They
-# are taken off here and hung on the nearest leaf of that branch once it is
-# built, as sinks that the builder does not balance.
+# are taken off here and hung on the nearest leaf once the tree is built, as
+# sinks that the builder does not balance.
 set spare_clocks {}
 foreach inst [$block getInsts] {
     if {![string match spare_* [$inst getName]]} continue
@@ -274,37 +274,54 @@ dict for {inst entries} $banks {
     puts [format "cts: %s kept on %s, %.1f ps" [$inst getName] [[lindex $best 0] getName] [lindex $best 1]]
 }
 
-# Each spare flop joins the leaf net of the ungated branch whose driver lies
-# nearest, among the nets that already clock registers.
-set leaves {}
-foreach entry $spare_clocks {
-    set root [lindex $entry 1]
-    if {![dict exists $leaves [$root getName]]} {
-        set found {}
-        dict for {net depth} [tree_nets $root] {
-            if {[string match *_clock [$net getName]]} continue
-            set driver [net_driver $net]
-            if {$driver eq ""} continue
-            set clocks_registers 0
-            foreach iterm [$net getITerms] {
-                if {[dict exists $register_clocks $iterm]} { set clocks_registers 1 }
-            }
-            if {$clocks_registers} { lappend found [list $net {*}[lrange [$driver getAvgXY] 1 2]] }
+# Each spare flop joins the nearest net of its clock's tree that already
+# clocks registers, gated or not, by the distance to the net's driver. The
+# ungated branch alone left some spares 114 um from a leaf, with an
+# estimated 210 ps of slew at their clock pins.
+proc clock_source {net} {
+    for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+        set driver [net_driver $net]
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } elseif {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } else {
+            return ""
         }
-        if {![llength $found]} { fail "no leaf net of [$root getName] for the spare flops" }
-        dict set leaves [$root getName] $found
     }
+    return ""
+}
+
+set leaves {}
+foreach net [$block getNets] {
+    if {[string match *_clock [$net getName]]} continue
+    set clocks_registers 0
+    foreach iterm [$net getITerms] {
+        if {[dict exists $register_clocks $iterm] && ![string match spare_* [[$iterm getInst] getName]]} { set clocks_registers 1 }
+    }
+    if {!$clocks_registers} continue
+    set driver [net_driver $net]
+    if {$driver eq ""} continue
+    dict lappend leaves [clock_source $net] [list $net {*}[lrange [$driver getAvgXY] 1 2]]
+}
+foreach entry $spare_clocks {
+    set source [[lindex $entry 1] getName]
+    if {![dict exists $leaves $source]} { fail "no leaf net of $source for the spare flops" }
     set iterm [lindex $entry 0]
     lassign [[$iterm getInst] getLocation] x y
     set best ""
-    foreach leaf [dict get $leaves [$root getName]] {
+    foreach leaf [dict get $leaves $source] {
         lassign $leaf net net_x net_y
         set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
         if {$best eq "" || $distance < [lindex $best 1]} { set best [list $net $distance] }
     }
     $iterm connect [lindex $best 0]
 }
-puts "cts: [llength $spare_clocks] spare flop clock pins hung on leaves of the ungated tree"
+puts "cts: [llength $spare_clocks] spare flop clock pins hung on the nearest leaves of their tree"
 
 # ------------------------------------------------------------------------------
 # Port budgets from the built tree
