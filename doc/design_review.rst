@@ -179,9 +179,9 @@ DR-15. Spare flop clocked from the nearest leaf (medium)
    and a direct hop stands 22 ps of skew without hold buffers. A spare flop
    joined to whichever leaf lies nearest could break both, and the set held
    no cell that a metal-only fix could use to add delay.
-   *Fix.* The spare flops are on the ungated ``core_clk`` branch from the
-   start, hung on its nearest leaves once the tree is built, and timed by
-   every sign-off. The ECO's sign-off times each new pair against the
+   *Fix.* The spare flops are on the ``core_clk`` tree from the start, hung
+   on its nearest leaves once the tree is built, and timed by every
+   sign-off. The ECO's sign-off times each new pair against the
    budget, and every set holds a delay buffer (HB4xp67, about 36 ps at FF).
    *Cover.* The floorplan check's items on spare flop clocks and on the
    count by type, on the placed database in ``make ci`` and on the closed
@@ -224,8 +224,9 @@ DR-19. Tied-off spare clocks are unclocked registers (high)
    tree builder instead, they spread the DFE output queue to 55.5 ps of
    pair skew at FF, over the 45 ps budget (run spare-5).
    *Fix.* The spare flops' clock pins join ``core_clk`` at placement, are
-   taken off for the tree build and hung on the nearest leaf of the ungated
-   branch after it (section 9.4).
+   taken off for the tree build and hung on the nearest leaf of the tree
+   after it, gated or not, since the ungated branch alone lay up to 114 um
+   away (run spare-6, section 9.4).
    *Cover.* The placement stage's check_setup and ``signoff run --early``
    in ``make ci``, the sign-off's constrained check on both databases, and
    the skew script of ``make signoff`` at SS and FF.

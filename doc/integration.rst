@@ -368,8 +368,9 @@ spare_NN_dffr_high. A query
 such as ``get_cells spare_*`` in OpenSTA, or a match on the instance name
 in OpenDB, finds them all. Every spare and tie is placed FIRM, the gates,
 ties and tie nets carry dont_touch, and every spare output is unconnected.
-The spare flops hang on the nearest leaves of the ungated ``core_clk``
-branch, added after the tree was built, and stand outside the scan chains.
+The spare flops hang on the nearest leaf nets of the ``core_clk`` tree,
+gated or not, added after the tree was built, and stand outside the scan
+chains.
 
 A metal-only fix changes the signal wiring only, on V1 to V6 and M2 to M7.
 The base stays: every cell with its placement and its own layers up to M1,
@@ -377,7 +378,8 @@ the power grid and the pins. To use a spare, the fix cuts from its tie net
 the branches to the pins that it reconnects, joins them to the fix's nets
 and joins the output to its loads. Unused pins stay on the tie, and a tie
 with no pin left drives nothing and stays in place. A spare flop keeps its
-``core_clk`` leaf; one for ``ring_clk`` is moved to a ``ring_clk`` leaf.
+leaf where that leaf's clock gate suits the fix, and is otherwise moved to
+a leaf of the right branch (a ``ring_clk`` leaf for that domain).
 The fix is then timed with the new pairs against the skew budget, and a
 hold miss takes a set's delay buffer. A fix changes the block's netlist,
 SPEF and timing models, so the top takes all three again.

@@ -796,22 +796,27 @@ set's spare TIEHIx1 or TIELOx1. A tie with no pin left on it is retired. It
 stays in place and drives nothing. Cutting one spare's tie net leaves every
 other spare held.
 
-The spare flops' clock pins are on the ``core_clk`` tree, each hung on the
-nearest leaf net of its ungated branch after the tree is built, as the SRAM
-clock pins are. A clock pin tied low would leave an unclocked register pin,
-which the timing checks refuse (the placement stage stopped on 162 of them
-in run spare-1). Given to the tree builder as sinks, the 162 pins reshaped
-the ungated branch, and the DFE output queue's registers then reached 55.5
-ps of pair skew at FF against the 45 ps budget (run spare-5). Hung after
-the build, each adds about 0.45 fF of pin and a few microns of wire to a
-leaf that the builder balanced without it, which moves that leaf by about
-a picosecond. The wires and pins take about 63 uW at 0.7 V and 1 GHz, and
-each spare flop also spends its own internal energy at every clock edge.
-The sign-off's power run of spare-5 gave 0.42 mW more clock power than
-release 1.2 on the same workload (8.11 against 7.70 mW), which is the price
-of clocked spares. A fix in ``core_clk`` uses a spare flop with
-its clock as it stands, so the flop's arrival is the one that the sign-off
-measured. The ECO's sign-off times every new pair against the skew budget
+The spare flops' clock pins are on the ``core_clk`` tree. Each is hung,
+after the tree is built, on the nearest net of the tree that already
+clocks registers, gated or not, as the SRAM clock pins are hung after the
+build. A clock pin tied low would leave an unclocked register pin, which
+the timing checks refuse (the placement stage stopped on 162 of them in
+run spare-1). Given to the tree builder as sinks, the 162 pins reshaped the
+ungated branch, and the DFE output queue's registers then reached 55.5 ps
+of pair skew at FF against the 45 ps budget (run spare-5). Hung on the
+ungated branch alone, the farthest lay 114 um from their leaf with about
+210 ps of estimated clock slew (run spare-6). The nearest leaf of any
+branch lies within a few microns, so each pin adds about 0.45 fF of pin
+and a little wire to a leaf that the builder balanced without it. The
+wires and pins take about 63 uW at 0.7 V and 1 GHz, and each spare flop
+also spends its own internal energy at every clock edge. The sign-off's
+power run of spare-5 gave 0.42 mW more clock power than release 1.2 on the
+same workload (8.11 against 7.70 mW), which is the price of clocked
+spares. A spare flop on a gated leaf is clocked only while that unit's
+gate is open. A fix in ``core_clk`` uses a spare flop with
+its clock as it stands where the leaf's gate suits it, so the flop's
+arrival is the one that the sign-off measured. Otherwise the fix cuts the
+clock pin from its leaf and joins it to a nearby leaf of the right branch. The ECO's sign-off times every new pair against the skew budget
 of section 9.3 and the hold margin at SS and FF, and a hold miss takes the
 delay buffer of a set in reach. A fix in ``ring_clk`` cuts the clock pin from its
 leaf and joins it to a ``ring_clk`` leaf, which the ECO's own sign-off then
