@@ -634,8 +634,8 @@ proc spare::is_spare {inst} {
     string match spare_* [$inst getName]
 }
 
-# The clock port that a clock net comes from, through the tree's buffers and
-# inverters, or "".
+# The clock port that a clock net comes from, through the tree's buffers,
+# inverters and clock gates, or "".
 proc spare::clock_root {net} {
     for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
         if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
@@ -643,8 +643,15 @@ proc spare::clock_root {net} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
-        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} { return "" }
-        set net [[$driver findITerm A] getNet]
+        if {$driver eq ""} { return "" }
+        set master [[$driver getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } elseif {[string match ICG* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } else {
+            return ""
+        }
     }
     return ""
 }
