@@ -40,7 +40,11 @@ spare-5      the same from the ECO stage at b49566f       ECO: slew misses 3 to 
                                                           at FF, 55.5 ps against 45 ps (section 5); stopped in the
                                                           views
 spare-6      ``make -j2 signoff SIGNOFF_ARGS=--record``   spare flop clocks hung on the nearest ungated leaves after
-             from the tree stage at 36bd985               the build; not finished at the time of this record
+             from the tree stage at 36bd985               the build: up to 113.8 um from the leaf's driver, about
+                                                          210 ps of estimated slew at those clock pins at SS after
+                                                          the tree stage; stopped in global routing
+spare-7      the same at 4521918, spare flop clocks on    @@SPARE7@@
+             the nearest leaf of any ``core_clk`` branch
 ============ ============================================ ============================================================
 
 
@@ -214,12 +218,13 @@ Given to the builder as 162 more sinks of the ungated branch, the spare
 flops changed its clustering (the builder made 114 buffers for that
 branch where release 1.2 had 92), and the queue's registers came out on leaves far apart in
 latency. The tree stage now takes the spare clock pins off before the
-build and hangs each on the nearest leaf net of the ungated branch after
-it, so that the builder sees the sinks of release 1.2 (run spare-6). In the
-tree stage of spare-6 the spare pins lie 1.3 to 113.8 um from their leaf's
-driver (26.3 um at the median), so the far ones add wire to a few leaves.
-Whether that holds the skew and the clock slew within their limits is
-for spare-6's sign-off to show.
+build, so that the builder sees the sinks of release 1.2, and hangs them
+on leaves after it. Hung on the nearest leaf of the ungated branch (run
+spare-6), the spare pins lay 1.3 to 113.8 um from their leaf's driver (26.3
+um at the median), and the farthest showed about 210 ps of slew at SS on
+the tree stage's estimated wires, far above a clock's. They are now hung
+on the nearest net of the tree that clocks registers, gated or not (run
+spare-7). @@SPARE7TEXT@@
 
 The leakage recovery of spare-5 refused the 864 spare gates by name before
 any trial, and the recovered database kept the Vt mix (design cells RVT
