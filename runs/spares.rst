@@ -43,8 +43,12 @@ spare-6      ``make -j2 signoff SIGNOFF_ARGS=--record``   spare flop clocks hung
              from the tree stage at 36bd985               the build: up to 113.8 um from the leaf's driver, about
                                                           210 ps of estimated slew at those clock pins at SS after
                                                           the tree stage; stopped in global routing
-spare-7      the same at 4521918, spare flop clocks on    @@SPARE7@@
-             the nearest leaf of any ``core_clk`` branch
+spare-7      the same at 4521918, spare flop clocks on    tree stage: spare pins 15.2 um at most from their leaf's
+             the nearest leaf of any ``core_clk`` branch  driver, 34.7 ps of estimated slew at most, 3,438 hold
+                                                          buffers; global route -8.6 ps at SS, no overflow; routed
+                                                          without markers; pair skew on the routed database 39.0 ps
+                                                          at FF and 47.9 ps at SS (section 5); the sign-offs had not
+                                                          finished when this record was written
 ============ ============================================ ============================================================
 
 
@@ -224,7 +228,13 @@ spare-6), the spare pins lay 1.3 to 113.8 um from their leaf's driver (26.3
 um at the median), and the farthest showed about 210 ps of slew at SS on
 the tree stage's estimated wires, far above a clock's. They are now hung
 on the nearest net of the tree that clocks registers, gated or not (run
-spare-7). @@SPARE7TEXT@@
+spare-7). The spare pins then lie within 15.2 um of their leaf's driver,
+with at most 34.7 ps of estimated slew. On spare-7's routed database, with
+the flow's extraction and before the ECO stage, the skew script gave 39.0
+ps over pairs at FF and 47.9 ps at SS, within the budgets and below
+release 1.2's 41.7 and 48.3 ps (``runs/excerpts/spares_skew_spare-7.txt``).
+The script's count of register clock pins (10,110) and its earliest and
+latest arrivals take in the spare flops, whose pins join no pair.
 
 The leakage recovery of spare-5 refused the 864 spare gates by name before
 any trial, and the recovered database kept the Vt mix (design cells RVT
@@ -256,10 +266,11 @@ them.
 7. Not done
 ===========
 
-The handed-over database of the final flow has not been signed off, the
-views and the model check have not been rebuilt, and no clean-checkout
-``make signoff`` has run on the spare-cell flow, so release 1.3 is not
-declared. ``runs/signoff.csv`` still holds the figures that release 1.2's
-runs compared.
-
-
+Run spare-7, the flow as it now stands, had not finished its sign-offs when
+this record was written, so the closed and the handed-over database of
+that flow are not signed off, the views and the model check have not been
+rebuilt from it, and ``runs/signoff.csv`` still holds the figures that
+release 1.2's runs compared. No clean-checkout ``make signoff`` has run on
+the spare-cell flow, so release 1.3 is not declared. The ECO's own sign-off
+configuration, with the [frozen] table of section 9.4, belongs to the
+later fix and is not written.

@@ -46,11 +46,12 @@ and on the leakage-recovered database, so no later stage moved, sized,
 swapped or removed a spare. The project's skew script failed at FF (55.5 ps
 over pairs of the DFE output queue, against the 45 ps budget), because the
 162 spare flop clock pins had been given to the tree builder. The tree
-stage now hangs them on the nearest leaves of the ungated branch after the
-tree is built (commit 36bd985), and that version (run spare-6) had not
-reached sign-off when this was written. The views, the handed-over
-database's sign-off and the clean-checkout `make signoff` that a release
-needs are still to come. The record is `runs/spares.rst`.
+stage now takes them off for the build and hangs each on the nearest leaf
+of the `core_clk` tree after it (commit 4521918). On the routed database of
+that flow (run spare-7, before its ECO stage) the skew script gave 39.0 ps
+at FF and 47.9 ps at SS. Its sign-offs, the rebuilt views, the recorded
+figures and the clean-checkout `make signoff` that a release needs are
+still to come. The record is `runs/spares.rst`.
 
 ## Release 1.2
 
