@@ -333,7 +333,8 @@ models and release 1.2).
 ==============
 
 The base layout holds spare cells for a later fix in metal only
-(specification, section 9.4). They carry no function and are counted apart
+(specification, section 9.4). They enter with release 1.3, which is not
+declared yet, so the layout and the views of release 1.2 hold none. They carry no function and are counted apart
 from the design's own cells in every figure of these notes. The top sees
 them only as cells inside the block's outline: they add no pin, no arc and
 no path at the block's ports, and the LEF abstract and the timing models

@@ -206,6 +206,10 @@ Open:
   windows, are guarded (runs, last router markers and release 1.1,
   sections 3 and 6).
 
+- Release 1.3, the base with spare cells, is not declared: the final flow's
+  sign-offs, views and clean-checkout run are still to come (Release 1.3
+  above, and runs, spare cells and release 1.3, section 7).
+
 `signoff/pending` lists these misses with their figures: delay_convergence,
 drc_grid_horizontal_vias and mutant_survivors.
 
