@@ -177,8 +177,12 @@ gate, 328.4 ps at the far pin against the 320 ps limit. The flow's own
 extraction gives the same 328.4 ps, so the miss was not a difference of
 extraction. The ECO stage repaired timing only, and the route stage's slew
 repair had seen the net on estimated wires. The ECO stage now repairs slew
-on the extracted wires first, with a 5% margin, and reports the count
-before and after (3 and 0 in spare-5, with two buffers on that net).
+first, with a 5% margin, and reports the count before and after (3 and 0
+in spare-5, with two buffers on that net). The count after repair is read
+on the extraction from before it, which still describes a changed net by
+its old wires, so in spare-7 it stayed at 3 on the same driver while the
+sign-off's own extraction of the closed database found no pin over the
+limit (electrical, 13 of 13 items).
 Release 1.2's sign-off found no pin over the limit, and the spares changed
 the placement around this hop.
 
