@@ -47,8 +47,12 @@ spare-7      the same at 4521918, spare flop clocks on    tree stage: spare pins
              the nearest leaf of any ``core_clk`` branch  driver, 34.7 ps of estimated slew at most, 3,438 hold
                                                           buffers; global route -8.6 ps at SS, no overflow; routed
                                                           without markers; pair skew on the routed database 39.0 ps
-                                                          at FF and 47.9 ps at SS (section 5); the sign-offs had not
-                                                          finished when this record was written
+                                                          at FF and 47.9 ps at SS (section 5); signoff-25 on the
+                                                          closed database SIGNOFF FAIL, routing: one M4 end-of-line
+                                                          keep-out marker of the router (section 5), 26 checks passed,
+                                                          electrical among them, setup +8.6 ps, hold +10.1 ps, figures
+                                                          recorded; skew script at SS 47.9 ps; stopped with the
+                                                          session before the leakage recovery's sign-off
 ============ ============================================ ============================================================
 
 
@@ -240,6 +244,17 @@ release 1.2's 41.7 and 48.3 ps (``runs/excerpts/spares_skew_spare-7.txt``).
 The script's count of register clock pins (10,110) and its earliest and
 latest arrivals take in the spare flops, whose pins join no pair.
 
+The sign-off of spare-7's closed database (signoff-25) passed every check
+but routing, which found one marker that the router had not reported:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 1312 s
+           fail rules/Lef58EolKeepOut/M4: 1 in .../routing/violations.txt: net11044 and net11048 at 180.760 93.012 um
+
+The marker lies just below the south halo of the second matrix bank, on
+nets that no spare touches. It was not traced further in this session.
+
 The leakage recovery of spare-5 refused the 864 spare gates by name before
 any trial, and the recovered database kept the Vt mix (design cells RVT
 96.6%, LVT 3.1%, SLVT 0.3%; with the spares RVT 96.7%). Its spare check
@@ -270,11 +285,11 @@ them.
 7. Not done
 ===========
 
-Run spare-7, the flow as it now stands, had not finished its sign-offs when
-this record was written, so the closed and the handed-over database of
-that flow are not signed off, the views and the model check have not been
-rebuilt from it, and ``runs/signoff.csv`` still holds the figures that
-release 1.2's runs compared. No clean-checkout ``make signoff`` has run on
-the spare-cell flow, so release 1.3 is not declared. The ECO's own sign-off
-configuration, with the [frozen] table of section 9.4, belongs to the
-later fix and is not written.
+The flow as it now stands (commit 4521918 and later, run spare-7) reached
+the sign-off of its closed database, which failed on one router marker
+(section 5). Its leakage-recovered database, views and model check were cut
+off by the end of the session, and ``runs/signoff.csv`` still holds the
+figures that release 1.2's runs compared. No clean-checkout ``make
+signoff`` has run on the spare-cell flow, so release 1.3 is not declared.
+The ECO's own sign-off configuration, with the [frozen] table of section
+9.4, belongs to the later fix and is not written.
