@@ -51,7 +51,8 @@ spare-7      the same at 4521918, spare flop clocks on    tree stage: spare pins
                                                           closed database SIGNOFF FAIL, routing: one M4 end-of-line
                                                           keep-out marker of the router (section 5), 26 checks passed,
                                                           electrical among them, setup +8.6 ps, hold +10.1 ps, figures
-                                                          recorded; skew script at SS 47.9 ps; stopped with the
+                                                          recorded; skew script on the sign-off's extraction 39.0 ps
+                                                          at FF and 47.9 ps at SS, both within budget; stopped with the
                                                           session before the leakage recovery's sign-off
 ============ ============================================ ============================================================
 

@@ -51,7 +51,8 @@ of the `core_clk` tree after it (commit 4521918). On the routed database of
 that flow (run spare-7, before its ECO stage) the skew script gave 39.0 ps
 at FF and 47.9 ps at SS. The sign-off of spare-7's closed database
 (signoff-25) failed on one M4 end-of-line keep-out marker of the router and
-passed every other check. That marker, the leakage-recovered database's
+passed every other check, and on its extraction the skew script gave 39.0
+ps at FF and 47.9 ps at SS, within the budgets. That marker, the leakage-recovered database's
 sign-off, the rebuilt views, the recorded figures and the clean-checkout
 `make signoff` that a release needs are still to come. The record is `runs/spares.rst`.
 
