@@ -102,6 +102,22 @@ foreach inst [$block getInsts] {
 }
 set removed [expr {[dict size $before] + $changes - [llength [$block getInsts]]}]
 
+# Nets that the router left with a marker that it did not report, listed
+# with their marker in flow/reroute_nets.txt, are laid again with the rest.
+set channel [open flow/reroute_nets.txt]
+set listed 0
+foreach line [split [read $channel] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    set name [lindex $line 0]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { fail "flow/reroute_nets.txt names $name, which the routed database does not hold" }
+    if {[$net getWire] eq "NULL"} { fail "flow/reroute_nets.txt names $name, which has no routed wire" }
+    dict set touched $name $net
+    incr listed
+}
+close $channel
+
 # The changed nets lose their wires, so the router lays them again from
 # their new guides.
 dict for {name net} $touched {
@@ -109,20 +125,20 @@ dict for {name net} $touched {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental
-lappend lines "" "ECO: $changes cells added, resized or moved, $removed removed, [dict size $touched] nets rerouted"
+lappend lines "" "ECO: $changes cells added, resized or moved, $removed removed, [dict size $touched] nets rerouted ($listed of them listed in flow/reroute_nets.txt)"
 
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 
-if {$changes} {
+if {$changes || $listed} {
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
     tighten_router_rules
     detailed_route -output_drc $build_dir/reports/eco_drc.rpt {*}$router_pin_flags -verbose 1
 }
 if {![design_is_routed]} { fail "the design has unrouted nets after the ECO" }
 set violations 0
-if {$changes && [file exists $build_dir/reports/eco_drc.rpt]} {
+if {($changes || $listed) && [file exists $build_dir/reports/eco_drc.rpt]} {
     set channel [open $build_dir/reports/eco_drc.rpt]
     set violations [regexp -all -line {^\s*violation type:} [read $channel]]
     close $channel
