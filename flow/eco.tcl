@@ -22,6 +22,23 @@ foreach corner {slow fast} kit_corner {SS FF} {
 read_db $build_dir/7_route.odb
 set_parasitics
 set block [ord::get_db_block]
+
+# Nets that the router left with a marker that it did not report, listed
+# with their marker in flow/reroute_nets.txt (REROUTE_NETS names another
+# list), are laid again with those that the repair changes.
+set reroute_list [expr {[info exists ::env(REROUTE_NETS)] ? $::env(REROUTE_NETS) : "flow/reroute_nets.txt"}]
+set channel [open $reroute_list]
+set reroute_names {}
+foreach line [split [read $channel] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    set name [lindex $line 0]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { fail "$reroute_list names $name, which the routed database does not hold" }
+    if {[$net getWire] eq "NULL"} { fail "$reroute_list names $name, which has no routed wire" }
+    lappend reroute_names $name
+}
+close $channel
 foreach corner {slow fast} { read_spef -corner $corner $build_dir/7_route.spef }
 
 set_propagated_clock [all_clocks]
@@ -102,21 +119,14 @@ foreach inst [$block getInsts] {
 }
 set removed [expr {[dict size $before] + $changes - [llength [$block getInsts]]}]
 
-# Nets that the router left with a marker that it did not report, listed
-# with their marker in flow/reroute_nets.txt, are laid again with the rest.
-set channel [open flow/reroute_nets.txt]
-set listed 0
-foreach line [split [read $channel] \n] {
-    set line [string trim $line]
-    if {$line eq "" || [string index $line 0] eq "#"} continue
-    set name [lindex $line 0]
+# The nets of flow/reroute_nets.txt, read before the repair, are laid again
+# with the rest. The stage stops if the repair removed one.
+foreach name $reroute_names {
     set net [$block findNet $name]
-    if {$net eq "NULL"} { fail "flow/reroute_nets.txt names $name, which the routed database does not hold" }
-    if {[$net getWire] eq "NULL"} { fail "flow/reroute_nets.txt names $name, which has no routed wire" }
+    if {$net eq "NULL"} { fail "flow/reroute_nets.txt names $name, which the repair removed" }
     dict set touched $name $net
-    incr listed
 }
-close $channel
+set listed [llength $reroute_names]
 
 # The changed nets lose their wires, so the router lays them again from
 # their new guides.
