@@ -60,7 +60,19 @@ spare-8      ``make -j2 signoff THREADS=8                 same placement, tree a
              stopped in the ECO stage and called again    30 cells changed, 60 nets rerouted (2 listed), 0 markers,
              from it at ac76354 (reroute list)            setup +4.7 ps, hold +0.9 ps on the flow's extraction;
                                                           signoff-26 on the closed database SIGNOFF PASS (27 checks,
-                                                          figures recorded); RESULTS_VT
+                                                          figures recorded); skew 47.9 ps at SS, 39.0 ps at FF on
+                                                          both databases; scan flush PASS on the closed database
+                                                          (419 s); leakage recovery 13,292 swaps; signoff-27 on the
+                                                          recovered database 28 checks passed, failed only rebuilt
+                                                          (release 1.2's views still committed), figures recorded;
+                                                          model check of those committed models FAIL (10,175 and
+                                                          9,984 of 22,444 at SS and FF), of the rebuilt models PASS
+                                                          at SS and FF (``make check-models
+                                                          MODELS_DIR=build/views``); scan flush of the recovered
+                                                          database stopped at its 480 s limit on a loaded machine,
+                                                          PASS in 593 s when its simulation was run again by hand
+                                                          without the limit; Vt mix PASS; spare check PASS on both
+                                                          databases
 eco-bad-1    ECO stage with a reroute list that names a   FLOW FAIL before any repair, naming the net
              net not in the routing, on spare-8's
              routed database
