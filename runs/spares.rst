@@ -429,17 +429,22 @@ to 279, and no marker lies on the router's shapes in another rule.
 6. Where the tools see the spares
 =================================
 
-The sign-off's equivalence proof (signoff-24, and probe-3 before it) lists
-only ``scan_lockup_7`` as a point of the final netlist alone. The spares
-drive nothing, so their cones do not reach any compared point and are
-left out of the proof, and the result stands for the design's own logic.
-The structure check and LVS passed with them (7 of 7 items each), and so
-did the bench on both netlists (gatesim, 24 of 24), where the spares hold
-constants. In spare-5's ``make signoff-final`` the scan trace found the
-10,031 chain flops in 8 chains, with the 108 spare scan flops counted apart
-by name; that run was stopped before its flush result was recorded. The four-state reset
-simulation runs on the RTL, which holds no spares, so it does not see
-them.
+The sign-off's equivalence proof lists only ``scan_lockup_7`` as a point of
+the final netlist alone (probe-3, signoff-24, and signoff-26 and signoff-27
+of spare-8, 6 of 6 items each). The spares drive nothing, so their cones
+reach no compared point and are left out of the proof, and the result
+stands for the design's own logic. The structure check and LVS passed with
+them (7 of 7 items each in signoff-26 and signoff-27): LVS traces the GDS's
+metal to every pin, the spares' inputs to their ties and their open outputs
+to nothing, and the netlist holds the same open outputs. The bench on both
+netlists passed (gatesim, 24 of 24), where the spares hold constants. The
+scan trace of ``make signoff`` found the 10,031 chain flops in 8 chains
+with the 108 spare scan flops counted apart by name, and the flush passed
+on both databases of spare-8 (the recovered one by hand, section 1). The
+sign-off's power and IR checks count the spares' leakage and the spare
+flops' clock pins with the rest (0.13 uW, about 0.04 mW). The four-state
+reset simulation runs on the RTL, which holds no spares, so it does not
+see them.
 
 7. Not done
 ===========
