@@ -811,8 +811,10 @@ and a little wire to a leaf that the builder balanced without it. The
 wires and pins take about 63 uW at 0.7 V and 1 GHz, and each spare flop
 also spends its own internal energy at every clock edge. The sign-off's
 power run of spare-5 gave 0.42 mW more clock power than release 1.2 on the
-same workload (8.11 against 7.70 mW), which is the price of clocked
-spares. A spare flop on a gated leaf is clocked only while that unit's
+same workload (8.11 against 7.70 mW) with the pins given to the builder.
+Hung after the build, as now, they cost 0.04 mW (7.74 mW in the sign-off
+of release 1.3, run spare-8), and the pair skew is 47.9 ps at SS and 39.0
+ps at FF, below release 1.2's 48.3 and 41.7 ps. A spare flop on a gated leaf is clocked only while that unit's
 gate is open. A fix in ``core_clk`` uses a spare flop with
 its clock as it stands where the leaf's gate suits it, so the flop's
 arrival is the one that the sign-off measured. Otherwise the fix cuts the
