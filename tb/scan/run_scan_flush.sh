@@ -67,7 +67,12 @@ iverilog -g2012 -o "$folder/scan_flush.vvp" -s scan_flush_tb "$netlist" "$folder
   "$kit/verilog/stdcell/empty.v" $models tb/scan/scan_flush_tb.sv > "$folder/build.log" 2>&1 \
   || { tail -n 20 "$folder/build.log"; fail "iverilog did not build the bench"; }
 
-timeout 480 vvp -n "$folder/scan_flush.vvp" $(cat "$folder/chains.args") +no_collision_check > "$folder/run.log" 2>&1
+# On the full netlist with the spare cells the simulation took 419 s beside
+# the leakage recovery and 593 s beside three other jobs (run spare-8), and
+# it stopped at the former limit of 480 s once in spare-8 and once in run
+# clean-f, each time beside other stages of make -j2. The limit is three
+# times the longest run seen.
+timeout 1800 vvp -n "$folder/scan_flush.vvp" $(cat "$folder/chains.args") +no_collision_check > "$folder/run.log" 2>&1
 status=$?
 cat "$folder/run.log"
 [ $status -eq 124 ] && fail "the simulation timed out"
