@@ -14,10 +14,13 @@ LAMBALLE-DME Integration Notes
 abstract and timed from its Liberty models or, for sign-off of the top,
 from its netlist and SPEF. Four instances serve the SoC, each daisy-chained
 on the configuration ring. The figures below come from the sign-off of the
-handed-over database of release 1.2 (run signoff-21), built by ``make -j2
-signoff`` from a clean checkout of commit a174780 (run clean-e), unless
-another run is named. Its databases equal those of release 1.1 (run
-clean-d, commit c39fe20) byte for byte, and gave the same figures.
+handed-over database of the release 1.3 base (run signoff-27 of run
+spare-8, flow of commit ac76354), whose views commit f6057b4 holds, unless
+another run is named. Run clean-f rebuilt the same databases byte for byte
+from a clean checkout of f6057b4, but release 1.3 is not declared yet, so
+release 1.2 (commit a174780) stays the release in force. Release 1.3 holds
+the spare cells of section 9; its outline, pins, supply grid and memories
+are those of release 1.2.
 
 2. Outline and pins
 ===================
@@ -70,7 +73,7 @@ M9     vertical    1.60 um   21.60 um    1.00 um      VDD 6.76, VSS 4.16 (centre
 The static IR drop limit of 3% of the supply is shared between the block
 and the top, since their drops add. With ideal sources at its 12 M9 pins of
 each rail, the block drops 1.84% on VDD and 2.37% on VSS at its power
-of 53.8 mW (TT, workload activity), so the top's grid and bumps must keep
+of 54.0 mW (TT, workload activity), so the top's grid and bumps must keep
 the drop at the block's M9 pins within 1.16% on VDD and 0.63% on VSS of
 the supply. The worst drop of both rails lies at the matrix banks, whose
 supply comes through 24 nm M5 straps.
@@ -82,15 +85,16 @@ supply comes through 24 nm M5 straps.
 The insertion delay below runs from the clock pin to the register clock
 pins (mean, and the spread over all registers), from the sign-off's
 extraction of the final database. The ``core_clk`` figures were measured by
-``flow/clock_skew.tcl`` on the closed database (runs clean-d and clean-e). The
-leakage recovery left the tree unchanged, and the same script on the
-handed-over database gave the same figures. The ``ring_clk`` figures are the sign-off's mean clock arrival.
+``flow/clock_skew.tcl`` on the closed and on the handed-over database (run
+spare-8), which gave the same figures; the leakage recovery leaves the
+tree unchanged. The spare flops' clock pins are counted in the mean and
+the spread, but join no pair. The ``ring_clk`` figures are the sign-off's mean clock arrival.
 
 ========== ========= =================== =================== ===================
 Clock      Period    Insertion SS (ps)   Insertion FF (ps)   Skew SS / FF (ps)
 ========== ========= =================== =================== ===================
-core_clk   1.0 ns    361.6, spread 72.4  203.7, spread 59.4  48.3 / 41.7
-ring_clk   10 ns     92.4                52.0                --
+core_clk   1.0 ns    359.2, spread 63.0  202.3, spread 55.3  47.9 / 39.0
+ring_clk   10 ns     92.9                52.4                --
 ========== ========= =================== =================== ===================
 
 The port budgets count from the mean register arrival, so the top balances
@@ -160,7 +164,7 @@ The three capture banks (``fakeram_256x128``) and the two matrix banks
 (``fakeregfile_128x64``) have typical views only. Their arcs are derated by
 10% at every corner, so every timing figure through them, the hold at their
 pins, their power (2 mW each capture bank and 1.5 mW each matrix bank for
-IR) and the leakage, of which they hold 644.5 of the 662.0 uW at TT, are estimates. A
+IR) and the leakage, of which they hold 644.5 of the 661.9 uW at TT, are estimates. A
 top that receives corner views of the memories must time the block again
 from its netlist and SPEF.
 
@@ -238,15 +242,17 @@ constraints as signed off, counted from the block's pins
 - The clock tree path arcs carry the insertion delay from the clock pin to
   the registers: ``min_clock_tree_path`` the earliest arrival (early
   derate), ``max_clock_tree_path`` the latest (late derate). At the SDC's
-  point they are (run views-2):
+  point they are (models of release 1.3 read back by the model check of
+  run spare-8; release 1.2's late ``core_clk`` arcs were 393.1 / 416.8 ps
+  at SS and 234.3 / 245.6 ps at FF):
 
   ============ ====== ============================ ============================
   Clock        Edge   SS early / late (ps)         FF early / late (ps)
   ============ ====== ============================ ============================
-  core_clk     rise   265.2 / 393.1                149.2 / 234.3
-  core_clk     fall   268.7 / 416.8                152.8 / 245.6
-  ring_clk     rise   68.4 / 90.1                  37.1 / 51.4
-  ring_clk     fall   72.5 / 93.6                  38.1 / 52.8
+  core_clk     rise   262.9 / 379.8                148.5 / 232.1
+  core_clk     fall   267.1 / 401.6                152.0 / 242.9
+  ring_clk     rise   68.7 / 90.6                  37.3 / 52.3
+  ring_clk     fall   72.7 / 94.3                  38.3 / 53.8
   ============ ====== ============================ ============================
 
 - With ideal clocks, OpenSTA takes the top's clock for the arrival at the
@@ -268,13 +274,13 @@ the block's constraints bound the reset paths with ``set_max_delay 1000
 -ignore_clock_latency`` and check no hold: the release reaches the
 synchronizer's first two stages (recovery) and the test-mode bypass of its
 output, and the assertion the bypass, whose later arcs func holds off.
-At the SDC's point (run views-2):
+At the SDC's point (release 1.3, run spare-8's model check):
 
 ============ ============ ================= =================
 Pin          Clock        SS rise / fall    FF rise / fall
 ============ ============ ================= =================
 core_rst_n   core_clk     38.8 / 45.8 ps    20.2 / 21.2 ps
-ring_rst_n   ring_clk     55.0 / 60.8 ps    29.7 / 30.4 ps
+ring_rst_n   ring_clk     55.0 / 60.8 ps    30.0 / 30.7 ps
 ============ ============ ================= =================
 
 The top times each reset pin as the block does: from its reset source to
@@ -298,43 +304,44 @@ the early arcs the sign is turned so that negative is optimistic too).
 ============ ======================== ================= ========= ================= =========
 Group        Arc                      SS at SDC         SS other  FF at SDC         FF other 
 ============ ======================== ================= ========= ================= =========
-core_clk     insertion early          0.000 to 0.000    -0.001    0.000 to 0.000    0.000    
+core_clk     insertion early          0.000 to 0.000    0.000     0.000 to 0.000    -0.001   
 core_clk     insertion late           0.000 to 0.000    0.000     0.000 to 0.000    0.000    
 core_rst_n   reset recovery           0.000 to 0.000    0.000     0.000 to 0.000    0.000    
 m_coef in    input hold               0.000 to 0.000    0.000     0.000 to 0.000    0.000    
-m_coef in    input setup              0.000 to 0.000    -0.001    0.000 to 0.000    -0.002   
-m_coef out   clock to output, early   0.000 to 0.000    -0.001    0.000 to 0.000    -0.001   
-m_coef out   clock to output, late    0.000 to 0.000    0.000     0.000 to 0.000    -0.001   
-m_delay out  clock to output, early   0.000 to 0.000    -0.001    0.000 to 0.000    -0.001   
-m_delay out  clock to output, late    0.000 to 0.000    0.000     0.000 to 0.000    -0.001   
-ring in      input hold               0.000 to 0.000    -0.001    0.000 to 0.000    -0.048   
-ring in      input setup              0.000 to 0.000    0.000     0.000 to 0.000    -0.002   
+m_coef in    input setup              0.000 to 0.000    -0.001    0.000 to 0.000    0.000    
+m_coef out   clock to output, early   0.000 to 0.000    -0.001    0.000 to 0.000    -0.002   
+m_coef out   clock to output, late    0.000 to 0.000    -0.001    0.000 to 0.000    0.000    
+m_delay out  clock to output, early   0.000 to 0.000    -0.001    0.000 to 0.000    -0.002   
+m_delay out  clock to output, late    0.000 to 0.000    -0.001    0.000 to 0.000    0.000    
+ring in      input hold               0.000 to 0.000    -0.002    0.000 to 0.000    -0.047   
+ring in      input setup              0.000 to 0.000    -0.001    0.000 to 0.000    -0.002   
 ring out     clock to output, early   0.000 to 0.000    -0.001    0.000 to 0.000    -0.001   
-ring out     clock to output, late    0.000 to 0.000    0.000     0.000 to 0.000    -0.046   
-ring_clk     insertion early          -0.001 to 0.000   -0.001    0.000 to 0.000    0.000    
-ring_clk     insertion late           0.000 to 0.000    -0.143    0.000 to 0.000    -0.124   
+ring out     clock to output, late    0.000 to 0.000    -0.001    0.000 to 0.000    -0.047   
+ring_clk     insertion early          0.000 to 0.000    -0.001    0.000 to 0.000    0.000    
+ring_clk     insertion late           -0.001 to 0.000   -0.162    0.000 to 0.000    -0.125   
 ring_rst_n   reset recovery           0.000 to 0.000    0.000     0.000 to 0.000    0.000    
-s_* in       input hold               0.000 to 0.000    -0.002    0.000 to 0.000    -0.001   
-s_* in       input setup              0.000 to 0.000    -0.002    0.000 to 0.000    -0.002   
-s_* out      clock to output, early   0.000 to 0.000    0.000     0.000 to 0.000    -0.001   
-s_* out      clock to output, late    0.000 to 0.000    0.000     0.000 to 0.000    -0.001   
-scan in      input hold               0.000 to 0.000    -0.002    0.000 to 0.000    -0.048   
-scan in      input setup              0.000 to 0.000    -0.002    0.000 to 0.000    -0.002   
+s_* in       input hold               0.000 to 0.000    -0.001    0.000 to 0.000    -0.001   
+s_* in       input setup              0.000 to 0.000    -0.002    0.000 to 0.000    -0.001   
+s_* out      clock to output, early   0.000 to 0.000    -0.001    0.000 to 0.000    -0.002   
+s_* out      clock to output, late    0.000 to 0.000    0.000     0.000 to 0.000    0.000    
+scan in      input hold               0.000 to 0.000    -0.001    0.000 to 0.000    -0.046   
+scan in      input setup              0.000 to 0.000    -0.001    0.000 to 0.000    -0.001   
 scan out     clock to output, early   0.000 to 0.000    -0.001    0.000 to 0.000    -0.001   
-scan out     clock to output, late    0.000 to 0.000    0.000     0.000 to 0.000    -0.001   
+scan out     clock to output, late    0.000 to 0.000    -0.001    0.000 to 0.000    -0.001   
 ============ ======================== ================= ========= ================= =========
 
-The figures are those of the check in run clean-e's ``make signoff``
-(commit a174780, the sign-off's extraction of run signoff-21); run check-1
-on the same models and database gave the same (runs, hand-off timing
-models and release 1.2).
+The figures are those of the check of the models of release 1.3 on run
+spare-8's handed-over database and the extraction of its sign-off
+signoff-27 (``make check-models MODELS_DIR=build/views``, with the models
+that commit f6057b4 holds); run clean-f stopped before its model check
+(runs, spare cells and release 1.3, section 8).
 
 9. Spare cells
 ==============
 
 The base layout holds spare cells for a later fix in metal only
-(specification, section 9.4). They enter with release 1.3, which is not
-declared yet, so the layout and the views of release 1.2 hold none. They carry no function and are counted apart
+(specification, section 9.4). They enter with release 1.3; the layout and
+the views of release 1.2 hold none. They carry no function and are counted apart
 from the design's own cells in every figure of these notes. The top sees
 them only as cells inside the block's outline: they add no pin, no arc and
 no path at the block's ports, and the LEF abstract and the timing models
@@ -385,6 +392,15 @@ The fix is then timed with the new pairs against the skew budget, and a
 hold miss takes a set's delay buffer. A fix changes the block's netlist,
 SPEF and timing models, so the top takes all three again.
 
+In the release 1.3 base (run spare-8; clean-f rebuilt the same closed
+database) the spares take 1,890
+cells and 192.9 um2, 1.45% of the design's own 13,297.8 um2 of standard
+cells, and one full set lies within 23.38 um of every sampled row point
+(24.56 um with the sampling error). They add 0.13 uW of TT leakage and
+about 0.04 mW of clock power, from the spare flops' clock pins, and the
+pair skew stays within its budget (47.9 ps at SS, 39.0 ps at FF). The
+floorplan check holds both databases to the plan in ``make signoff``.
+
 10. Open items
 ==============
 
@@ -401,8 +417,9 @@ the top are these.
   model runs, which the DFE sees as a delay that settles away from the true
   one for some drives (specification and runs, long model runs).
 - The block's GDS keeps the DRC markers that the sign-off sets aside as
-  ones that stock blocks break too (15,169 in its 68 windows, run
-  signoff-20): inside the kit's cells, and on V5 and V7 cuts in horizontal
-  wires (the grid's, and 303 of the router's V5). A DRC of the top with
+  ones that stock blocks break too (16,169 in its 68 windows, run
+  signoff-26 of spare-8): inside the kit's cells, the spares' tie cells and
+  flops among them, and on V5 and V7 cuts in horizontal wires (the grid's,
+  and 248 of the router's V5). A DRC of the top with
   the kit's deck reports them in the
   block's area.

@@ -78,6 +78,12 @@ eco-bad-1    ECO stage with a reroute list that names a   FLOW FAIL before any r
              routed database
 eco-id-1     ECO stage of 5219bbc (list read before the   ``8_eco.odb`` equal to spare-8's byte for byte
              repair) on spare-8's routed database
+clean-f      ``make -j2 signoff THREADS=8                 databases and views equal to spare-8's byte for byte;
+             RELEASE_ARGS=--release`` from a clean        signoff-28 SIGNOFF PASS (29 checks, lock and record among
+             checkout of f6057b4 next to the locked       them); skew, Vt mix and spare check PASS; scan flush of the
+             limits                                       closed database stopped at its 480 s limit, so make
+                                                          stopped before the recovered database's sign-off
+                                                          (section 8)
 ============ ============================================ ============================================================
 
 
@@ -455,13 +461,38 @@ marker was mended by a list of nets, not at its cause inside the router;
 the flow holds no whole-die check of the router's rules of its own, since
 ``drt::check_drc`` over the die marks the edges of its own tiles.
 ``flow/reroute_nets.txt`` holds the names of this routing only. The scan
-flush of the handed-over database in spare-8 stopped at its 480 s limit
-while the machine ran three other jobs (section 8); the flush of the closed
-database took 419 s, so the limit leaves little room on a loaded machine.
+flush stopped at its former 480 s limit in spare-8 (handed-over database,
+beside three other jobs) and in clean-f (closed database, beside the
+leakage recovery and the views); alone beside one stage it took 419 s.
 
 8. Release 1.3
 ==============
 
-Run clean-f is ``make -j2 signoff THREADS=8 RELEASE_ARGS=--release`` from
+Run clean-f was ``make -j2 signoff THREADS=8 RELEASE_ARGS=--release`` from
 a clean checkout of commit f6057b4 next to the locked limits, started at
-22:49 UTC; its result is entered here when it ends.
+22:49 UTC. It rebuilt spare-8's databases byte for byte (``7_route.odb``,
+``8_eco.odb``, ``9_final`` DEF and GDS, ``10_vt.odb`` and its GDS) and the
+five committed views (LEF, pin order and the four timing models equal to
+``views/``). The sign-off of its closed database, signoff-28, gave SIGNOFF
+PASS with 29 checks passed, the lock and the record among them, and every
+figure equal to signoff-26's but the simulation time. The skew script
+passed at SS (47.9 ps) and FF (39.0 ps), and so did the Vt mix and the
+floorplan check with the spare items. The scan flush of the closed
+database stopped at its 480 s simulation limit, with the leakage
+recovery's last swaps and the views' flat timing (8 threads each) beside
+it:
+
+.. code-block:: text
+
+   SCAN_FLUSH FAIL: the simulation timed out
+   make signoff-final: a part failed, see above
+   make: *** [Makefile:184: signoff-final] Error 1
+
+make then finished the views and stopped, so the sign-off of the
+handed-over database with the release bars, its model check and its flush
+did not run in clean-f. The same netlist flushed clean in spare-8 in 419 s,
+so the failure is the check's time limit, not the design; it is a failure
+all the same. The limit is now 1800 s (commit c6171f5), three times the
+longest run seen, and release 1.3 is not declared: one uninterrupted
+clean-checkout ``make -j2 signoff RELEASE_ARGS=--release`` of a commit
+with that limit, next to the locked limits, is still to run.

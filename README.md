@@ -20,41 +20,67 @@ stand at the north-west and the two matrix banks further east, under the
 M6 and M7 straps of the power grid. The streams and DFE outputs enter on
 the south edge.
 
-## Release 1.3 (in progress)
+## Release 1.3 (prepared, not declared)
 
-Release 1.3 adds spare cells to the base layout and closes it again at the
-same targets. It is not declared yet. The specification's section 9.4 plans
-them: 54 clusters, each one full set of 18 RVT spares (inverter, buffer,
-delay buffer, NAND2/3, NOR2/3, AOI21/22, OAI21/22, XOR2, XNOR2, two scan
-flops and a set/reset flop, and both tie cells) with a tie of its own on
-every spare's inputs, so that one full set lies within 25 um of every row
-site. They take 1,890 cells and 192.9 um2, 1.5% of the design's own
-standard-cell area. `flow/spares.tcl` places them FIRM after global
-placement and scan stitching, and the floorplan check holds every database
-to the plan (count by type, names, masters, places, fixed status, reach,
-tied inputs, clocks, supplies, open outputs), in `make ci` on the placed
-design and in `make signoff` on the closed and the handed-over one. `make
-test-spares` in `make ci` shows the check failing on a copy with four
-planted faults and simulates the two-bit register that one set builds.
-The review of the section gave five faults, now fixed and listed in the
-design review (DR-14 to DR-19 with one from the runs).
+Release 1.3 is prepared but not declared, and release 1.2 stays the
+release in force. Commit f6057b4 holds the flow, the views and the
+recorded figures of release 1.3. One uninterrupted `make -j2 signoff
+RELEASE_ARGS=--release` from a clean checkout of f6057b4 next to the
+locked limits (run clean-f) rebuilt the routed, repaired and closed
+databases, DEF and GDS of run spare-8 byte for byte and gave SIGNOFF PASS
+for the closed database (signoff-28: 29 checks passed, the lock and the
+record among them, 5 not applicable), with the skew at SS and FF, the Vt
+mix and the spare check passing. The scan flush of the closed database
+then stopped at its 480 s simulation limit while the leakage recovery and
+the views ran beside it; that fails `make signoff-final`, and make stopped
+before the handed-over database's sign-off. The flush is not a failure of
+the design (it passed on the same netlist in spare-8), but a time-out is no
+pass: the limit is now 1800 s (commit c6171f5), and the clean-checkout run
+that declares the release is still to come. Spare-8's sign-offs, on the
+same databases, give the figures of the handed-over database: signoff-27
+passed 28 checks and failed only the rebuilt views, since release 1.2's
+views were still committed; the views that f6057b4 commits passed the
+model check at SS and FF on that database.
 
-The rebuilt base was taken to sign-off in run spare-5 (flow of commit
-b49566f). The sign-off of its closed database passed (signoff-24, SIGNOFF
-PASS, 27 checks, with `--record`), and the spare check passed on the closed
-and on the leakage-recovered database, so no later stage moved, sized,
-swapped or removed a spare. The project's skew script failed at FF (55.5 ps
-over pairs of the DFE output queue, against the 45 ps budget), because the
-162 spare flop clock pins had been given to the tree builder. The tree
-stage now takes them off for the build and hangs each on the nearest leaf
-of the `core_clk` tree after it (commit 4521918). On the routed database of
-that flow (run spare-7, before its ECO stage) the skew script gave 39.0 ps
-at FF and 47.9 ps at SS. The sign-off of spare-7's closed database
-(signoff-25) failed on one M4 end-of-line keep-out marker of the router and
-passed every other check, and on its extraction the skew script gave 39.0
-ps at FF and 47.9 ps at SS, within the budgets. That marker, the leakage-recovered database's
-sign-off, the rebuilt views, the recorded figures and the clean-checkout
-`make signoff` that a release needs are still to come. The record is `runs/spares.rst`.
+Release 1.3 adds spare cells to the base layout for fixes in metal only,
+and closes it again at the same targets; the RTL (commit d9ce873), the
+outline, the pin order, the macro placement and the power grid are those
+of release 1.2. The specification's section 9.4 plans them: 54 clusters,
+each one full set of 18 RVT spares (inverter, buffer, delay buffer,
+NAND2/3, NOR2/3, AOI21/22, OAI21/22, XOR2, XNOR2, two scan flops and a
+set/reset flop, and both tie cells) with a tie of its own on every
+spare's inputs, so that one full set lies within 25 um of every row site
+(23.38 um at worst on the sampled points, 24.56 um with the sampling
+error). They take 1,890 cells and 192.9 um2, 1.45% of the design's own
+standard-cell area, and are counted apart from the design's cells in every
+figure. `flow/spares.tcl` places them FIRM after global placement and scan
+stitching; the spare flops' clock pins are taken off for the tree build
+and hung after it on the nearest net of the `core_clk` tree that clocks
+registers. The floorplan check holds every database to the plan (count by
+type, names, masters, places, fixed status, reach, tied inputs, clocks,
+supplies, open outputs, no spare in a chain), in `make ci` on the placed
+design and in `make signoff` on the closed and the handed-over one; `make
+test-spares` in `make ci` shows it failing on a copy with four planted
+faults and simulates the two-bit register that one set builds. The review
+of the section gave five faults, now fixed and listed in the design review
+(DR-14 to DR-19 with one from the runs).
+
+Against release 1.2 (runs, spare cells and release 1.3, section 5): setup
+at SS +8.6 ps closed and +7.8 ps handed over (+7.5 and +8.0 in 1.2), hold
+at FF +10.1 and +9.9 ps (+9.7 and +10.1), pair skew 47.9 ps at SS and 39.0
+ps at FF, utilization 58.5% (57.9%), wire length +0.3%, IR drop VDD 1.84%
+and VSS 2.37% as before, TT leakage 661.9 uW handed over (662.0; the
+spares 0.13 uW), clock power +0.04 mW from the spare flops' clock pins.
+The set-aside DRC markers rose from 15,169 to 16,169 in the same 9 rules,
+in the kit's tie cells and flops that the spares add. The timing models
+give `core_clk` a late clock tree path of 379.8 ps at SS where release
+1.2's gave 393.1 ps (rising edge, at the SDC's point), so the top takes
+the new views (integration notes, section 9).
+
+On the way, the router left one M4 end-of-line keep-out marker that it did
+not report and the sign-off found (signoff-25); the ECO stage now also
+lays again the nets listed in `flow/reroute_nets.txt`, and the sign-off's
+routing check passed on both databases. The record is `runs/spares.rst`.
 
 ## Release 1.2
 
@@ -107,45 +133,47 @@ commit 217b8d0.
 
 ## Targets and results
 
-The table gives release 1.2, the release in force; the figures of the
-spare-cell base so far are in `runs/spares.rst`, section 5.
+The table gives the spare-cell base of release 1.3, which is not declared
+yet; release 1.2's figures, the release in force, stand beside them in
+`runs/spares.rst`, section 5, and in the README of commit a174780.
 
-The RTL is that of commit d9ce873, the RTL freeze. Runs signoff-20 (the
-closed database, before leakage recovery) and signoff-21 (the
-leakage-recovered database that is handed over) are the sign-off's runs of
-clean-e on commit a174780; the databases are those of release 1.1, byte for
-byte, and signoff-17 and signoff-18 of clean-d on c39fe20 gave the same
-figures. The block is flat, so the sign-off's timing is the flat timing of
-the whole design. SRAM timing and power rest on typical-only views and are
-estimates. `runs/signoff.csv` holds the figures that signoff-15 and
-signoff-16 recorded, which the record check of signoff-20 and signoff-21
-compared.
+The RTL is that of commit d9ce873, the RTL freeze. Run spare-8 built the
+flow of commit ac76354 (signoff-26 on the closed database, signoff-27 on
+the leakage-recovered one, which recorded `runs/signoff.csv`); run clean-f
+rebuilt the same databases byte for byte from a clean checkout of f6057b4,
+whose flow stages differ from ac76354's only in the ECO stage reading its
+reroute list before the repair (run eco-id-1: the same database), and its
+sign-off signoff-28 gave the same figures. The block is flat, so the
+sign-off's timing is the flat timing of the whole design. SRAM timing and
+power rest on typical-only views and are estimates. Cell counts and areas
+give the design's own cells and the 1,890 spare cells apart.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| Sign-off, closed database | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable (lock among them) | signoff-20 | a174780 |
-| Sign-off, handed-over database | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, 4 not applicable (lock among them); with `--release` SIGNOFF PASS, 31 checks passed, 3 not applicable | signoff-21, signoff-22 | a174780 |
-| Clock, core_clk | 1.0 GHz at SS and FF, func and shift | setup +8.0 ps (SS), hold +10.1 ps (FF), shift setup +4.32 ns | signoff-21 | a174780 |
-| core_clk skew over register pairs | 80 ps at SS, 45 ps at FF | 48.3 ps at SS, 41.7 ps at FF | clean-e, `flow/clock_skew.tcl` | a174780 |
-| Port registers against the mean clock arrival | 50 ps | 32.4 ps at most | signoff-21 | a174780 |
-| Clock slew at the clock pins | 60 ps at TT | 31.4 ps | signoff-21 | a174780 |
-| Update latency at two lanes | 200 cycles | 193 cycles | signoff-21, bench test=workload | a174780 |
-| Snapshot time | about 26,000 cycles | 25,319 cycles | signoff-21, bench test=workload | a174780 |
-| Cells | about 99,400 after synthesis (sign-off bar 144,000) | 99,374 after synthesis, 100,174 placed | signoff-20 | a174780 |
-| Outline | die 254.88 x 129.60 um | 254.88 x 129.60 um, core 250.56 x 125.28 um | signoff-20 | a174780 |
-| Starting utilization | 54% | 54.0% | clean-e, floorplan stage | a174780 |
-| Final utilization | | 57.9% with taps | signoff-20 | a174780 |
-| Static IR drop | 3% per rail | VDD 1.84%, VSS 2.37% | signoff-21 | a174780 |
-| Vt mix of placed cells | SLVT at most 28%, RVT at least 35% | before recovery RVT 83.5%, SLVT 0.6%; after RVT 96.6%, LVT 3.1%, SLVT 0.3% | clean-e, `flow/vt_mix.tcl` | a174780 |
-| Leakage at TT | below the closed database's | 0.679 mW before, 0.662 mW after (standard cells 34.2 to 17.5 uW) | signoff-20, signoff-21, `flow/leakage.py` | a174780 |
-| Power at TT | | 53.8 mW (leakage 0.66 mW, clock 7.7 mW) on test=workload | signoff-21 | a174780 |
-| DRC markers that the sign-off sets aside | | 15,169 in 9 rules, none on the router's shapes in a rule that the router can meet (1,742 before the router rules, 237 in release 1.0) | signoff-20 | a174780 |
-| Bench bit-exact against the model | all runs | 16 of 16 items pass, also on both netlists from 4 starts | signoff-21 | a174780 |
-| Coverage | 90% of lines and branches | 99.0% of lines, 98.8% of branches | signoff-21 | a174780 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | signoff-21 | a174780 |
-| Scan chains | 8, within one flop | 1,253 to 1,254 flops, 6 hops between clock branches, flushed in the final netlist | clean-e, `make signoff-vt` | a174780 |
-| Timing models against the flat timing at the SDC's driving cell and load | optimism at most 0.5 ps, pessimism at most 3 ps per arc, SS and FF, both clock-to-output edges | 836 arcs per corner, every one within 0.001 ps | clean-e, `make signoff` (`flow/check_models.sh`) | a174780 |
-| Timing models at the tables' other points | no arc more optimistic than at the SDC's point | 40 points per corner read back: least safe 0.143 ps optimistic (SS), 0.124 ps (FF), within the 0.5 ps bound | clean-e, `make signoff` | a174780 |
+| Sign-off, closed database | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (lock and record among them), 5 not applicable; signoff-26 the same with 27 passed (no lock in that checkout) | signoff-28, signoff-26 | f6057b4, ac76354 |
+| Sign-off, handed-over database | SIGNOFF PASS with `--release` | open: 28 checks passed, rebuilt failed on release 1.2's views, committed since; not run with `--release` | signoff-27 | ac76354 |
+| Clock, core_clk | 1.0 GHz at SS and FF, func and shift | setup +7.8 ps (SS), hold +9.9 ps (FF), shift setup +4.32 ns; closed database +8.6 ps and +10.1 ps | signoff-27, signoff-26 | ac76354 |
+| core_clk skew over register pairs | 80 ps at SS, 45 ps at FF | 47.9 ps at SS, 39.0 ps at FF, on both databases (clean-f on the closed one, the same) | spare-8, `flow/clock_skew.tcl` | ac76354 |
+| Port registers against the mean clock arrival | 50 ps | 28.7 ps at most | signoff-27 | ac76354 |
+| Clock slew at the clock pins | 60 ps at TT | 30.7 ps | signoff-27 | ac76354 |
+| Update latency at two lanes | 200 cycles | 193 cycles | signoff-27, bench test=workload | ac76354 |
+| Snapshot time | about 26,000 cycles | 25,319 cycles | signoff-27, bench test=workload | ac76354 |
+| Cells | about 99,400 after synthesis (sign-off bar 144,000) | 99,374 after synthesis; 102,113 placed, of which 100,223 design cells and 1,890 spares | signoff-28, `flow/vt_mix.tcl` | f6057b4 |
+| Spare cells | one full set within 25 um of every row site; about 1% to 2% of the standard-cell area | 54 clusters, each a full set of 18 spares (108 scan flops in all) with the 17 ties that hold their inputs, 1,890 cells; 23.38 um at worst on the sampled points, 24.56 um with the sampling error; 192.9 um2, 1.45% of the design's 13,297.8 um2; all FIRM and RVT, inputs tied, outputs open, none in a chain, on both databases | spare-8 and clean-f (closed database), `flow/check_floorplan.tcl` | ac76354, f6057b4 |
+| Outline | die 254.88 x 129.60 um | 254.88 x 129.60 um, core 250.56 x 125.28 um | signoff-28 | f6057b4 |
+| Starting utilization | 54% | 54.0% | clean-f, floorplan stage | f6057b4 |
+| Final utilization | | 58.5% with taps and spares | signoff-28 | f6057b4 |
+| Static IR drop | 3% per rail | VDD 1.84%, VSS 2.37% | signoff-27 | ac76354 |
+| Vt mix of placed cells | SLVT at most 28%, RVT at least 35% | design cells before recovery RVT 83.5%, SLVT 0.5%; after RVT 96.7%, LVT 3.0%, SLVT 0.3% (with the spares RVT 96.8%) | spare-8, `flow/vt_mix.tcl` | ac76354 |
+| Leakage at TT | below the closed database's | 0.678 mW before, 0.662 mW after (standard cells 33.7 to 17.4 uW, the spares 0.13 uW of it) | signoff-26, signoff-27, `flow/leakage.py` | ac76354 |
+| Power at TT | | 53.99 mW (leakage 0.66 mW, clock 7.74 mW) on test=workload | signoff-27 | ac76354 |
+| DRC markers that the sign-off sets aside | | 16,169 in 9 rules, none on the router's shapes in a rule that the router can meet; 1,000 more than release 1.2, in the tie cells and flops that the spares add | signoff-27 | ac76354 |
+| Bench bit-exact against the model | all runs | 16 of 16 items pass, also on both netlists from 4 starts | signoff-27 | ac76354 |
+| Coverage | 90% of lines and branches | 99.0% of lines, 98.8% of branches | signoff-27 | ac76354 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | signoff-27 | ac76354 |
+| Scan chains | 8, within one flop | 1,253 to 1,254 flops, the 108 spare scan flops in none; flushed in the final netlist of both databases (the recovered one by hand, past the former 480 s limit); clean-f's flush of the closed database stopped at the limit | spare-8, clean-f | ac76354, f6057b4 |
+| Timing models against the flat timing at the SDC's driving cell and load | optimism at most 0.5 ps, pessimism at most 3 ps per arc, SS and FF, both clock-to-output edges | 836 arcs per corner, every one within 0.001 ps (the models that f6057b4 commits) | spare-8, `make check-models MODELS_DIR=build/views` | ac76354 |
+| Timing models at the tables' other points | no arc more optimistic than at the SDC's point | 40 points per corner read back: least safe 0.162 ps optimistic (SS), 0.125 ps (FF), within the 0.5 ps bound | spare-8, `make check-models MODELS_DIR=build/views` | ac76354 |
 | Release 1.1 models, same check | fails | MODEL CHECK FAIL, 825 (SS) and 834 (FF) of 836 arcs outside the bounds at the SDC's point | models-1 | a174780 on c39fe20's models |
 
 The IR figure feeds each rail over its 12 M9 pin shapes as ideal sources,
@@ -156,7 +184,8 @@ recovery, which no threshold swap reaches.
 ## Status
 
 The closure pass, the leakage recovery and the views are done, and release
-1.2 is declared above. The floorplan takes the outline of the freeze as
+1.2 is the release in force. The spare cells of release 1.3 are placed,
+checked and closed, and release 1.3 waits for its clean-checkout run. The floorplan takes the outline of the freeze as
 fixed settings, the power grid meets every spacing and via rule of the
 deck that a grid can meet, the clock tree stage delays a gated branch that
 the tree builder leaves early, and the scan chains are stitched within
@@ -184,10 +213,12 @@ Open:
   shown equivalent at the ports by a SAT proof on a scratch copy (runs,
   mutants and survivors).
 - The sign-off's DRC ran the deck on 68 of the die's 338 windows and set
-  aside 15,169 markers in 9 rules that stock blocks break too: inside the
-  kit's cells, and V5.M6.AUX.2 and V7.M8.AUX.2, which flag every cut
-  inside a horizontal M6 or M8 wire, the grid's and the router's (runs,
-  last router markers and release 1.1, section 5).
+  aside 16,169 markers in 9 rules that stock blocks break too: inside the
+  kit's cells, the spares' tie cells and flops among them, and
+  V5.M6.AUX.2 and V7.M8.AUX.2, which flag every cut inside a horizontal
+  M6 or M8 wire, the grid's and the router's (runs, last router markers
+  and release 1.1, section 5; runs, spare cells and release 1.3, section
+  5).
 - LVS traced metal and vias to the cell pins without a device extraction,
   since the kit has no LVS deck.
 - The timing models are of func only; the shift mode is timed flat. They
@@ -197,7 +228,7 @@ Open:
   data and a clock part, which the flat timing at two corners of every
   table bears out to 0.002 ps (runs, hand-off timing models and release
   1.2, section 5).
-- Setup at SS holds by +8.0 ps on the handed-over database. The capture
+- Setup at SS holds by +7.8 ps on the handed-over database. The capture
   unit's clock branch is not balanced within itself, and its registers'
   spread sets the worst global route path (runs, closure pass, section 3).
 - The skew script judges the pairs of the four worst setup and hold paths
@@ -209,9 +240,22 @@ Open:
   windows, are guarded (runs, last router markers and release 1.1,
   sections 3 and 6).
 
-- Release 1.3, the base with spare cells, is not declared: the final flow's
-  sign-offs, views and clean-checkout run are still to come (Release 1.3
-  above, and runs, spare cells and release 1.3, section 7).
+- Release 1.3 is not declared: run clean-f's `make signoff` failed on the
+  scan flush's former time limit, not on the design, and the
+  clean-checkout `make -j2 signoff RELEASE_ARGS=--release` of a commit
+  with the new limit, next to the locked limits, has not run (Release 1.3
+  above; runs, spare cells and release 1.3, section 8).
+- The router left one marker that it did not report (an M4 end-of-line
+  keep-out under the project's tighter rule); the ECO stage lays the two
+  nets again from a list of names, `flow/reroute_nets.txt`, which holds
+  for this routing only, and the flow has no whole-die check of the
+  router's rules of its own (runs, spare cells and release 1.3, section 4).
+- The scan flush takes 419 to 593 s on the netlist with the spares,
+  depending on what runs beside it; it stopped at the former limit of
+  480 s in spare-8 and in clean-f, and the limit is now 1800 s (runs,
+  spare cells and release 1.3, sections 1, 7 and 8).
+- The ECO's own sign-off configuration for a later fix with the spares
+  (specification, section 9.4) is not written.
 
 `signoff/pending` lists these misses with their figures: delay_convergence,
 drc_grid_horizontal_vias and mutant_survivors.
