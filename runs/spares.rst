@@ -81,9 +81,9 @@ eco-id-1     ECO stage of 5219bbc (list read before the   ``8_eco.odb`` equal to
 clean-f      ``make -j2 signoff THREADS=8                 databases and views equal to spare-8's byte for byte;
              RELEASE_ARGS=--release`` from a clean        signoff-28 SIGNOFF PASS (29 checks, lock and record among
              checkout of f6057b4 next to the locked       them); skew, Vt mix and spare check PASS; scan flush of the
-             limits                                       closed database stopped at its 480 s limit, so make
-                                                          stopped before the recovered database's sign-off
-                                                          (section 8)
+             limits                                       closed database stopped at its 480 s limit; signoff-29
+                                                          (recovered, --release) passed lock, rebuilt and size, then
+                                                          was stopped by hand at the session's end (section 8)
 ============ ============================================ ============================================================
 
 
@@ -132,6 +132,9 @@ The picture shows the placed design of run spare-3 with each cluster framed
 in magenta (``flow/place_image.py`` from ``4_place.def``).
 
 .. image:: images/place_spares.png
+
+The routed, leakage-recovered layout of spare-8 (``flow/route_image.py``,
+drawn the same by clean-f) is ``images/route_spares.png``.
 
 3. Spare check
 ==============
@@ -488,9 +491,12 @@ it:
    make signoff-final: a part failed, see above
    make: *** [Makefile:184: signoff-final] Error 1
 
-make then finished the views and stopped, so the sign-off of the
-handed-over database with the release bars, its model check and its flush
-did not run in clean-f. The same netlist flushed clean in spare-8 in 419 s,
+The other branch of make had already started the sign-off of the
+handed-over database with the release bars (signoff-29), which passed the
+lock, the rebuilt views (5 of 5, the committed views equal to clean-f's)
+and the size check before it was stopped by hand when the session ended,
+so its verdict, the model check and the recovered database's flush were
+not reached (``runs/excerpts/make_signoff_clean-f.txt``). The same netlist flushed clean in spare-8 in 419 s,
 so the failure is the check's time limit, not the design; it is a failure
 all the same. The limit is now 1800 s (commit c6171f5), three times the
 longest run seen, and release 1.3 is not declared: one uninterrupted

@@ -32,8 +32,10 @@ for the closed database (signoff-28: 29 checks passed, the lock and the
 record among them, 5 not applicable), with the skew at SS and FF, the Vt
 mix and the spare check passing. The scan flush of the closed database
 then stopped at its 480 s simulation limit while the leakage recovery and
-the views ran beside it; that fails `make signoff-final`, and make stopped
-before the handed-over database's sign-off. The flush is not a failure of
+the views ran beside it; that fails `make signoff-final`. The
+handed-over database's sign-off with the release bars (signoff-29) had
+passed the lock, the five rebuilt views and the size check when it was
+stopped by hand at the session's end, before its verdict. The flush is not a failure of
 the design (it passed on the same netlist in spare-8), but a time-out is no
 pass: the limit is now 1800 s (commit c6171f5), and the clean-checkout run
 that declares the release is still to come. Spare-8's sign-offs, on the
@@ -151,7 +153,7 @@ give the design's own cells and the 1,890 spare cells apart.
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
 | Sign-off, closed database | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (lock and record among them), 5 not applicable; signoff-26 the same with 27 passed (no lock in that checkout) | signoff-28, signoff-26 | f6057b4, ac76354 |
-| Sign-off, handed-over database | SIGNOFF PASS with `--release` | open: 28 checks passed, rebuilt failed on release 1.2's views, committed since; not run with `--release` | signoff-27 | ac76354 |
+| Sign-off, handed-over database | SIGNOFF PASS with `--release` | open: 28 checks passed, rebuilt failed on release 1.2's views, committed since; with `--release` (signoff-29 of clean-f) lock, rebuilt 5 of 5 and size passed before the run was stopped by hand | signoff-27, signoff-29 | ac76354, f6057b4 |
 | Clock, core_clk | 1.0 GHz at SS and FF, func and shift | setup +7.8 ps (SS), hold +9.9 ps (FF), shift setup +4.32 ns; closed database +8.6 ps and +10.1 ps | signoff-27, signoff-26 | ac76354 |
 | core_clk skew over register pairs | 80 ps at SS, 45 ps at FF | 47.9 ps at SS, 39.0 ps at FF, on both databases (clean-f on the closed one, the same) | spare-8, `flow/clock_skew.tcl` | ac76354 |
 | Port registers against the mean clock arrival | 50 ps | 28.7 ps at most | signoff-27 | ac76354 |
