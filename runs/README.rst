@@ -149,6 +149,6 @@ models-5, probe-1, views-2, check-1, clean-e with signoff-20 and
 signoff-21, and the release run signoff-22) are listed in the record of the
 hand-off timing models and release 1.2, section 1.
 The runs of the spare cells and release 1.3 (spare-1 to spare-8, bad-1,
-probe-2, probe-3, eco-bad-1, eco-id-1, clean-f, and the sign-off runs
-signoff-23 to signoff-29) are listed in the record of the spare cells and
-release 1.3, section 1.
+probe-2, probe-3, eco-bad-1, eco-id-1, clean-f, clean-g, and the sign-off
+runs signoff-23 to signoff-31) are listed in the record of the spare cells
+and release 1.3, section 1.

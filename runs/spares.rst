@@ -84,6 +84,13 @@ clean-f      ``make -j2 signoff THREADS=8                 databases and views eq
              limits                                       closed database stopped at its 480 s limit; signoff-29
                                                           (recovered, --release) passed lock, rebuilt and size, then
                                                           was stopped by hand at the session's end (section 8)
+clean-g      ``make -j2 signoff THREADS=8                 databases, netlists and views equal to spare-8's and clean-f's
+             RELEASE_ARGS=--release`` from a clean        byte for byte; signoff-30 SIGNOFF PASS (29 checks, lock and
+             checkout of 2d2fd09 next to the locked       record among them); signoff-31 with ``--release`` SIGNOFF
+             limits                                       PASS (31 checks, lock, record and rebuilt among them); skew,
+                                                          scan flush (693 s and 591 s), reset simulation, Vt mix,
+                                                          spare check and model check at SS and FF PASS; make rc 0 in
+                                                          3 h 56 min (section 8); release 1.3
 ============ ============================================ ============================================================
 
 
@@ -466,7 +473,8 @@ the flow holds no whole-die check of the router's rules of its own, since
 ``flow/reroute_nets.txt`` holds the names of this routing only. The scan
 flush stopped at its former 480 s limit in spare-8 (handed-over database,
 beside three other jobs) and in clean-f (closed database, beside the
-leakage recovery and the views); alone beside one stage it took 419 s.
+leakage recovery and the views); alone beside one stage it took 419 s, and
+in clean-g 693 s beside the leakage recovery and the views.
 
 8. Release 1.3
 ==============
@@ -499,6 +507,28 @@ so its verdict, the model check and the recovered database's flush were
 not reached (``runs/excerpts/make_signoff_clean-f.txt``). The same netlist flushed clean in spare-8 in 419 s,
 so the failure is the check's time limit, not the design; it is a failure
 all the same. The limit is now 1800 s (commit c6171f5), three times the
-longest run seen, and release 1.3 is not declared: one uninterrupted
-clean-checkout ``make -j2 signoff RELEASE_ARGS=--release`` of a commit
-with that limit, next to the locked limits, is still to run.
+longest run seen.
+
+Run clean-g was the same command from a clean checkout of commit 2d2fd09,
+whose flow differs from f6057b4's only in that limit, next to the locked
+limits, started at 01:54 UTC; make ended with rc 0 after 3 h 56 min. It rebuilt
+the same databases, netlists, DEF and GDS byte for byte (``7_route.odb``,
+``8_eco.odb``, ``9_final`` and ``10_vt`` in each form, compared with
+clean-f's) and five views equal to the committed ones. The sign-off of the
+closed database, signoff-30, gave SIGNOFF PASS with 29 checks passed, the
+lock and the record among them, and 5 not applicable (frozen, antenna,
+rebuilt, levels, faults); the sign-off of the handed-over database with
+the release bars, signoff-31, gave SIGNOFF PASS with 31 checks passed, the
+lock, the record and the five rebuilt views among them, and 3 not
+applicable (antenna, levels, faults). Every figure that the two sign-offs
+give equals signoff-26's and signoff-27's (setup +8.6 and +7.8 ps at SS,
+hold +10.1 and +9.9 ps at FF, power 54.124 and 53.99 mW, wire length
+505,238 um). The project's own checks passed on both databases: the skew
+at SS and FF (47.9 and 39.0 ps), the scan flush (693 s on the closed
+database beside the leakage recovery and the views, 591 s on the
+handed-over one), the reset simulation, the Vt mix and the floorplan check
+with the spare items, the model check at SS and FF (least safe at another
+point 0.162 ps and 0.125 ps optimistic, as in spare-8), and the leakage by
+flavour and unit. The verdict lines are in
+``runs/excerpts/make_signoff_clean-g.txt``. Release 1.3 is commit
+2d2fd09.
