@@ -14,11 +14,12 @@ LAMBALLE-DME Integration Notes
 abstract and timed from its Liberty models or, for sign-off of the top,
 from its netlist and SPEF. Four instances serve the SoC, each daisy-chained
 on the configuration ring. The figures below come from the sign-off of the
-handed-over database of the release 1.3 base (run signoff-27 of run
+handed-over database of release 1.3 (run signoff-27 of run
 spare-8, flow of commit ac76354), whose views commit f6057b4 holds, unless
-another run is named. Run clean-f rebuilt the same databases byte for byte
-from a clean checkout of f6057b4, but release 1.3 is not declared yet, so
-release 1.2 (commit a174780) stays the release in force. Release 1.3 holds
+another run is named. Release 1.3 is commit 2d2fd09: its clean-checkout
+``make signoff`` (run clean-g, sign-offs signoff-30 and signoff-31)
+rebuilt the same databases and views byte for byte and gave SIGNOFF PASS
+on both. It replaces release 1.2 (commit a174780). Release 1.3 holds
 the spare cells of section 9; its outline, pins, supply grid and memories
 are those of release 1.2.
 
@@ -333,8 +334,9 @@ scan out     clock to output, late    0.000 to 0.000    -0.001    0.000 to 0.000
 The figures are those of the check of the models of release 1.3 on run
 spare-8's handed-over database and the extraction of its sign-off
 signoff-27 (``make check-models MODELS_DIR=build/views``, with the models
-that commit f6057b4 holds); run clean-f stopped before its model check
-(runs, spare cells and release 1.3, section 8).
+that commit f6057b4 holds). Run clean-g's ``make signoff`` ran the same
+check on its own handed-over database, equal to spare-8's, and passed at
+SS and FF (runs, spare cells and release 1.3, section 8).
 
 9. Spare cells
 ==============
@@ -392,8 +394,8 @@ The fix is then timed with the new pairs against the skew budget, and a
 hold miss takes a set's delay buffer. A fix changes the block's netlist,
 SPEF and timing models, so the top takes all three again.
 
-In the release 1.3 base (run spare-8; clean-f rebuilt the same closed
-database) the spares take 1,890
+In release 1.3 (run spare-8; clean-f and clean-g rebuilt the same
+databases) the spares take 1,890
 cells and 192.9 um2, 1.45% of the design's own 13,297.8 um2 of standard
 cells, and one full set lies within 23.38 um of every sampled row point
 (24.56 um with the sampling error). They add 0.13 uW of TT leakage and

@@ -13,36 +13,32 @@ of spare cells for fixes in metal only.
 ![Routed layout](doc/images/route.png)
 
 The picture, drawn by `flow/route_image.py` from the GDS of the
-leakage-recovered database of release 1.1 (run clean-d; run clean-e of
-release 1.2 drew the same file byte for byte), shows the wiring
+leakage-recovered database of release 1.3 (run clean-g; runs spare-8 and
+clean-f drew the same file byte for byte), shows the wiring
 on M2 to M7 and the macro outlines. The capture banks MAIN, PEAK and OBS
 stand at the north-west and the two matrix banks further east, under the
 M6 and M7 straps of the power grid. The streams and DFE outputs enter on
 the south edge.
 
-## Release 1.3 (prepared, not declared)
+## Release 1.3
 
-Release 1.3 is prepared but not declared, and release 1.2 stays the
-release in force. Commit f6057b4 holds the flow, the views and the
-recorded figures of release 1.3. One uninterrupted `make -j2 signoff
-RELEASE_ARGS=--release` from a clean checkout of f6057b4 next to the
-locked limits (run clean-f) rebuilt the routed, repaired and closed
-databases, DEF and GDS of run spare-8 byte for byte and gave SIGNOFF PASS
-for the closed database (signoff-28: 29 checks passed, the lock and the
-record among them, 5 not applicable), with the skew at SS and FF, the Vt
-mix and the spare check passing. The scan flush of the closed database
-then stopped at its 480 s simulation limit while the leakage recovery and
-the views ran beside it; that fails `make signoff-final`. The
-handed-over database's sign-off with the release bars (signoff-29) had
-passed the lock, the five rebuilt views and the size check when it was
-stopped by hand at the session's end, before its verdict. The flush is not a failure of
-the design (it passed on the same netlist in spare-8), but a time-out is no
-pass: the limit is now 1800 s (commit c6171f5), and the clean-checkout run
-that declares the release is still to come. Spare-8's sign-offs, on the
-same databases, give the figures of the handed-over database: signoff-27
-passed 28 checks and failed only the rebuilt views, since release 1.2's
-views were still committed; the views that f6057b4 commits passed the
-model check at SS and FF on that database.
+Release 1.3 is commit 2d2fd09. One uninterrupted `make -j2 signoff
+THREADS=8 RELEASE_ARGS=--release` from a clean checkout of that commit,
+next to the locked limits (run clean-g), rebuilt the design from its RTL
+and gave SIGNOFF PASS in func and shift for the closed database (run
+signoff-30, 29 checks passed, the lock and the record among them, 5 not
+applicable) and, with the release bars, for the handed-over,
+leakage-recovered database (signoff-31, 31 checks passed, the lock, the
+record and the five rebuilt views among them, 3 not applicable), and every
+check of the project's own that `make signoff` runs passed: the skew at SS
+and FF, the scan flush, the reset simulation, the Vt mix and the floorplan
+check with the spare cells on both databases, and the model check at SS
+and FF (runs, spare cells and release 1.3, section 8). Its databases, DEF,
+GDS and views equal those of runs spare-8 and clean-f byte for byte, so
+the figures of spare-8's sign-offs (signoff-26, signoff-27) and of
+clean-f's (signoff-28) are this release's too. The commits after 2d2fd09
+change records and documents only, none of which is an input of a flow
+stage.
 
 Release 1.3 adds spare cells to the base layout for fixes in metal only,
 and closes it again at the same targets; the RTL (commit d9ce873), the
@@ -135,8 +131,7 @@ commit 217b8d0.
 
 ## Targets and results
 
-The table gives the spare-cell base of release 1.3, which is not declared
-yet; release 1.2's figures, the release in force, stand beside them in
+The table gives release 1.3; release 1.2's figures stand beside them in
 `runs/spares.rst`, section 5, and in the README of commit a174780.
 
 The RTL is that of commit d9ce873, the RTL freeze. Run spare-8 built the
@@ -145,23 +140,27 @@ the leakage-recovered one, which recorded `runs/signoff.csv`); run clean-f
 rebuilt the same databases byte for byte from a clean checkout of f6057b4,
 whose flow stages differ from ac76354's only in the ECO stage reading its
 reroute list before the repair (run eco-id-1: the same database), and its
-sign-off signoff-28 gave the same figures. The block is flat, so the
+sign-off signoff-28 gave the same figures. Run clean-g, the release's
+clean-checkout `make signoff` of 2d2fd09 (whose flow differs from
+f6057b4's only in the scan flush's time limit), rebuilt them once more
+byte for byte; its sign-offs are signoff-30 (closed) and signoff-31
+(handed over, with `--release`). The block is flat, so the
 sign-off's timing is the flat timing of the whole design. SRAM timing and
 power rest on typical-only views and are estimates. Cell counts and areas
 give the design's own cells and the 1,890 spare cells apart.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| Sign-off, closed database | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (lock and record among them), 5 not applicable; signoff-26 the same with 27 passed (no lock in that checkout) | signoff-28, signoff-26 | f6057b4, ac76354 |
-| Sign-off, handed-over database | SIGNOFF PASS with `--release` | open: 28 checks passed, rebuilt failed on release 1.2's views, committed since; with `--release` (signoff-29 of clean-f) lock, rebuilt 5 of 5 and size passed before the run was stopped by hand | signoff-27, signoff-29 | ac76354, f6057b4 |
+| Sign-off, closed database | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (lock and record among them), 5 not applicable; the figures equal those of signoff-26 and signoff-28 | signoff-30 | 2d2fd09 |
+| Sign-off, handed-over database | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release`, 31 checks passed (lock, record and rebuilt 5 of 5 among them), 3 not applicable; the figures equal those of signoff-27 | signoff-31 | 2d2fd09 |
 | Clock, core_clk | 1.0 GHz at SS and FF, func and shift | setup +7.8 ps (SS), hold +9.9 ps (FF), shift setup +4.32 ns; closed database +8.6 ps and +10.1 ps | signoff-27, signoff-26 | ac76354 |
-| core_clk skew over register pairs | 80 ps at SS, 45 ps at FF | 47.9 ps at SS, 39.0 ps at FF, on both databases (clean-f on the closed one, the same) | spare-8, `flow/clock_skew.tcl` | ac76354 |
+| core_clk skew over register pairs | 80 ps at SS, 45 ps at FF | 47.9 ps at SS, 39.0 ps at FF, on both databases | clean-g, `flow/clock_skew.tcl` | 2d2fd09 |
 | Port registers against the mean clock arrival | 50 ps | 28.7 ps at most | signoff-27 | ac76354 |
 | Clock slew at the clock pins | 60 ps at TT | 30.7 ps | signoff-27 | ac76354 |
 | Update latency at two lanes | 200 cycles | 193 cycles | signoff-27, bench test=workload | ac76354 |
 | Snapshot time | about 26,000 cycles | 25,319 cycles | signoff-27, bench test=workload | ac76354 |
 | Cells | about 99,400 after synthesis (sign-off bar 144,000) | 99,374 after synthesis; 102,113 placed, of which 100,223 design cells and 1,890 spares | signoff-28, `flow/vt_mix.tcl` | f6057b4 |
-| Spare cells | one full set within 25 um of every row site; about 1% to 2% of the standard-cell area | 54 clusters, each a full set of 18 spares (108 scan flops in all) with the 17 ties that hold their inputs, 1,890 cells; 23.38 um at worst on the sampled points, 24.56 um with the sampling error; 192.9 um2, 1.45% of the design's 13,297.8 um2; all FIRM and RVT, inputs tied, outputs open, none in a chain, on both databases | spare-8 and clean-f (closed database), `flow/check_floorplan.tcl` | ac76354, f6057b4 |
+| Spare cells | one full set within 25 um of every row site; about 1% to 2% of the standard-cell area | 54 clusters, each a full set of 18 spares (108 scan flops in all) with the 17 ties that hold their inputs, 1,890 cells; 23.38 um at worst on the sampled points, 24.56 um with the sampling error; 192.9 um2, 1.45% of the design's 13,297.8 um2; all FIRM and RVT, inputs tied, outputs open, none in a chain, on both databases | clean-g, `flow/check_floorplan.tcl` | 2d2fd09 |
 | Outline | die 254.88 x 129.60 um | 254.88 x 129.60 um, core 250.56 x 125.28 um | signoff-28 | f6057b4 |
 | Starting utilization | 54% | 54.0% | clean-f, floorplan stage | f6057b4 |
 | Final utilization | | 58.5% with taps and spares | signoff-28 | f6057b4 |
@@ -173,9 +172,9 @@ give the design's own cells and the 1,890 spare cells apart.
 | Bench bit-exact against the model | all runs | 16 of 16 items pass, also on both netlists from 4 starts | signoff-27 | ac76354 |
 | Coverage | 90% of lines and branches | 99.0% of lines, 98.8% of branches | signoff-27 | ac76354 |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | signoff-27 | ac76354 |
-| Scan chains | 8, within one flop | 1,253 to 1,254 flops, the 108 spare scan flops in none; flushed in the final netlist of both databases (the recovered one by hand, past the former 480 s limit); clean-f's flush of the closed database stopped at the limit | spare-8, clean-f | ac76354, f6057b4 |
-| Timing models against the flat timing at the SDC's driving cell and load | optimism at most 0.5 ps, pessimism at most 3 ps per arc, SS and FF, both clock-to-output edges | 836 arcs per corner, every one within 0.001 ps (the models that f6057b4 commits) | spare-8, `make check-models MODELS_DIR=build/views` | ac76354 |
-| Timing models at the tables' other points | no arc more optimistic than at the SDC's point | 40 points per corner read back: least safe 0.162 ps optimistic (SS), 0.125 ps (FF), within the 0.5 ps bound | spare-8, `make check-models MODELS_DIR=build/views` | ac76354 |
+| Scan chains | 8, within one flop | 1,253 to 1,254 flops, the 108 spare scan flops in none; flushed in the final netlist of both databases (693 s and 591 s, within the 1800 s limit) | clean-g | 2d2fd09 |
+| Timing models against the flat timing at the SDC's driving cell and load | optimism at most 0.5 ps, pessimism at most 3 ps per arc, SS and FF, both clock-to-output edges | 836 arcs per corner, every one within 0.001 ps (the models that f6057b4 commits) | spare-8, `make check-models MODELS_DIR=build/views`; clean-g in `make signoff` (PASS at SS and FF) | ac76354, 2d2fd09 |
+| Timing models at the tables' other points | no arc more optimistic than at the SDC's point | 40 points per corner read back: least safe 0.162 ps optimistic (SS), 0.125 ps (FF), within the 0.5 ps bound | spare-8, `make check-models MODELS_DIR=build/views`; clean-g in `make signoff` (the same) | ac76354, 2d2fd09 |
 | Release 1.1 models, same check | fails | MODEL CHECK FAIL, 825 (SS) and 834 (FF) of 836 arcs outside the bounds at the SDC's point | models-1 | a174780 on c39fe20's models |
 
 The IR figure feeds each rail over its 12 M9 pin shapes as ideal sources,
@@ -185,9 +184,8 @@ recovery, which no threshold swap reaches.
 
 ## Status
 
-The closure pass, the leakage recovery and the views are done, and release
-1.2 is the release in force. The spare cells of release 1.3 are placed,
-checked and closed, and release 1.3 waits for its clean-checkout run. The floorplan takes the outline of the freeze as
+The closure pass, the leakage recovery, the views and the spare cells are
+done, and release 1.3 is the release in force. The floorplan takes the outline of the freeze as
 fixed settings, the power grid meets every spacing and via rule of the
 deck that a grid can meet, the clock tree stage delays a gated branch that
 the tree builder leaves early, and the scan chains are stitched within
@@ -242,17 +240,12 @@ Open:
   windows, are guarded (runs, last router markers and release 1.1,
   sections 3 and 6).
 
-- Release 1.3 is not declared: run clean-f's `make signoff` failed on the
-  scan flush's former time limit, not on the design, and the
-  clean-checkout `make -j2 signoff RELEASE_ARGS=--release` of a commit
-  with the new limit, next to the locked limits, has not run (Release 1.3
-  above; runs, spare cells and release 1.3, section 8).
 - The router left one marker that it did not report (an M4 end-of-line
   keep-out under the project's tighter rule); the ECO stage lays the two
   nets again from a list of names, `flow/reroute_nets.txt`, which holds
   for this routing only, and the flow has no whole-die check of the
   router's rules of its own (runs, spare cells and release 1.3, section 4).
-- The scan flush takes 419 to 593 s on the netlist with the spares,
+- The scan flush takes 419 to 693 s on the netlist with the spares,
   depending on what runs beside it; it stopped at the former limit of
   480 s in spare-8 and in clean-f, and the limit is now 1800 s (runs,
   spare cells and release 1.3, sections 1, 7 and 8).
@@ -290,7 +283,8 @@ simulation).
 The full sign-off, outside CI (at 8 threads from a clean checkout, 2 h 32
 min as `make signoff` in run clean-a, and 2 h 0 min, 2 h 8 min and
 2 h 20 min as `make -j2 signoff`, which runs the closed sign-off
-beside the leakage recovery, in runs clean-c, clean-d and clean-e; most of
+beside the leakage recovery, in runs clean-c, clean-d and clean-e, and
+3 h 56 min with the spare cells in run clean-g; most of
 it in detailed routing, the threshold swaps, the two sign-offs and, since
 release 1.2, the flat timing of the models' tables):
 
