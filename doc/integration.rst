@@ -113,6 +113,12 @@ core_rst_n   40 ns       clears the estimator, registers and DFE outputs
 ring_rst_n   40 ns       clears the ring node only
 ============ =========== ==================================================
 
+The core outputs take their reset values on the third ``core_clk`` edge
+after ``core_rst_n`` falls and keep them through at least the fourth edge
+after it rises (LAMBALLE-DME Interface, section 1). After power-up they are
+undefined until that third edge, and ``core_clk`` must run during a core
+reset.
+
 5. Port budgets
 ===============
 

@@ -31,7 +31,8 @@ m_coef_re            out   24    core_clk   real part, Q4.20
 m_coef_im            out   24    core_clk   imaginary part, Q4.20
 m_coef_valid         out   1     core_clk   coefficient valid
 m_coef_ready         in    1     core_clk   DFE accepts the coefficient
-m_delay_value        out   12    core_clk   branch delay, unsigned, 2 integer and 10 fraction bits
+m_delay_value        out   12    core_clk   branch delay, unsigned, 2 integer and 10 fraction
+                                            bits, 0 from a core reset until the first strobe
 m_delay_valid        out   1     core_clk   one-cycle strobe of a new delay
 ring_in_data         in    8     ring_clk   ring byte in
 ring_in_strobe       in    1     ring_clk   ring byte valid
@@ -45,10 +46,16 @@ scan_out             out   8     core_clk   scan chain outputs
 
 The streams are never stalled. ``s_*_tready`` is 1 whenever the core is out
 of reset, and a transfer outside a capture window is accepted and dropped.
-``ring_out_data`` is 0 whenever ``ring_out_strobe`` is 0. Outputs of the
-core domain hold their reset value while ``core_rst_n`` is low and for the
-four synchronizer cycles after it rises. Before scan insertion ``scan_out``
-is driven with 0.
+``ring_out_data`` is 0 whenever ``ring_out_strobe`` is 0. Before scan
+insertion ``scan_out`` is driven with 0.
+
+On a core reset, ``s_*_tready`` reads 0 from the third ``core_clk`` edge
+after ``core_rst_n`` falls, and the other core outputs take their reset
+value, 0, on that edge. A stream transfer can therefore still take place on
+the first two edges, and a coefficient transfer or a delay strobe on the
+first three. The outputs keep their reset values through at least the
+fourth edge after ``core_rst_n`` rises, and ``core_clk`` must run during a
+core reset.
 
 2. Registers
 ============
@@ -76,7 +83,7 @@ Address Name          Kind Reset     Fields
 ======= ============= ==== ========= =========================================================
 
 STATUS.state holds the sequencer state code. STATUS.output_idle is 1 when
-the sequencer is idle and the DFE output unit has nothing left to send. A
+the sequencer is in IDLE and the DFE output unit has nothing left to send. A
 write to CONTROL sets enable and, with bit 1 at 1, requests one restart in
 the same write. STATUS.skipped is 1 if the last
 captured snapshot was not adapted because an energy sum was below the
@@ -90,7 +97,9 @@ stand for -8 to -1. The reset value of
 DELAY follows INIT_DELAY once the restart after the reset has run.
 
 The sequencer samples each register at one point, so a write takes effect
-as listed below and never part-way through the step that uses it.
+as listed below and never part-way through the step that uses it. A write
+that lands in the cycle of the sampling acts at that sampling or at the
+next one, never as a mix.
 
 =============== ================================================
 Register        Sampled
@@ -130,7 +139,7 @@ peak or observation mark before main mark   ignored
 matrix read and write in one cycle          different addresses by construction; a read of an
                                             address with a write outstanding never happens, and
                                             the RTL asserts it
-ring access during a core reset             a write is dropped and flagged; a read returns 0xEE
+ring access during a core reset             a write is dropped and flagged; a read returns 0xEEEEEE
 ring frame while a transfer is pending      rejected as during a core reset
 ``m_coef_ready`` low across halt, restart   valid stays up with the same index and data; the
                                             copy sent is the one handed over before the halt

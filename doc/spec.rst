@@ -86,7 +86,8 @@ request in flight (section 8.4). The matrix banks have no reset, so when the
 reset ends the restart sequence of section 5.3 runs before the estimator can
 be armed.
 
-A ring reset clears every ``ring_clk`` register. The node drops any frame in
+A ring reset clears every ``ring_clk`` register, the dropped flag among
+them. The node drops any frame in
 progress and then discards bytes until it has sampled the input strobe low
 once after the reset (section 8.2). A request in flight to the core is
 withdrawn. The core side sees the request fall, lowers its acknowledge and
@@ -367,7 +368,8 @@ The capture channels sum I^2 + Q^2 of the main and the peaking snapshot over
 all 1,024 samples, exactly, with LSB 2^-30. A snapshot is adapted only if
 both sums are at least ENERGY_MIN * 2^17. A snapshot that is not adapted
 changes nothing (P, w, tau, H and STATUS.flat keep their values), sends
-nothing and sets STATUS.skipped, which the next adapted snapshot clears.
+nothing and sets STATUS.skipped, which the next snapshot that passes the
+energy check clears.
 
 G and C are cleared when the adaptation of a snapshot starts. After the 127
 updates of an adapted snapshot the delay unit takes one Newton step if
@@ -414,7 +416,11 @@ Code  State     Action
 
 While CONTROL.enable is 1 the sequencer runs ARMED, CAPTURE, ADAPT, STEP and
 OUTPUT in a loop, and a skipped snapshot goes from CAPTURE to ARMED. After
-the hand-over it arms again at once, while the DFE output unit sends.
+the hand-over it arms again at once, while the DFE output unit sends, and a
+main mark on the first edge at which ``m_coef_valid`` is 1 for the new set,
+or later, starts the next capture. After a skipped snapshot a main mark is
+taken from the sixth cycle after the snapshot's last sample, and an earlier
+mark is ignored.
 
 5.2 Capture
 -----------
@@ -451,7 +457,7 @@ step finish, so tau is updated, and drops the hand-over. In OUTPUT it drops
 the pending hand-over. A restart request is held, and shown as STATUS
 restart pending, until the sequencer can serve it. The DFE output
 unit finishes what it was handed. STATUS.output_idle is 1 when the sequencer
-is idle and the DFE output unit has nothing left to send. To switch chains,
+is in IDLE and the DFE output unit has nothing left to send. To switch chains,
 software clears enable, waits for output_idle, selects the next chain in the
 DFE, and writes CONTROL with restart and enable both 1.
 
@@ -540,12 +546,12 @@ with the strobe at 0. Every node forwards each byte to ``ring_out_*`` one
 forwards it decremented by one, modulo 256, and the node that receives 0 is
 addressed.
 
-========= ============================================================== =======
-Command   Bytes                                                          Length
-========= ============================================================== =======
-write     hop, 0x01, address, data[23:16], data[15:8], data[7:0]         6
-read      hop, 0x02, address, 4 turnaround bytes, status, 3 data bytes   11
-========= ============================================================== =======
+========= ==================================================================================== =======
+Command   Bytes                                                                                Length
+========= ==================================================================================== =======
+write     hop, 0x01, address, data[23:16], data[15:8], data[7:0]                               6
+read      hop, 0x02, address, 4 turnaround bytes, status, data[23:16], data[15:8], data[7:0]   11
+========= ==================================================================================== =======
 
 A frame is applied only if its length matches its command, and a frame with
 any other command byte is forwarded and ignored. The addressed node applies
@@ -564,7 +570,10 @@ has.
 A write leaves its transfer pending for about 4 ring cycles after the
 strobe falls. A frame to the same node must therefore follow a write frame
 after at least 4 cycles with the strobe at 0, or it is rejected as in
-section 8.4. A read leaves nothing pending at the end of its frame.
+section 8.4. A read of 5 bytes or more leaves nothing pending at the end of
+its frame. After a read of 3 or 4 bytes, a frame to the same node must
+follow after at least 3 or 2 cycles with the strobe at 0, or it is
+rejected.
 
 The status byte is listed below.
 
@@ -573,9 +582,9 @@ Bit   Meaning
 ===== ============================================================
 7:4   0xA
 3     0
-2     a write was dropped since the last read status
+2     a 6-byte write was rejected or withdrawn since the last read status
 1     the core is ready
-0     1 if the data bytes hold the register, 0 if they hold 0xEE
+0     1 if the data bytes hold the register, 0 if each holds 0xEE
 ===== ============================================================
 
 8.2 Frame errors
@@ -585,8 +594,10 @@ A node that leaves reset, or that sees the strobe fall before the end of a
 frame whose command it knows, drops the rest of that frame. While dropping it
 forwards nothing, holds ``ring_out_strobe`` at 0 and applies nothing. It
 stops dropping once it has sampled ``ring_in_strobe`` at 0 on a ``ring_clk``
-edge after the reset, so a frame that is in progress when a reset ends is
-never taken as a new one. A frame cut by a ring reset is forwarded as far
+edge after its synchronizer releases, the fifth edge after ``ring_rst_n``
+rises or a later one (the sixth if the pin rises within an edge's setup
+time). A frame that is in progress when a reset ends is therefore never
+taken as a new one. A frame cut by a ring reset is forwarded as far
 as it came, plus at most two bytes during the synchronizer's latency, so
 downstream nodes see a short frame and apply nothing.
 
@@ -610,8 +621,9 @@ pending, the node rejects frames. Whether a frame is rejected is
 decided at its address byte, and a write is also dropped if the core stops
 being ready before the frame ends. A rejected 6-byte write, or a write
 request withdrawn before its acknowledge, sets the dropped flag, and the
-flag is cleared when the status byte of a read is sent. A rejected read
-returns status bit 0 at 0 and 0xEE in its data bytes. Status bits 0 and 1
+flag is cleared when the status byte of a read is sent. A write of the
+wrong length is ignored and sets no flag. A rejected read returns status
+bit 0 at 0 and 0xEE in each of its three data bytes. Status bits 0 and 1
 are taken when byte 7 is sent. When the ready level falls the ring side withdraws its request.
 A transfer in flight is therefore either completed once or dropped, and
 never applied twice.
