@@ -154,12 +154,13 @@ dme_sync            two-flop synchronizer
 dme_reset_sync      four-stage reset synchronizer
 =================== ===============================================================
 
-The block is planned at about 99,400 cells after synthesis with two lanes,
-since one lane takes about 260 cycles per update against the 200-cycle goal.
-The breakdown below is that of the frozen RTL, counted by the synthesis
-stage before the floorplan removes ABC's buffers (``synth_cells_by_unit.txt``
-of run place-5). Each row counts the unit's own cells, without those of the
-units below it.
+The block is planned at about 48,000 cells. The frozen RTL synthesizes to
+99,374 cells at two lanes and misses the plan, which stays open. Two lanes
+are built because one would take about 260 cycles per update against the
+200-cycle goal. The breakdown below is that of the frozen RTL, counted by
+the synthesis stage before the floorplan removes ABC's buffers
+(``synth_cells_by_unit.txt`` of run place-5). Each row counts the unit's
+own cells, without those of the units below it.
 
 =================================== ============= ======== ======
 Instance                            Module        Cells    Flops

@@ -51,8 +51,37 @@ therefore set to 2, the count nearest 48,000 cells that meets the update
 goal. The worst update then takes 189 cycles, 11 under the goal.
 
 After the pipelining of the placement runs (placement timing record) lane 1
-no longer builds the update datapath, and the block has 112,936 cells
-(run place-3), 10,091 of them flops. The size stays within the sign-off
-bar of 1.5 times the locked 96,000, but the block is 2.3 times the planned
-48,000 cells. The gain unit, at 44,770 cells, is the first place to look for
-a reduction. This miss stays open.
+no longer builds the update datapath, and the block had 112,936 cells
+(run place-3), 10,091 of them flops, 2.3 times the planned 48,000. The
+gain unit, at 44,770 cells, was the largest unit.
+
+3. Size against the requirement
+===============================
+
+The changes that bore on the size are listed below. Counts are those of
+synthesis, ABC's buffers included, at two lanes unless stated.
+
+========= ========== ======== ==========================================================
+Run       RTL        Cells    Change
+========= ========== ======== ==========================================================
+synth-1   cdb9d9a    117,777  first complete RTL
+synth-1   cdb9d9a    99,800   one lane, estimated, rejected at 260 cycles per update
+place-3   9498d39    112,936  Booth trees in the lanes, lane 1 without the update path
+place-4   d9ce873    99,632   Booth trees in the gain unit and the reciprocal
+place-5   d9ce873    99,374   the frozen RTL, the sign-off's ``synth_cells``
+========= ========== ======== ==========================================================
+
+A third lane was not built, since it adds about 18,000 cells and saves no
+cycles. In the frozen RTL the gain unit with its reciprocal (38,683 cells)
+and the two lanes (25,323) hold 64% of the cells, and the standard cells
+take 12,190 um2 against the plan's 5,500 um2.
+
+The limits held 96,000 cells, twice the planned 48,000 (synthesis bar
+144,000), up to release 1.3, and the size check passed against them.
+They are now back at the specification's about 48,000 cells, with a
+synthesis bar of 72,000. The frozen RTL's 99,374 cells (signoff-27) are
+2.07 times that figure and 27,374 over the bar, so the size check fails
+and ``signoff run`` ends SIGNOFF OPEN on it. The miss stands in
+``signoff/pending`` as ``lamballe_dme*:size`` and stays open. No sign-off
+has been run since the limit changed, and the failure follows from the
+recorded figure.

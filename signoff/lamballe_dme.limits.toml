@@ -4,7 +4,7 @@
 
 kind   = "block"
 kit    = "asap7"
-cells  = 96000                      # synthesis bar at 1.5 times: 144,000
+cells  = 48000                      # requirement: about 48,000 cells; synthesis bar at 1.5 times: 72,000
 
 # ------------------------------------------------------------------------------
 # Clocks

@@ -159,7 +159,7 @@ give the design's own cells and the 1,890 spare cells apart.
 | Clock slew at the clock pins | 60 ps at TT | 30.7 ps | signoff-27 | ac76354 |
 | Update latency at two lanes | 200 cycles | 193 cycles | signoff-27, bench test=workload | ac76354 |
 | Snapshot time | about 26,000 cycles | 25,319 cycles | signoff-27, bench test=workload | ac76354 |
-| Cells | about 99,400 after synthesis (sign-off bar 144,000) | 99,374 after synthesis; 102,113 placed, of which 100,223 design cells and 1,890 spares | signoff-28, `flow/vt_mix.tcl` | f6057b4 |
+| Cells | about 48,000 (sign-off bar 72,000 after synthesis) | 99,374 after synthesis, 2.07 times the limit, not met; 102,113 placed, of which 100,223 design cells and 1,890 spares | signoff-28, `flow/vt_mix.tcl` | f6057b4 |
 | Spare cells | one full set within 25 um of every row site; about 1% to 2% of the standard-cell area | 54 clusters, each a full set of 18 spares (108 scan flops in all) with the 17 ties that hold their inputs, 1,890 cells; 23.38 um at worst on the sampled points, 24.56 um with the sampling error; 192.9 um2, 1.45% of the design's 13,297.8 um2; all FIRM and RVT, inputs tied, outputs open, none in a chain, on both databases | clean-g, `flow/check_floorplan.tcl` | 2d2fd09 |
 | Outline | die 254.88 x 129.60 um | 254.88 x 129.60 um, core 250.56 x 125.28 um | signoff-28 | f6057b4 |
 | Starting utilization | 54% | 54.0% | clean-f, floorplan stage | f6057b4 |
@@ -184,6 +184,10 @@ recovery, which no threshold swap reaches.
 
 ## Status
 
+The design is not signed off while the sign-off's size check fails. The
+synthesized netlist has 99,374 cells against the bar of 72,000 for the
+specification's about 48,000, and `signoff run` ends SIGNOFF OPEN on it.
+
 The closure pass, the leakage recovery, the views and the spare cells are
 done, and release 1.3 is the release in force. The floorplan takes the outline of the freeze as
 fixed settings, the power grid meets every spacing and via rule of the
@@ -204,6 +208,12 @@ the flat timing in `make signoff`. The records are `runs/closure.rst`,
 The RTL is frozen at commit d9ce873 (specification, section 9.1).
 
 Open:
+- The block has 99,374 cells after synthesis, 2.07 times the
+  specification's about 48,000, and its standard cells take 12,190 um2
+  against the plan's 5,500 um2. The gain unit with its reciprocal and the
+  two lanes hold 64% of the cells, and two lanes are the fewest that meet
+  the 200-cycle update (signoff/pending, row `lamballe_dme*:size`; runs,
+  sizing and the lane count).
 - The branch delay does not converge over the delay grid of the long model
   runs: three attempts within the specified method failed 72 to 75 of 84
   cases, because the peaking taps absorb most of the curvature and put the
@@ -252,8 +262,8 @@ Open:
 - The ECO's own sign-off configuration for a later fix with the spares
   (specification, section 9.4) is not written.
 
-`signoff/pending` lists these misses with their figures: delay_convergence,
-drc_grid_horizontal_vias and mutant_survivors.
+`signoff/pending` lists these misses with their figures: `lamballe_dme*:size`,
+delay_convergence, drc_grid_horizontal_vias and mutant_survivors.
 
 ## Tools
 
