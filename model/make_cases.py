@@ -4,15 +4,18 @@
 # =============================================================================
 
 import argparse
+import cmath
+import math
 import os
 import sys
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from dme_model import Config, Estimator, pack_sample, to_unsigned  # noqa: E402
-from workload import (MARK_PERIOD, TRUE_COEFFICIENTS, Multitone, Scene, Silent,  # noqa: E402
-                      Tone)
+from workload import (MARK_PERIOD, TRUE_COEFFICIENTS, AmplifierScene, BackedOffDrive,  # noqa: E402
+                      DohertyDrive, Multitone, Scene, Silent, Tone, UnrelatedScene, WhiteDrive,
+                      amplifier, equal_uniform, opposite_rails)
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(REPOSITORY, "tests", "cases")
@@ -83,6 +86,33 @@ def tone_scene():
     return Scene(main, peak, delay=1.02, noise=1e-4, seed=801)
 
 
+# The largest curvature floor keeps the delay at its initial sample, which
+# matches the one-sample lag of the amplifier's peaking branch.
+TRACKING = Config(lambda_exp=6, restart_exp=4, init_delay=0x400, energy_min=0x400,
+                  curv_floor=0xFFFFFF)
+RECOVERY = replace(TRACKING, energy_min=0)
+
+BEFORE_CHANGE = amplifier(0.5, 0.3 + 0.1j, main_cube=-0.1)
+AFTER_CHANGE = amplifier(0.4 * cmath.exp(1j * math.radians(10)), 0.3 + 0.1j, main_cube=-0.1)
+
+
+def amplifier_change(drive, seed, before=6, after=4):
+    old = AmplifierScene(drive, BEFORE_CHANGE, seed=seed)
+    new = AmplifierScene(drive, AFTER_CHANGE, seed=seed)
+    return frames(old, before) + frames(new, after, first=before)
+
+
+def saturation_recovery(seed, equal=6, rails=3, normal=7):
+    # Seven normal snapshots, since an exact exponentially weighted least
+    # squares fit at m = 6 is still 0.035 to 0.07 off in the cubic terms after
+    # six. The rails excite those terms far more than a 15% drive does. The
+    # equal drives are cut to six to keep the case within 16 snapshots.
+    normal_scene = AmplifierScene(WhiteDrive(0.15), amplifier(0.5, 0.3 + 0.1j), seed=seed)
+    return (frames(UnrelatedScene(equal_uniform, seed=seed), equal)
+            + frames(UnrelatedScene(opposite_rails, seed=seed), rails, first=equal)
+            + frames(normal_scene, normal, first=equal + rails))
+
+
 def case_table():
     workload = modulated(101, 1.03)
     idle = modulated(301, 1.0)
@@ -110,6 +140,12 @@ def case_table():
              frames(modulated(601, 1.03), 2)),
         Case("restart_exp_low", Config(lambda_exp=6, restart_exp=0x8),
              frames(modulated(611, 1.03), 2)),
+        Case("track_backed_off", TRACKING, amplifier_change(BackedOffDrive(0.05), 1201)),
+        Case("track_doherty", TRACKING, amplifier_change(DohertyDrive(0.15), 1304)),
+        # Seed 1404 is one of the sequences, about one in three, after which
+        # the arithmetic of release 1.3 leaves P indefinite and every
+        # coefficient at its rail.
+        Case("rail_recovery", RECOVERY, saturation_recovery(1404)),
     ]
 
 

@@ -129,3 +129,142 @@ def delay_target(scene):
     return scene.delay * 1024.0
 
 
+
+
+# =============================================================================
+# Sampled drives
+# =============================================================================
+
+LOW_PASS_POLE = 0.6
+DOHERTY_KNEE = 0.35
+DOHERTY_SLOPE = 2.0
+RAILS = (32767, -32768)
+
+
+def full_scale(v):
+    return complex(v[0], v[1]) / FULL_SCALE
+
+
+def white_gaussian(generator, count, rms):
+    return [complex(generator.gauss(0.0, rms), generator.gauss(0.0, rms)) for _ in range(count)]
+
+
+def low_pass_gaussian(generator, count, rms, pole=LOW_PASS_POLE):
+    # Starts from the filter's stationary spread, so no settling samples
+    drive = rms * math.sqrt(1.0 - pole * pole)
+    re = generator.gauss(0.0, rms)
+    im = generator.gauss(0.0, rms)
+    samples = []
+    for _ in range(count):
+        re = pole * re + drive * generator.gauss(0.0, 1.0)
+        im = pole * im + drive * generator.gauss(0.0, 1.0)
+        samples.append(complex(re, im))
+    return samples
+
+
+def doherty_peak(main):
+    # The peaking drive opens at the knee of the main envelope and follows
+    # the main phase. With a slope of 2 it equals the main drive at 0.7.
+    peak = []
+    for v in main:
+        envelope = abs(v)
+        if envelope > DOHERTY_KNEE:
+            peak.append(DOHERTY_SLOPE * (envelope - DOHERTY_KNEE) * v / envelope)
+        else:
+            peak.append(0j)
+    return peak
+
+
+class BackedOffDrive:
+
+    def __init__(self, rms):
+        self.rms = rms
+
+    def __call__(self, generator, count):
+        return (low_pass_gaussian(generator, count, self.rms),
+                low_pass_gaussian(generator, count, self.rms))
+
+
+class DohertyDrive:
+
+    def __init__(self, rms):
+        self.rms = rms
+
+    def __call__(self, generator, count):
+        main = low_pass_gaussian(generator, count, self.rms)
+        return main, doherty_peak(main)
+
+
+class WhiteDrive:
+
+    def __init__(self, rms):
+        self.rms = rms
+
+    def __call__(self, generator, count):
+        return (white_gaussian(generator, count, self.rms),
+                white_gaussian(generator, count, self.rms))
+
+
+@dataclass
+class AmplifierScene:
+    """Sampled drives into an amplifier whose peaking branch lags by one sample."""
+    drive: object
+    coefficients: tuple
+    noise: float = 1.0 / FULL_SCALE
+    seed: int = 1
+
+    def snapshot(self, index):
+        generator = random.Random(self.seed * 1000003 + index)
+        lead = 3
+        main, peak = self.drive(generator, SNAPSHOT_SAMPLES + lead)
+        main = [quantize(v) for v in main]
+        peak = [quantize(v) for v in peak]
+        obs = []
+        for k in range(lead, SNAPSHOT_SAMPLES + lead):
+            drive = [full_scale(main[k - tap]) for tap in range(3)]
+            peaking = [full_scale(peak[k - 1 - tap]) for tap in range(3)]
+            phi = drive + [float_cube(v) for v in drive] + peaking + [float_cube(v) for v in peaking]
+            y = sum(c.conjugate() * p for c, p in zip(self.coefficients, phi))
+            y += complex(generator.gauss(0.0, self.noise), generator.gauss(0.0, self.noise))
+            obs.append(quantize(y))
+        return main[lead:], peak[lead:], obs
+
+
+def amplifier(main, peak, main_cube=0.0):
+    # y = main xm + main_cube cube(xm) + peak z, as coefficients w of y = w^H phi
+    coefficients = [0j] * 12
+    coefficients[0] = complex(main).conjugate()
+    coefficients[3] = complex(main_cube).conjugate()
+    coefficients[6] = complex(peak).conjugate()
+    return tuple(coefficients)
+
+
+# =============================================================================
+# Drives unrelated to the observation
+# =============================================================================
+
+def equal_uniform(generator, bound=16000):
+    main = [(generator.randint(-bound, bound), generator.randint(-bound, bound))
+            for _ in range(SNAPSHOT_SAMPLES)]
+    return main, list(main)
+
+
+def opposite_rails(generator):
+    main = [(generator.choice(RAILS), generator.choice(RAILS)) for _ in range(SNAPSHOT_SAMPLES)]
+    peak = [(sat(-re, 16), sat(-im, 16)) for re, im in main]
+    return main, peak
+
+
+@dataclass
+class UnrelatedScene:
+    """Integer drives with an observation drawn apart from them."""
+    drive: object
+    bound: int = 3000
+    seed: int = 1
+
+    def snapshot(self, index):
+        generator = random.Random(self.seed * 1000003 + index)
+        main, peak = self.drive(generator)
+        obs = [(generator.randint(-self.bound, self.bound), generator.randint(-self.bound, self.bound))
+               for _ in range(SNAPSHOT_SAMPLES)]
+        return main, peak, obs
