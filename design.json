@@ -63,14 +63,14 @@
       "+test=m_range",
       "+test=skew",
       "+test=delay",
-      "+test=idle",
+      "+test=idle,ring_reset",
       "+test=core_reset",
-      "+test=ring_reset",
       "+test=core_ring",
       "+test=ready_hold",
       "+test=resets",
       "+test=registers",
-      "+test=collisions"
+      "+test=collisions",
+      "+test=tracking,recovery"
     ]
   },
   "spec": "doc/spec.rst",

@@ -12,9 +12,9 @@ LAMBALLE-DME Design Review
 The plan was reviewed against the requirements for ordinary operation, for
 limits, errors and mode changes, and against its budgets. Each row gives the
 failing case that was shown, its severity, the fix now in the specification,
-and the test or run that covers it. Bench runs are named by their plusargs
-(``test=NAME``) in the top-level testbench, and model runs are recorded in
-``runs/``.
+and the test or run that covers it. Bench tests are selected by their
+plusargs (``test=NAME``) in the top-level testbench, where one run may list
+several tests separated by commas, and model runs are recorded in ``runs/``.
 
 DR-1. Matrix loses Hermitian symmetry (high)
    *Case.* The update pass computed all 144 entries independently, rounding

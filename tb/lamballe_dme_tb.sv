@@ -49,7 +49,10 @@ module lamballe_dme_tb;
   // Run options and clocks
   // ==========================================================================
 
+  string       test_list;
+  string       test_names [$];
   string       test_name;
+  real         test_start = 0.0;
   string       case_root;
   int unsigned seed;
   real         core_period = 1.0;
@@ -60,9 +63,22 @@ module lamballe_dme_tb;
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
 
+  // +test takes one test or several separated by commas, run in order
+  function automatic void split_tests(input string list);
+    int first;
+    first = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        test_names.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
+
   initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "workload";
+    split_tests(test_list);
+    test_name = test_names[0];
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("cases=%s", case_root))
@@ -74,9 +90,11 @@ module lamballe_dme_tb;
     ring_drive  = 0.1 * ring_period;
 
     // Runs that reset one domain against the other let the ring clock
-    // drift by 0.13%, so that the phase between the clocks moves.
-    if (test_name == "core_reset" || test_name == "core_ring" || test_name == "resets")
-      ring_period = 10.013 * core_period;
+    // drift by 0.13%, so that the phase between the clocks moves. The drift
+    // then applies to every test of the run.
+    foreach (test_names[i])
+      if (test_names[i] == "core_reset" || test_names[i] == "core_ring" || test_names[i] == "resets")
+        ring_period = 10.013 * core_period;
   end
 
   always begin
@@ -184,7 +202,7 @@ module lamballe_dme_tb;
   // Messages are printed by one process, so that each call stays small.
   function automatic void fail(input string message);
     error_count++;
-    fail_queue.push_back($sformatf("cycle %0d: %s", cycle, message));
+    fail_queue.push_back($sformatf("test=%s cycle %0d: %s", test_name, cycle, message));
     fail_posted++;
   endfunction
 
@@ -196,7 +214,7 @@ module lamballe_dme_tb;
     forever begin
       wait (fail_posted != fail_printed || run_done);
       while (fail_queue.size() > 0)
-        $display("BENCH FAIL test=%s %s", test_name, fail_queue.pop_front());
+        $display("BENCH FAIL %s", fail_queue.pop_front());
       fail_printed = fail_posted;
       if (error_count >= 20 && !run_done) begin
         $display("BENCH FAIL test=%s stopped after %0d errors", test_name, error_count);
@@ -204,11 +222,11 @@ module lamballe_dme_tb;
       end
       if (run_done) begin
         $display("[%s] %0d coefficient writes, %0d delay strobes, %0d ring frames back, %0d cycles",
-                 test_name, coef_transfers, strobes, rx_frames, cycle);
+                 test_list, coef_transfers, strobes, rx_frames, cycle);
         if (error_count == 0)
           $display("BENCH PASS");
         else
-          $display("BENCH FAIL test=%s %0d errors", test_name, error_count);
+          $display("BENCH FAIL test=%s %0d errors", test_list, error_count);
         $finish;
       end
     end
@@ -220,14 +238,14 @@ module lamballe_dme_tb;
       #(1000.0);
   endtask
 
-  // watchdog
+  // watchdog, counted from the start of each test
   real watchdog_ns = 2_000_000.0;
 
   initial begin
     #1;
-    while ($realtime < watchdog_ns)
+    while ($realtime - test_start < watchdog_ns)
       #(10000.0);
-    fail($sformatf("watchdog: run not finished after %0.0f ns", watchdog_ns));
+    fail($sformatf("watchdog: test not finished after %0.0f ns", watchdog_ns));
     finish_run();
   end
 
@@ -524,6 +542,48 @@ module lamballe_dme_tb;
   endtask
 
   // ==========================================================================
+  // Coefficients held by the DFE
+  // ==========================================================================
+
+  // Each coefficient write replaces one register of the DFE, and each delay
+  // strobe its delay. A test clears them when it starts a chain.
+  logic [23:0] dfe_re [0:COEFFICIENTS-1];
+  logic [23:0] dfe_im [0:COEFFICIENTS-1];
+  logic [11:0] dfe_tau = 12'h400;
+
+  function automatic void dfe_clear(input logic [11:0] tau);
+    for (int i = 0; i < COEFFICIENTS; i++) begin
+      dfe_re[i] = '0;
+      dfe_im[i] = '0;
+    end
+    dfe_tau = tau;
+  endfunction
+
+  function automatic real dfe_coefficient(input int k, input bit imaginary);
+    logic [23:0] part;
+    part = imaginary ? dfe_im[k] : dfe_re[k];
+    return real'(longint'($signed(part))) / 1048576.0;
+  endfunction
+
+  // Largest magnitude of the difference from the given coefficients
+  function automatic real dfe_error(input real truth_re [COEFFICIENTS],
+                                    input real truth_im [COEFFICIENTS]);
+    real error_re;
+    real error_im;
+    real magnitude;
+    real worst;
+    worst = 0.0;
+    for (int k = 0; k < COEFFICIENTS; k++) begin
+      error_re  = dfe_coefficient(k, 1'b0) - truth_re[k];
+      error_im  = dfe_coefficient(k, 1'b1) - truth_im[k];
+      magnitude = $sqrt(error_re * error_re + error_im * error_im);
+      if (magnitude > worst)
+        worst = magnitude;
+    end
+    return worst;
+  endfunction
+
+  // ==========================================================================
   // DFE output monitor
   // ==========================================================================
 
@@ -625,6 +685,10 @@ module lamballe_dme_tb;
 
     if (transfer && core_acted && !core_held()) begin
       coef_transfers++;
+      if (m_coef_index < COEFFICIENTS) begin
+        dfe_re[m_coef_index] = m_coef_re;
+        dfe_im[m_coef_index] = m_coef_im;
+      end
       if (m_coef_index !== 4'(coef_next))
         fail($sformatf("coefficient index %0d sent, %0d expected", m_coef_index, coef_next));
       if (score_values) begin
@@ -657,6 +721,7 @@ module lamballe_dme_tb;
         strobes++;
         last_strobe_edge = cycle + 1;
         tau_seen = m_delay_value;
+        dfe_tau  = m_delay_value;
         if (score_values && queue_count > 0) begin
           slot = queue_head;
           if (!tau_free && m_delay_value !== queue_tau[slot])
@@ -685,6 +750,112 @@ module lamballe_dme_tb;
     coef_prev_re    = m_coef_re;
     coef_prev_im    = m_coef_im;
   end
+
+  // ==========================================================================
+  // Basis terms and residual
+  // ==========================================================================
+
+  function automatic longint round_shift(input longint value, input int shift);
+    return (value + (longint'(1) <<< (shift - 1))) >>> shift;
+  endfunction
+
+  function automatic longint limit16(input longint value);
+    if (value > 32767)
+      return 32767;
+    if (value < -32768)
+      return -32768;
+    return value;
+  endfunction
+
+  // floor(numerator / denominator + 1/2) for a positive denominator
+  function automatic longint round_ratio(input longint numerator, input longint denominator);
+    longint top;
+    top = 2 * numerator + denominator;
+    if (top >= 0)
+      return top / (2 * denominator);
+    return -((-top + 2 * denominator - 1) / (2 * denominator));
+  endfunction
+
+  function automatic longint sample_part(input int snapshot, input int stream, input int k,
+                                         input bit imaginary);
+    logic [31:0] word;
+    word = case_samples[(snapshot * 3 + stream) * SAMPLES + k];
+    return imaginary ? longint'($signed(word[31:16])) : longint'($signed(word[15:0]));
+  endfunction
+
+  // Farrow interpolation weights for the fraction u
+  function automatic void farrow_weights(input longint u, output longint weight [4]);
+    weight[0] = round_ratio(-u * (u - 1024) * (u - 2048), 393216);
+    weight[1] = round_ratio((u + 1024) * (u - 1024) * (u - 2048), 131072);
+    weight[2] = round_ratio(-(u + 1024) * u * (u - 2048), 131072);
+    weight[3] = round_ratio((u + 1024) * u * (u - 1024), 393216);
+  endfunction
+
+  function automatic void cube(input longint v_re, input longint v_im, output longint c_re,
+                               output longint c_im);
+    longint magnitude;
+    magnitude = round_shift(v_re * v_re + v_im * v_im, 15);
+    if (magnitude > 65535)
+      magnitude = 65535;
+    c_re = limit16(round_shift(v_re * magnitude, 15));
+    c_im = limit16(round_shift(v_im * magnitude, 15));
+  endfunction
+
+  // The twelve terms phi at sample n of a snapshot, at the delay tau
+  function automatic void basis_terms(input int snapshot, input int n, input logic [11:0] tau,
+                                      output longint phi_re [COEFFICIENTS],
+                                      output longint phi_im [COEFFICIENTS]);
+    longint weight [4];
+    longint sum_re;
+    longint sum_im;
+    int     d;
+    d = int'(tau[11:10]);
+    farrow_weights(longint'(tau[9:0]), weight);
+    for (int tap = 0; tap < 3; tap++) begin
+      phi_re[tap] = sample_part(snapshot, 0, n - tap, 1'b0);
+      phi_im[tap] = sample_part(snapshot, 0, n - tap, 1'b1);
+      cube(phi_re[tap], phi_im[tap], phi_re[3 + tap], phi_im[3 + tap]);
+      sum_re = 0;
+      sum_im = 0;
+      for (int i = 0; i < 4; i++) begin
+        sum_re += weight[i] * sample_part(snapshot, 1, n - tap - d + 1 - i, 1'b0);
+        sum_im += weight[i] * sample_part(snapshot, 1, n - tap - d + 1 - i, 1'b1);
+      end
+      phi_re[6 + tap] = limit16(round_shift(sum_re, 14));
+      phi_im[6 + tap] = limit16(round_shift(sum_im, 14));
+      cube(phi_re[6 + tap], phi_im[6 + tap], phi_re[9 + tap], phi_im[9 + tap]);
+    end
+  endfunction
+
+  // rms of y - w^H phi over the 127 update points of a snapshot, in LSB of
+  // the observation, with the coefficients and delay that the DFE holds
+  function automatic real dfe_residual(input int snapshot);
+    longint phi_re [COEFFICIENTS];
+    longint phi_im [COEFFICIENTS];
+    longint w_re;
+    longint w_im;
+    longint sum_re;
+    longint sum_im;
+    real    error_re;
+    real    error_im;
+    real    total;
+    total = 0.0;
+    for (int n = 8; n <= 1016; n += 8) begin
+      basis_terms(snapshot, n, dfe_tau, phi_re, phi_im);
+      sum_re = 0;
+      sum_im = 0;
+      for (int k = 0; k < COEFFICIENTS; k++) begin
+        w_re = longint'($signed(dfe_re[k]));
+        w_im = longint'($signed(dfe_im[k]));
+        sum_re += w_re * phi_re[k] + w_im * phi_im[k];
+        sum_im += w_re * phi_im[k] - w_im * phi_re[k];
+      end
+      error_re = real'(sample_part(snapshot, 2, n, 1'b0)) - real'(sum_re) / 1048576.0;
+      error_im = real'(sample_part(snapshot, 2, n, 1'b1)) - real'(sum_im) / 1048576.0;
+      total += error_re * error_re + error_im * error_im;
+    end
+    return $sqrt(total / 127.0);
+  endfunction
 
   // ==========================================================================
   // Ring master and monitor
@@ -1296,11 +1467,8 @@ module lamballe_dme_tb;
 
   `include "lamballe_dme_tests.svh"
 
-  initial begin
-    shadow_reset();
-    #(1.0);
-    void'($urandom(seed * 7919 + 17));
-    case (test_name)
+  task automatic run_test(input string name);
+    case (name)
       "workload":    test_workload();
       "m_range":     test_m_range();
       "skew":        test_skew();
@@ -1313,8 +1481,23 @@ module lamballe_dme_tb;
       "resets":      test_resets();
       "registers":   test_registers();
       "collisions":  test_collisions();
-      default:       fail($sformatf("unknown test %s", test_name));
+      "tracking":    test_tracking();
+      "recovery":    test_recovery();
+      default:       fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  initial begin
+    shadow_reset();
+    #(1.0);
+    void'($urandom(seed * 7919 + 17));
+    foreach (test_names[i]) begin
+      test_name  = test_names[i];
+      test_start = $realtime;
+      if (i > 0)
+        bench_defaults();
+      run_test(test_name);
+    end
     finish_run();
   end
 

@@ -17,6 +17,25 @@
     ring_write(ADDR_CONTROL, 24'h000000);
   endtask
 
+  // options back to their start values, between the tests of one run
+  task automatic bench_defaults();
+    clear_streams();
+    flush_expect();
+    valid_pct          = 100;
+    ready_pct          = 100;
+    ready_hold_low     = 1'b0;
+    random_skew        = 1'b0;
+    skew_peak          = 0;
+    skew_obs           = 0;
+    score_values       = 1'b1;
+    tau_free           = 1'b0;
+    ring_idle_random   = 1'b0;
+    ring_gap_write     = 8;
+    drop_flag_free     = 1'b0;
+    drop_flag_expected = 1'b0;
+    watchdog_ns        = 2_000_000.0;
+  endtask
+
   task automatic wait_coef_valid(input longint limit);
     longint deadline;
     deadline = cycle + limit;
@@ -1125,4 +1144,88 @@
     // restart exponent at both ends
     run_case("restart_exp_high", 0);
     run_case("restart_exp_low", 0);
+  endtask
+
+  // ==========================================================================
+  // Tracking an amplifier change
+  // ==========================================================================
+
+  // case from a reset, with the DFE cleared
+  task automatic start_case(input string name);
+    load_case(name);
+    reset_all();
+    configure_case();
+    start_chain();
+    dfe_clear(shadow[ADDR_INIT_DELAY][11:0]);
+  endtask
+
+  // The amplifier changes four snapshots before the end of the case. The
+  // residual is taken before each capture, with what the DFE then holds.
+  task automatic track_change(input string name, input int after, input real share);
+    real    residual [MAX_SNAPSHOTS];
+    real    first;
+    real    later;
+    longint mark;
+    start_case(name);
+    mark = cycle + 300;
+    for (int s = 0; s < case_snapshots; s++) begin
+      residual[s] = dfe_residual(s);
+      note($sformatf("case %s snapshot %0d: residual %0.1f LSB", case_name, s, residual[s]));
+      run_snapshot(s, mark, mark + ADAPT_LIMIT);
+      mark = cycle + 200 + $urandom_range(300);
+    end
+
+    first = residual[case_snapshots - 4];
+    later = residual[case_snapshots - 5 + after];
+    note($sformatf("case %s: residual %0.1f LSB at snapshot %0d after the change, %0.1f LSB at the first",
+                   case_name, later, after, first));
+    if (!(later <= share * first))
+      fail($sformatf("case %s: residual %0.1f LSB at snapshot %0d after the change, at most %0.1f LSB expected",
+                     case_name, later, after, share * first));
+  endtask
+
+  // At m = 6 the data from before the change weighs lambda^127 = e^-2 less
+  // after every snapshot. The Doherty drive excites the peaking terms only
+  // above its knee, so it gets one snapshot more and a wider share.
+  task automatic test_tracking();
+    watchdog_ns = 800_000.0;
+    valid_pct = 90;
+    track_change("track_backed_off", 3, 0.05);
+    track_change("track_doherty", 4, 0.15);
+  endtask
+
+  // ==========================================================================
+  // Recovery after saturating drives
+  // ==========================================================================
+
+  // The normal drive at the end of the case goes through
+  // y = 0.5 xm + (0.3 + 0.1j) z. Since y = w^H phi, w6 is 0.3 - 0.1j.
+  task automatic test_recovery();
+    real    truth_re [COEFFICIENTS];
+    real    truth_im [COEFFICIENTS];
+    real    error;
+    longint mark;
+    watchdog_ns = 700_000.0;
+    valid_pct = 90;
+    for (int k = 0; k < COEFFICIENTS; k++) begin
+      truth_re[k] = 0.0;
+      truth_im[k] = 0.0;
+    end
+    truth_re[0] = 0.5;
+    truth_re[6] = 0.3;
+    truth_im[6] = -0.1;
+
+    start_case("rail_recovery");
+    mark = cycle + 300;
+    for (int s = 0; s < case_snapshots; s++) begin
+      run_snapshot(s, mark, mark + ADAPT_LIMIT);
+      note($sformatf("case %s snapshot %0d: coefficient error %0.4f, delay %h", case_name, s,
+                     dfe_error(truth_re, truth_im), dfe_tau));
+      mark = cycle + 200 + $urandom_range(300);
+    end
+
+    error = dfe_error(truth_re, truth_im);
+    if (!(error <= 0.05))
+      fail($sformatf("case %s: coefficient error %0.4f at the end, at most 0.05 expected (w0 %0.4f %0.4f)",
+                     case_name, error, dfe_coefficient(0, 1'b0), dfe_coefficient(0, 1'b1)));
   endtask
