@@ -218,9 +218,9 @@ Farrow weights W, V         16       Q2.14
 P entry as stored (P32)     32       Q8.24         exact Hermitian, 64-bit word
 P entry in the lanes (P24)  24       Q8.16         rnd(P32, 8)
 correlation pi              45       Q14.31        exact sum of 12 products
-pi for the normalizer       24       Q8.16         sat24(rnd(pi, 15))
+pi for the normalizer       29       Q13.16        rnd(pi, 15)
 pi for the update (pi16)    16       block         sat16(rnd(pi, E)), one E per update
-normalizer A                45       Q14.31        unsigned, at least 2^30
+normalizer A                49       Q18.31        at least 2^30
 reciprocal R                24       Q1.23         unsigned, [2^22, 2^23]
 gain k                      24       Q8.16
 coefficients w              24       Q4.20
@@ -309,8 +309,8 @@ d from 0 to 3, so no read wraps to the other end of the snapshot.
 --------------
 
 An update takes the terms phi, g and y, the coefficients w, the matrix P,
-the forgetting exponent m and the hold flag H. Lambda is 1 - 2^-m, or 1 while
-H is set. Products below are exact, sums are exact, and only the marked
+the forgetting exponent m and one hold flag h_i for each term. Lambda is
+1 - 2^-m. Products below are exact, sums are exact, and only the marked
 narrowings round.
 
 1. A priori error. s = sum over k of conj(w_k) phi_k, with LSB 2^-35.
@@ -320,12 +320,12 @@ narrowings round.
    G = G + e.re D24.re + e.im D24.im and C = C + D24.re D16.re + D24.im D16.im.
 3. Correlation. pi_i = sum over j of P24_ij phi_j for i = 0..11, exact in 45
    bits, where P24 = rnd(P32, 8) for each part.
-4. Normalizer. pi24_i = sat24(rnd(pi_i, 15)). A = L0 + sum over i of
-   (phi_i.re pi24_i.re + phi_i.im pi24_i.im), with L0 = 2^31 - 2^(31-m), or
-   2^31 while H is set. If A < 2^30 then A = 2^30.
-5. Reciprocal. L is the bit length of A, so 2^(L-1) <= A < 2^L and L >= 31.
-   Mn = rnd(A, L - 24). If Mn = 2^24 then Mn = 2^23 and L = L + 1. The seed
-   index is i8 = floor(Mn / 2^15) - 256, and the seed is
+4. Normalizer. pi29_i = rnd(pi_i, 15) for each part. A = L0 + sum over i of
+   (phi_i.re pi29_i.re + phi_i.im pi29_i.im), with L0 = 2^31 - 2^(31-m).
+   If A < 2^30 then A = 2^30.
+5. Reciprocal. L is the bit length of A, so 2^(L-1) <= A < 2^L and
+   31 <= L <= 48. Mn = rnd(A, L - 24). If Mn = 2^24 then Mn = 2^23 and
+   L = L + 1. The seed index is i8 = floor(Mn / 2^15) - 256, and the seed is
    X0 = T[i8] * 2^14 with T[i] = floor(2^18 / (513 + 2i) + 1/2). Two Newton
    steps follow, each t = rnd(Mn X, 23), then X = rnd(X (2^24 - t), 23).
    R = min(2^23, max(2^22, X)). Then 1/alpha is R * 2^(9-L).
@@ -336,11 +336,13 @@ narrowings round.
    at least 8.
 8. Update pass, for i = 0..11 and j = i..11. q = k_i conj(pi16_j), with LSB
    2^(E-47). Q = rnd(q, 23 - E), or q * 2^(E-23) when E >= 23. X = P32_ij - Q.
-   Y = X + rnd(X, m) + rnd(X, 2m), or Y = X while H is set. P32_ij becomes
-   Y limited to [-(2^31 - 129), 2^31 - 129] in each part, with a zero
-   imaginary part when i = j, and P32_ji becomes its conjugate.
-9. Hold flag. H for the next update is set when any new diagonal entry has
-   P32_ii.re > 2^30 (half scale), and cleared otherwise.
+   Y = X + rnd(X, m) + rnd(X, 2m) when neither h_i nor h_j is set, and
+   Y = X when either is set. P32_ij becomes Y limited to
+   [-(2^31 - 129), 2^31 - 129] in each part, with a zero imaginary part when
+   i = j, and P32_ji becomes its conjugate.
+9. Hold flags. h_i for the next update is set when the new diagonal entry
+   has P32_ii.re > 2^30 (half scale), and cleared otherwise. STATUS.hold is
+   1 while any h_i is set.
 10. Coefficients. w_i = sat24(w_i + rnd(k_i conj(e), 11)).
 
 Step 8 computes only the 78 entries with j >= i and writes the 66
@@ -349,13 +351,32 @@ parts. Rounding both halves on their own would let their difference grow by
 1/lambda at every update. The symmetric limit keeps the conjugate in range.
 
 The multiplication by 1/lambda is taken as 1 + 2^-m + 2^-2m, which differs
-from 1/lambda by less than 2^-3m.
+from 1/lambda by 2^-3m / (1 - 2^-m).
 
-The hold flag of step 9 stops P from growing in directions that the drives
-do not excite. With a single unmodulated tone only one of the 12 directions
-is excited, and the others would grow by 1/lambda at every update. Once a
-diagonal entry passes half scale the next update runs with lambda = 1, in
-which P cannot grow, so P stays below full scale and positive definite.
+pi enters the normalizer without a limit. Every part of pi_i lies within
+12 * 2 * 2^23 * 2^15, so pi29 fits 29 bits and A fits 49. A limited operand
+would make A smaller than 2^31 (lambda + phi^H P phi), the gain would
+overshoot, and P - k pi^H could lose positive definiteness for good. Since
+P24 is rounded from P32, A can fall below 2^31 lambda by up to 7.1 * 10^6
+(2^31 * 0.0033) with P positive definite, so the floor at 2^30 is not
+reached then.
+
+With no flag set, step 8 divides P - k pi^H by lambda. With flags set, it
+adds (1/lambda - 1) times the block of P - k pi^H whose rows and columns
+have clear flags. That block is positive semidefinite, so the forgetting
+only adds uncertainty, in the terms with clear flags, and P stays positive
+definite. These terms keep lambda = 1 - 2^-m whatever the others do.
+
+The hold flags bound P term by term. A term that the drives hardly excite,
+such as a cubic term of a backed-off drive or a peaking term of a Doherty
+below its transition point, would grow by 1/lambda at every update. Once
+its diagonal entry passes half scale, its row and column are not forgotten
+in the next update and the data can only lower the entry, so no diagonal
+entry passes 2^30 (1 + 2^-m + 2^-2m) and every entry stays below full
+scale. A single unmodulated tone excites one of the 12 directions, and
+every flag is set in turn. The forgetting then acts only in the terms whose
+flags the data clears again, so a change of the amplifier under a tone is
+followed slowly.
 
 The 8 fraction bits below the lane operand keep the forgetting factor in
 effect at m = 12. An entry of p LSB of P24 grows by p / 4096 per update,
@@ -368,7 +389,8 @@ cancel the growth and the gain would stop tracking a falling drive.
 The capture channels sum I^2 + Q^2 of the main and the peaking snapshot over
 all 1,024 samples, exactly, with LSB 2^-30. A snapshot is adapted only if
 both sums are at least ENERGY_MIN * 2^17. A snapshot that is not adapted
-changes nothing (P, w, tau, H and STATUS.flat keep their values), sends
+changes nothing (P, w, tau, the hold flags and STATUS.flat keep their
+values), sends
 nothing and sets STATUS.skipped, which the next snapshot that passes the
 energy check clears.
 
@@ -388,11 +410,11 @@ tau are then handed to the DFE output unit.
 -----------
 
 A restart loads P = 2^s I, with P32_ii = 2^(24+s), clears w, loads tau from
-INIT_DELAY and clears H. H otherwise carries from update to update and
-across snapshots, skipped ones included. A restart leaves STATUS.skipped,
+INIT_DELAY and clears the hold flags. They otherwise carry from update to
+update and across snapshots, skipped ones included. A restart leaves STATUS.skipped,
 STATUS.flat and the snapshot count as they are. The exponent s is RESTART_EXP taken as a signed
 4-bit value and limited to at most 6, so the restart value is at most half
-scale and H stays clear after it. The forgetting exponent m is LAMBDA_EXP
+scale and the flags stay clear after it. The forgetting exponent m is LAMBDA_EXP
 limited to [6, 12].
 
 5. Snapshot sequence
@@ -451,9 +473,10 @@ goes on sending from its own copy.
 
 Writing CONTROL.enable with 0 halts the estimator. A capture in progress is
 aborted at once. An adaptation stops once the update in progress has
-finished all its effects (P, w, H, G and C), and its snapshot is discarded
+finished all its effects (P, w, the hold flags, G and C), and its snapshot
+is discarded
 with no Newton step, no hand-over and no count. Without a restart, P, w and
-H keep the updates that finished. A halt or restart during STEP lets the
+the hold flags keep the updates that finished. A halt or restart during STEP lets the
 step finish, so tau is updated, and drops the hand-over. In OUTPUT it drops
 the pending hand-over. A restart request is held, and shown as STATUS
 restart pending, until the sequencer can serve it. The DFE output

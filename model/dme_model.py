@@ -189,7 +189,7 @@ class State:
     P: tuple
     w: tuple
     tau: int
-    hold: bool = False
+    hold: tuple = (False,) * 12
     G: int = 0
     C: int = 0
     skipped: bool = False
@@ -268,10 +268,10 @@ def correlation(P, phi, fraction=24):
     return tuple(pi)
 
 
-def normalizer(phi, pi, m, hold):
-    total = (1 << 31) if hold else (1 << 31) - (1 << (31 - m))
+def normalizer(phi, pi, m):
+    total = (1 << 31) - (1 << (31 - m))
     for (p_re, p_im), (c_re, c_im) in zip(phi, pi):
-        total += p_re * rnd_sat(c_re, 15, 24) + p_im * rnd_sat(c_im, 15, 24)
+        total += p_re * rnd(c_re, 15) + p_im * rnd(c_im, 15)
     return max(total, 1 << 30)
 
 
@@ -330,11 +330,12 @@ def matrix_entry(entry, k_i, pi_j, E, m, hold, options):
 
 
 def matrix_update(P, k, pi16, E, m, hold, options=PROTECTED):
+    # one hold flag per term; an entry in a held row or column is not forgotten
     rows = [list(row) for row in P]
     for i in range(TERMS):
         start = i if options.hermitian else 0
         for j in range(start, TERMS):
-            entry = matrix_entry(P[i][j], k[i], pi16[j], E, m, hold, options)
+            entry = matrix_entry(P[i][j], k[i], pi16[j], E, m, hold[i] or hold[j], options)
             if options.hermitian:
                 if i == j:
                     entry = (entry[0], 0)
@@ -345,8 +346,8 @@ def matrix_update(P, k, pi16, E, m, hold, options=PROTECTED):
 
 def hold_after(P, options=PROTECTED):
     if not options.hold_flag:
-        return False
-    return any(P[i][i][0] > options.half_scale for i in range(TERMS))
+        return (False,) * TERMS
+    return tuple(P[i][i][0] > options.half_scale for i in range(TERMS))
 
 
 def coefficient_update(w, k, e):
@@ -387,7 +388,7 @@ def update(state, terms, m, options=PROTECTED, trace=None, residual=0):
     C = state.C + d24[0] * d16[0] + d24[1] * d16[1]
 
     pi = correlation(state.P, phi, options.fraction)
-    A = normalizer(phi, pi, m, state.hold)
+    A = normalizer(phi, pi, m)
     R, L = reciprocal(A)
     E = block_exponent(pi)
     pi16 = narrow_correlation(pi, E)
@@ -499,7 +500,7 @@ def snapshot(state, main, peak, obs, config, options=PROTECTED, observer=None):
     if energy_main < threshold or energy_peak < threshold:
         state = replace(state, skipped=True)
         result = SnapshotResult(
-            adapted=False, stepped=False, hold=state.hold, skipped=True,
+            adapted=False, stepped=False, hold=any(state.hold), skipped=True,
             flat=state.flat, w=state.w, tau=state.tau,
             energy_main=energy_main, energy_peak=energy_peak)
         return state, result
@@ -529,7 +530,7 @@ def snapshot(state, main, peak, obs, config, options=PROTECTED, observer=None):
     state = replace(state, tau=tau, skipped=False, flat=flat, warmup=warmup,
                     count=(state.count + 1) & 0xFFFF)
     result = SnapshotResult(
-        adapted=True, stepped=step is not None, hold=state.hold, skipped=False,
+        adapted=True, stepped=step is not None, hold=any(state.hold), skipped=False,
         flat=flat, w=state.w, tau=tau,
         energy_main=energy_main, energy_peak=energy_peak,
         G=state.G, C=state.C, step=step)

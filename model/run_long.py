@@ -75,7 +75,7 @@ class MatrixWatch:
     def __call__(self, n, terms, state, trace):
         P = state.P
         self.updates += 1
-        if state.hold:
+        if any(state.hold):
             self.hold_updates += 1
         for i in range(dme.TERMS):
             diagonal = P[i][i][0]

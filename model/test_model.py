@@ -118,13 +118,17 @@ def test_block_exponent():
     assert dme.narrow_correlation([(65535, -65536)], 1) == ((32767, -32768),)
 
 
-def test_normalizer_floor_and_hold():
+def test_normalizer_floor_and_width():
     phi = [(0, 0)] * dme.TERMS
     pi = [(0, 0)] * dme.TERMS
-    assert dme.normalizer(phi, pi, 6, False) == (1 << 31) - (1 << 25)
-    assert dme.normalizer(phi, pi, 6, True) == 1 << 31
+    assert dme.normalizer(phi, pi, 6) == (1 << 31) - (1 << 25)
+    assert dme.normalizer(phi, pi, 12) == (1 << 31) - (1 << 19)
     negative = [(-(1 << 30), 0)] * dme.TERMS
-    assert dme.normalizer([(32767, 0)] * dme.TERMS, negative, 6, False) == 1 << 30
+    assert dme.normalizer([(32767, 0)] * dme.TERMS, negative, 6) == 1 << 30
+    # pi beyond the 24-bit range enters unsaturated
+    large = [(1 << 40, -(1 << 41))] + [(0, 0)] * 11
+    phi = [(2, 3)] + [(0, 0)] * 11
+    assert dme.normalizer(phi, large, 6) == (1 << 31) - (1 << 25) + 2 * (1 << 25) - 3 * (1 << 26)
 
 
 def test_a_priori_error():
@@ -166,7 +170,7 @@ def test_restart():
     assert state.P[3][3] == (1 << 28, 0)
     assert state.P[3][4] == (0, 0)
     assert state.tau == 1024
-    assert not state.hold
+    assert not any(state.hold)
 
 
 # =============================================================================
@@ -195,9 +199,34 @@ def test_hold_flag_follows_diagonal():
     terms = dme.Terms(tuple([(0, 0)] * 12), tuple([(0, 0)] * 6), (0, 0))
     state = dme.update(state, terms, 6)
     assert state.P[0][0][0] == (1 << 30) + (1 << 24) + (1 << 18)
-    assert state.hold
+    assert all(state.hold)
     held = dme.update(state, terms, 6)
     assert held.P == state.P
+
+
+def test_hold_is_per_term():
+    state = dme.restart(4, 1024)
+    rows = [list(row) for row in state.P]
+    rows[0][0] = ((1 << 30) + (1 << 20), 0)
+    rows[0][1] = ((1 << 24) + 100, 3 << 20)
+    rows[1][0] = ((1 << 24) + 100, -(3 << 20))
+    rows[1][2] = (5 << 20, -(7 << 18))
+    rows[2][1] = (5 << 20, 7 << 18)
+    state = dme.replace(state, P=tuple(tuple(row) for row in rows))
+    terms = dme.Terms(tuple([(0, 0)] * 12), tuple([(0, 0)] * 6), (0, 0))
+    state = dme.update(state, terms, 6)
+    assert state.hold == (True,) + (False,) * 11
+    after = dme.update(state, terms, 6)
+
+    def forget(x):
+        return x + dme.rnd(x, 6) + dme.rnd(x, 12)
+
+    assert after.P[0][0] == state.P[0][0]
+    assert after.P[0][1] == state.P[0][1]
+    assert after.P[1][0] == state.P[1][0]
+    assert after.P[1][1] == (forget(state.P[1][1][0]), 0)
+    assert after.P[1][2] == (forget(state.P[1][2][0]), forget(state.P[1][2][1]))
+    assert after.P[2][1] == (after.P[1][2][0], -after.P[1][2][1])
 
 
 # =============================================================================

@@ -12,7 +12,6 @@ module dme_gain #(
   input  logic                        clear_w,
   input  logic                        update_start,
   input  logic [3:0]                  lambda_exp,
-  input  logic                        hold,
 
   // terms of the update
   input  logic [11:0][15:0]           phi_re,
@@ -352,26 +351,24 @@ module dme_gain #(
   logic [23:0]       recip;
   logic [5:0]        length;
 
-  // pi24 of each new row sum
-  function automatic logic [23:0] narrow24(input logic [44:14] value);
+  // normalizer operand of each new row sum
+  // rnd(pi, 15) is taken without a limit. Every part of pi lies within
+  // 12 * 2 * 2^23 * 2^15, so the rounded part fits 29 bits.
+  function automatic logic [28:0] round29(input logic [44:14] value);
     logic signed [30:0] rounded;
     rounded = 31'($signed(value[44:15])) + 31'({1'b0, value[14]});
-    if (rounded > 31'sd8388607)
-      return 24'h7FFFFF;
-    if (rounded < -31'sd8388608)
-      return 24'h800000;
-    return rounded[23:0];
+    return rounded[28:0];
   endfunction
 
-  logic [LANES-1:0][23:0] pi24_re;
-  logic [LANES-1:0][23:0] pi24_im;
+  logic [LANES-1:0][28:0] pi29_re;
+  logic [LANES-1:0][28:0] pi29_im;
 
   generate
-    for (genvar lane = 0; lane < LANES; lane++) begin : g_pi24
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_pi29
       always_ff @(posedge clk) begin
         if (pi_valid) begin
-          pi24_re[lane] <= narrow24(pi_re[lane][44:14]);
-          pi24_im[lane] <= narrow24(pi_im[lane][44:14]);
+          pi29_re[lane] <= round29(pi_re[lane][44:14]);
+          pi29_im[lane] <= round29(pi_im[lane][44:14]);
         end
       end
     end
@@ -380,16 +377,16 @@ module dme_gain #(
   logic [3:0]  w_index;
   logic [3:0]  phi_index;
   logic [1:0]  norm_slot;
-  logic [23:0] norm_re;
-  logic [23:0] norm_im;
+  logic [28:0] norm_re;
+  logic [28:0] norm_im;
 
   // The operand selects come straight from the counters rather than from
   // the arbiter, to keep the issue decode out of the mux paths.
   assign w_index   = script_term;
   assign phi_index = norm_waiting != 2'd0 ? norm_issued : script_term;
   assign norm_slot = 2'(LANES) - norm_waiting;
-  assign norm_re   = pi24_re[norm_slot];
-  assign norm_im   = pi24_im[norm_slot];
+  assign norm_re   = pi29_re[norm_slot];
+  assign norm_im   = pi29_im[norm_slot];
 
   logic [15:0] gain_pi16_re;
   logic [15:0] gain_pi16_im;
@@ -399,8 +396,8 @@ module dme_gain #(
 
   // Conjugates are taken as sign flips of the Booth digits, so no operand
   // is negated here. Each product group gets its own decoded flip flop.
-  logic signed [24:0] op_a_re;
-  logic signed [24:0] op_a_im;
+  logic signed [28:0] op_a_re;
+  logic signed [28:0] op_a_im;
   logic signed [15:0] op_b_re;
   logic signed [15:0] op_b_im;
   logic [2:0]         op_kind;
@@ -412,24 +409,24 @@ module dme_gain #(
   always_ff @(posedge clk) begin
     case (issue_op)
       OP_ERR, OP_DER: begin
-        op_a_re <= 25'($signed(w_re[w_index]));
-        op_a_im <= 25'($signed(w_im[w_index]));
+        op_a_re <= 29'($signed(w_re[w_index]));
+        op_a_im <= 29'($signed(w_im[w_index]));
       end
       OP_NORM: begin
-        op_a_re <= 25'($signed(norm_re));
-        op_a_im <= 25'($signed(norm_im));
+        op_a_re <= $signed(norm_re);
+        op_a_im <= $signed(norm_im);
       end
       OP_GRAD, OP_CURV: begin
-        op_a_re <= 25'($signed(d24_re));
-        op_a_im <= 25'($signed(d24_im));
+        op_a_re <= 29'($signed(d24_re));
+        op_a_im <= 29'($signed(d24_im));
       end
       OP_GAIN: begin
-        op_a_re <= $signed({1'b0, recip});
-        op_a_im <= 25'sd0;
+        op_a_re <= 29'($signed({1'b0, recip}));
+        op_a_im <= 29'sd0;
       end
       default: begin
-        op_a_re <= 25'($signed(k_re[coef_index]));
-        op_a_im <= 25'($signed(k_im[coef_index]));
+        op_a_re <= 29'($signed(k_re[coef_index]));
+        op_a_im <= 29'($signed(k_im[coef_index]));
       end
     endcase
   end
@@ -487,17 +484,17 @@ module dme_gain #(
   // Multiplier
   // ==========================================================================
 
-  // Radix-4 Booth rows of a 25x16 product, extended to 43 bits. A negative
+  // Radix-4 Booth rows of a 29x16 product, extended to 47 bits. A negative
   // row is inverted here and its +1 goes into the correction word.
-  function automatic logic [42:0] booth_row(input logic signed [24:0] a, input logic [2:0] digit, input logic flip, input int position);
+  function automatic logic [46:0] booth_row(input logic signed [28:0] a, input logic [2:0] digit, input logic flip, input int position);
     logic               zero;
     logic               negative;
     logic               double;
-    logic signed [42:0] magnitude;
+    logic signed [46:0] magnitude;
     zero      = digit == 3'b000 || digit == 3'b111;
     negative  = (digit[2] ^ flip) & ~zero;
     double    = digit == 3'b011 || digit == 3'b100;
-    magnitude = zero ? 43'sd0 : (double ? 43'(a) <<< 1 : 43'(a));
+    magnitude = zero ? 47'sd0 : (double ? 47'(a) <<< 1 : 47'(a));
     return (negative ? ~magnitude : magnitude) << (2 * position);
   endfunction
 
@@ -506,13 +503,13 @@ module dme_gain #(
   endfunction
 
   // The +1 of two inverted rows at one weight is written as its two-bit sum.
-  function automatic logic [42:0] booth_correction(input logic [15:0] b, input logic flip_b, input logic [15:0] c, input logic flip_c);
-    logic [42:0] correction;
+  function automatic logic [46:0] booth_correction(input logic [15:0] b, input logic flip_b, input logic [15:0] c, input logic flip_c);
+    logic [46:0] correction;
     logic [2:0]  digit_b;
     logic [2:0]  digit_c;
     logic        one_b;
     logic        one_c;
-    correction = 43'd0;
+    correction = 47'd0;
     for (int k = 0; k < 8; k++) begin
       digit_b = booth_digit(b, k);
       digit_c = booth_digit(c, k);
@@ -525,18 +522,18 @@ module dme_gain #(
   endfunction
 
   // Carry-save adder: sum and shifted carry of three words.
-  function automatic logic [85:0] csa(input logic [42:0] x, input logic [42:0] y, input logic [42:0] z);
-    logic [41:0] carry;
-    carry = (x[41:0] & y[41:0]) | (x[41:0] & z[41:0]) | (y[41:0] & z[41:0]);
+  function automatic logic [93:0] csa(input logic [46:0] x, input logic [46:0] y, input logic [46:0] z);
+    logic [45:0] carry;
+    carry = (x[45:0] & y[45:0]) | (x[45:0] & z[45:0]) | (y[45:0] & z[45:0]);
     return {x ^ y ^ z, carry, 1'b0};
   endfunction
 
   // Seventeen rows in four carry-save levels down to four words.
-  function automatic logic [171:0] reduce17(input logic [16:0][42:0] rows);
-    logic [11:0][42:0] level1;
-    logic [7:0][42:0]  level2;
-    logic [5:0][42:0]  level3;
-    logic [3:0][42:0]  level4;
+  function automatic logic [187:0] reduce17(input logic [16:0][46:0] rows);
+    logic [11:0][46:0] level1;
+    logic [7:0][46:0]  level2;
+    logic [5:0][46:0]  level3;
+    logic [3:0][46:0]  level4;
     for (int g = 0; g < 5; g++)
       {level1[2 * g], level1[2 * g + 1]} = csa(rows[3 * g], rows[3 * g + 1], rows[3 * g + 2]);
     level1[10] = rows[15];
@@ -553,8 +550,8 @@ module dme_gain #(
   endfunction
 
   // Booth rows
-  logic [16:0][42:0] rows_re;
-  logic [16:0][42:0] rows_im;
+  logic [16:0][46:0] rows_re;
+  logic [16:0][46:0] rows_im;
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
@@ -568,8 +565,8 @@ module dme_gain #(
   end
 
   // first reduction
-  logic [3:0][42:0] words_re;
-  logic [3:0][42:0] words_im;
+  logic [3:0][46:0] words_re;
+  logic [3:0][46:0] words_im;
   logic [2:0]       m1_kind;
   logic [3:0]       m1_index;
 
@@ -579,14 +576,14 @@ module dme_gain #(
   end
 
   // second reduction
-  logic [42:0] sum_word_re;
-  logic [42:0] carry_word_re;
-  logic [42:0] sum_word_im;
-  logic [42:0] carry_word_im;
-  logic [42:0] partial_sum_re;
-  logic [42:0] partial_carry_re;
-  logic [42:0] partial_sum_im;
-  logic [42:0] partial_carry_im;
+  logic [46:0] sum_word_re;
+  logic [46:0] carry_word_re;
+  logic [46:0] sum_word_im;
+  logic [46:0] carry_word_im;
+  logic [46:0] partial_sum_re;
+  logic [46:0] partial_carry_re;
+  logic [46:0] partial_sum_im;
+  logic [46:0] partial_carry_im;
   logic [2:0]  m2_kind;
   logic [3:0]  m2_index;
 
@@ -601,12 +598,12 @@ module dme_gain #(
   // complex product
   // Each consumer gets its own copy of the product register, loaded only
   // for its own operations, to keep the fanout of the final adder low.
-  logic signed [42:0] prod_re;
-  logic signed [42:0] prod_im;
-  logic signed [42:0] acc_prod_re;
-  logic signed [42:0] acc_prod_im;
-  logic signed [42:0] result_prod_re;
-  logic signed [42:0] result_prod_im;
+  logic signed [46:0] prod_re;
+  logic signed [46:0] prod_im;
+  logic signed [46:0] acc_prod_re;
+  logic signed [46:0] acc_prod_im;
+  logic signed [46:0] result_prod_re;
+  logic signed [46:0] result_prod_im;
   logic [41:0]        delay_prod;
   logic               load_acc;
   logic               load_result;
@@ -614,8 +611,8 @@ module dme_gain #(
   logic [2:0]         m3_kind;
   logic [3:0]         m3_index;
 
-  assign prod_re     = 43'(sum_word_re + carry_word_re);
-  assign prod_im     = 43'(sum_word_im + carry_word_im);
+  assign prod_re     = 47'(sum_word_re + carry_word_re);
+  assign prod_im     = 47'(sum_word_im + carry_word_im);
   assign load_acc    = m2_kind == OP_ERR || m2_kind == OP_DER || m2_kind == OP_NORM;
   assign load_result = m2_kind == OP_GAIN || m2_kind == OP_COEF;
   assign load_delay  = m2_kind == OP_GRAD || m2_kind == OP_CURV;
@@ -784,27 +781,21 @@ module dme_gain #(
   // Normalizer and reciprocal
   // ==========================================================================
 
-  logic signed [44:0] normalizer;
+  logic signed [48:0] normalizer;
   logic [3:0]         norm_done;
   logic               norm_started;
   logic               recip_start;
 
-  // L0 is added with the first product rather than at the update start,
-  // because the hold flag of the update before is settled only after its
-  // last matrix write, a few cycles into this update. It is registered from
-  // the flag, which leaves it one cycle behind.
-  logic signed [44:0] lambda_fixed;
+  // L0 is added with the first product.
+  logic signed [48:0] lambda_fixed;
 
   always_ff @(posedge clk) begin
-    if (hold)
-      lambda_fixed <= 45'sh000080000000;
-    else
-      lambda_fixed <= 45'sh000080000000 - (45'sd1 <<< (5'd31 - {1'b0, lambda_exp}));
+    lambda_fixed <= 49'sh000080000000 - (49'sd1 <<< (5'd31 - {1'b0, lambda_exp}));
   end
 
   always_ff @(posedge clk) begin
     if (m3_kind == OP_NORM)
-      normalizer <= (norm_started ? normalizer : lambda_fixed) + 45'(acc_prod_re);
+      normalizer <= (norm_started ? normalizer : lambda_fixed) + 49'(acc_prod_re);
   end
 
   always_ff @(posedge clk) begin

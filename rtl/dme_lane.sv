@@ -24,7 +24,8 @@ module dme_lane #(
   input  logic [15:0] pi16_im,
   input  logic [4:0]  exponent,
   input  logic [3:0]  lambda_exp,
-  input  logic        hold,
+  input  logic        hold_row,
+  input  logic        hold_col,
 
   // row sums
   output logic        pi_valid,
@@ -82,6 +83,14 @@ module dme_lane #(
   logic update_operand;
 
   assign update_operand = UPDATE != 0 && upd_valid;
+
+  // entry in a held row or column
+  logic op_held;
+
+  always_ff @(posedge clk) begin
+    if (update_operand)
+      op_held <= hold_row | hold_col;
+  end
 
   always_ff @(posedge clk) begin
     if (update_operand) begin
@@ -246,6 +255,16 @@ module dme_lane #(
     prod_im <= sum_im + carry_im;
   end
 
+  logic m1_held;
+  logic m2_held;
+  logic m3_held;
+
+  always_ff @(posedge clk) begin
+    m1_held <= op_held;
+    m2_held <= m1_held;
+    m3_held <= m2_held;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m1_valid  <= 1'b0;
@@ -331,17 +350,19 @@ module dme_lane #(
       logic signed [31:0] p32_re;
       logic signed [31:0] p32_im;
 
+      logic               u1_held;
+
       always_ff @(posedge clk) begin
         twice_q_re <= clamp37(scaled_re);
         twice_q_im <= clamp37(scaled_im);
         p32_re     <= mat_data[63:32];
         p32_im     <= mat_data[31:0];
+        u1_held    <= m3_held;
       end
 
       // pass settings
-      // The hold flag and the forgetting exponent change only between
-      // passes, so local copies take their wide selects off the input paths.
-      logic       hold_local;
+      // The forgetting exponent changes only between passes, so local
+      // copies take their wide selects off the input paths.
       logic [3:0] fine_shift;
       logic [4:0] coarse_shift;
       logic [5:0] fine_bit;
@@ -349,13 +370,11 @@ module dme_lane #(
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
-          hold_local   <= 1'b0;
           fine_shift   <= 4'd8;
           coarse_shift <= 5'd16;
           fine_bit     <= 6'd7;
           coarse_bit   <= 6'd15;
         end else begin
-          hold_local   <= hold;
           fine_shift   <= lambda_exp;
           coarse_shift <= {lambda_exp, 1'b0};
           fine_bit     <= {2'd0, lambda_exp} - 6'd1;
@@ -384,12 +403,12 @@ module dme_lane #(
       always_ff @(posedge clk) begin
         x_re      <= difference_re;
         x_im      <= difference_im;
-        fine_re   <= hold_local ? 37'sd0 : (difference_re >>> fine_shift);
-        fine_im   <= hold_local ? 37'sd0 : (difference_im >>> fine_shift);
-        coarse_re <= hold_local ? 37'sd0 : (difference_re >>> coarse_shift);
-        coarse_im <= hold_local ? 37'sd0 : (difference_im >>> coarse_shift);
-        round_re  <= hold_local ? 2'd0 : 2'(difference_re[fine_bit]) + 2'(difference_re[coarse_bit]);
-        round_im  <= hold_local ? 2'd0 : 2'(difference_im[fine_bit]) + 2'(difference_im[coarse_bit]);
+        fine_re   <= u1_held ? 37'sd0 : (difference_re >>> fine_shift);
+        fine_im   <= u1_held ? 37'sd0 : (difference_im >>> fine_shift);
+        coarse_re <= u1_held ? 37'sd0 : (difference_re >>> coarse_shift);
+        coarse_im <= u1_held ? 37'sd0 : (difference_im >>> coarse_shift);
+        round_re  <= u1_held ? 2'd0 : 2'(difference_re[fine_bit]) + 2'(difference_re[coarse_bit]);
+        round_im  <= u1_held ? 2'd0 : 2'(difference_im[fine_bit]) + 2'(difference_im[coarse_bit]);
       end
 
       // forgetting factor

@@ -33,7 +33,7 @@ module dme_matrix #(
   input  logic [31:0]            result_re,
   input  logic [31:0]            result_im,
   output logic                   pass_last_write,
-  output logic                   hold_next
+  output logic [11:0]            hold_next
 );
 
   generate
@@ -481,7 +481,7 @@ module dme_matrix #(
   end
 
   // ==========================================================================
-  // Pass completion and hold flag
+  // Pass completion and hold flags
   // ==========================================================================
 
   logic [7:0] write_count;
@@ -499,13 +499,16 @@ module dme_matrix #(
       write_count <= write_total;
   end
 
+  // one hold flag per term, from its new diagonal entry
+  localparam logic signed [31:0] HOLD_LEVEL = 32'sh40000000;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
-      hold_next <= 1'b0;
+      hold_next <= 12'd0;
     else if (pass_start)
-      hold_next <= 1'b0;
-    else if (any_result && target_diagonal && $signed(result_re) > 32'sh40000000)
-      hold_next <= 1'b1;
+      hold_next <= 12'd0;
+    else if (any_result && target_diagonal && $signed(result_re) > HOLD_LEVEL)
+      hold_next[target_row] <= 1'b1;
   end
 
   // ==========================================================================

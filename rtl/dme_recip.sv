@@ -6,7 +6,7 @@ module dme_recip (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        start,
-  input  logic [44:0] normalizer,
+  input  logic [48:0] normalizer,
   output logic        done,
   output logic [23:0] recip,
   output logic [5:0]  length
@@ -48,25 +48,28 @@ module dme_recip (
   // ==========================================================================
 
   // A below 2^30 (negative included) counts as 2^30. A positive A holds at
-  // most 44 bits, and the shifter brings its leading one to bit 43.
+  // most 48 bits, and the shifter brings its leading one to bit 47.
   logic        too_small;
-  logic [43:0] clamped;
-  logic [43:0] shift8;
-  logic [43:0] shift4;
-  logic [43:0] shift2;
+  logic [47:0] clamped;
+  logic [47:0] shift16;
+  logic [47:0] shift8;
+  logic [47:0] shift4;
+  logic [47:0] shift2;
   logic [24:0] shift1;
-  logic [3:0]  lead;
+  logic [4:0]  lead;
 
-  assign too_small = normalizer[44] | ~|normalizer[43:30];
-  assign clamped   = too_small ? 44'h00040000000 : normalizer[43:0];
-  assign lead[3]   = ~|clamped[43:36];
-  assign shift8    = lead[3] ? {clamped[35:0], 8'd0} : clamped;
-  assign lead[2]   = ~|shift8[43:40];
-  assign shift4    = lead[2] ? {shift8[39:0], 4'd0} : shift8;
-  assign lead[1]   = ~|shift4[43:42];
-  assign shift2    = lead[1] ? {shift4[41:0], 2'd0} : shift4;
-  assign lead[0]   = ~shift2[43];
-  assign shift1    = lead[0] ? shift2[42:18] : shift2[43:19];
+  assign too_small = normalizer[48] | ~|normalizer[47:30];
+  assign clamped   = too_small ? 48'h000040000000 : normalizer[47:0];
+  assign lead[4]   = ~|clamped[47:32];
+  assign shift16   = lead[4] ? {clamped[31:0], 16'd0} : clamped;
+  assign lead[3]   = ~|shift16[47:40];
+  assign shift8    = lead[3] ? {shift16[39:0], 8'd0} : shift16;
+  assign lead[2]   = ~|shift8[47:44];
+  assign shift4    = lead[2] ? {shift8[43:0], 4'd0} : shift8;
+  assign lead[1]   = ~|shift4[47:46];
+  assign shift2    = lead[1] ? {shift4[45:0], 2'd0} : shift4;
+  assign lead[0]   = ~shift2[47];
+  assign shift1    = lead[0] ? shift2[46:22] : shift2[47:23];
 
   logic [24:0] top_bits;
   logic [5:0]  norm_length;
@@ -74,7 +77,7 @@ module dme_recip (
   always_ff @(posedge clk) begin
     if (start) begin
       top_bits    <= shift1;
-      norm_length <= 6'd44 - {2'd0, lead};
+      norm_length <= 6'd48 - {1'b0, lead};
     end
   end
 

@@ -103,7 +103,8 @@ module dme_sequencer #(
   logic [LANES-1:0][31:0] result_re;
   logic [LANES-1:0][31:0] result_im;
   logic                   pass_last_write;
-  logic                   hold_next;
+  logic [11:0]            hold_next;
+  logic [11:0]            hold_terms;
 
   logic [3:0]             lambda_used;
   logic [LANES-1:0]       pi_valid;
@@ -155,17 +156,22 @@ module dme_sequencer #(
   // lanes
   logic [15:0] corr_phi_re;
   logic [15:0] corr_phi_im;
-  logic        lane_hold;
+  logic [11:0] lane_hold;
+  logic        hold_row;
+  logic        hold_col;
 
-  // The lanes take their own registered copy of the hold flag, so that it
+  // The lanes take their own registered copy of the hold flags, so that it
   // can be placed next to the lane datapath. They use it only in the update
-  // pass, long after the flag changes.
+  // pass, long after the flags change.
   always_ff @(posedge clk) begin
     if (!rst_n)
-      lane_hold <= 1'b0;
+      lane_hold <= 12'd0;
     else
-      lane_hold <= hold;
+      lane_hold <= hold_terms;
   end
+
+  assign hold_row = lane_hold[entry_row];
+  assign hold_col = lane_hold[entry_col];
 
   assign corr_phi_re = phi_re[corr_col];
   assign corr_phi_im = phi_im[corr_col];
@@ -188,7 +194,8 @@ module dme_sequencer #(
         .pi16_im     (entry_pi16_im),
         .exponent    (exponent),
         .lambda_exp  (lambda_used),
-        .hold        (lane_hold),
+        .hold_row    (hold_row),
+        .hold_col    (hold_col),
         .pi_valid    (pi_valid[lane]),
         .pi_re       (pi_re[lane]),
         .pi_im       (pi_im[lane]),
@@ -207,7 +214,6 @@ module dme_sequencer #(
     .clear_w       (clear_w),
     .update_start  (corr_begin),
     .lambda_exp    (lambda_used),
-    .hold          (hold),
     .phi_re        (phi_re),
     .phi_im        (phi_im),
     .g_re          (g_re),
@@ -298,6 +304,7 @@ module dme_sequencer #(
       skipped         <= 1'b0;
       flat            <= 1'b0;
       hold            <= 1'b0;
+      hold_terms      <= 12'd0;
       snapshot_count  <= 16'd0;
       lambda_used     <= 4'd8;
       started         <= 7'd0;
@@ -349,8 +356,9 @@ module dme_sequencer #(
       if (cap_abort)
         act_capture <= 1'b0;
       if (pass_last_write) begin
-        completed <= completed + 7'd1;
-        hold      <= hold_next;
+        completed  <= completed + 7'd1;
+        hold       <= |hold_next;
+        hold_terms <= hold_next;
       end
 
       case (state)
@@ -378,6 +386,7 @@ module dme_sequencer #(
             clear_w         <= 1'b1;
             tau_load        <= 1'b1;
             hold            <= 1'b0;
+            hold_terms      <= 12'd0;
             restart_pending <= 1'b0;
           end else if (load_done) begin
             act_gain  <= 1'b0;
