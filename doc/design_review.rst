@@ -62,7 +62,7 @@ DR-5. Matrix windup on an idle drive (medium)
    1/lambda per update and saturates within three snapshots at m = 6.
    *Fix.* Energy sums gate the adaptation and a curvature floor gates the
    Newton step (Specification, section 4.6).
-   *Cover.* Bench run ``test=idle``: three snapshots with a zero peaking
+   *Cover.* Bench test ``test=idle`` (run ``test=idle,ring_reset``): three snapshots with a zero peaking
    drive, then normal ones, bit-exact. Long model run at m = 6.
 
 DR-6. Core reset alone leaves stale state behind closed clock gates (high)
@@ -79,7 +79,7 @@ DR-7. Ring node leaving reset in mid-frame (high)
    byte as a hop count and applied a write nobody sent.
    *Fix.* Frame gaps, drop until the strobe is sampled low, and a length
    check for every command (Specification, section 8.2).
-   *Cover.* Bench run ``test=ring_reset``: the ring reset released in each
+   *Cover.* Bench test ``test=ring_reset`` (run ``test=idle,ring_reset``): the ring reset released in each
    byte of a frame, then a checked write and read.
 
 DR-8. Ring handshake while the core is in reset (medium)
@@ -122,10 +122,11 @@ DR-11. Energy gate does not stop windup from a tone (high)
    12 directions is excited, yet both energies pass the threshold. The
    other 11 directions grow by 64/63 per update, saturate in the fourth
    snapshot, and P loses positive definiteness.
-   *Fix.* When a new diagonal entry exceeds half scale the next update runs
-   with lambda = 1, and the restart value 2^s is limited to half scale
-   (Specification, section 4.5, step 9, and section 4.7).
-   *Cover.* Model run with the hold flag off and on (runs, model long runs),
+   *Fix.* When a new diagonal entry exceeds half scale, the next update does
+   not forget that term's row and column, and the restart value 2^s is
+   limited to half scale (Specification, section 4.5, steps 8 and 9, and
+   section 4.7). DR-20 replaced the single flag of the first fix.
+   *Cover.* Model run with the hold flags off and on (runs, model long runs),
    and bench run ``test=registers`` on the ``tone`` case, bit-exact, with
    STATUS.hold checked.
 
@@ -230,3 +231,97 @@ DR-19. Tied-off spare clocks are unclocked registers (high)
    *Cover.* The placement stage's check_setup and ``signoff run --early``
    in ``make ci``, the sign-off's constrained check on both databases, and
    the skew script of ``make signoff`` at SS and FF.
+
+DR-20. One hold flag stops the forgetting of every term (high)
+   *Case.* The single flag H set lambda to 1 for the whole matrix while any
+   diagonal entry was above half scale. A term that the drives hardly
+   excite kept it set, so the terms that they do excite were not forgotten
+   either and the estimate followed a change of the amplifier only as 1/n.
+   After the main gain changed from 0.5 to 0.4 at 10 degrees the residual
+   fell from 274.1 to 221.8 LSB in three snapshots under a backed-off drive,
+   and from 889.0 to 580.9 LSB in four under a Doherty drive.
+   *Fix.* One flag per term. An entry in a held row or column is not
+   forgotten, so the forgetting adds (1/lambda - 1) times the block of the
+   terms with clear flags, and those terms keep lambda (Specification,
+   section 4.5, steps 8 and 9).
+   *Cover.* Bench test ``test=tracking`` (run ``test=tracking,recovery``),
+   cases ``track_backed_off`` and ``track_doherty``: the residual of the
+   third snapshot after the change must be at most 5% of the first under
+   the backed-off drive, and of the fourth at most 15% under the Doherty
+   drive (now 2.7% and 0.5%), bit-exact against the model.
+
+DR-21. A saturated normalizer operand leaves P indefinite (high)
+   *Case.* A was formed from sat24(rnd(pi, 15)). Six snapshots with equal
+   main and peaking drives left P large along their difference, and full-
+   scale opposed drives then took |P phi| past 128. A fell below
+   lambda + phi^H P phi, the gain overshot, P lost positive definiteness,
+   and every coefficient went to its rail and stayed there on a normal
+   drive (error 11.67 after seven normal snapshots).
+   *Fix.* pi enters the normalizer as rnd(pi, 15) without a limit, in the 29
+   bits that its bound needs, and A widens to 49 bits (Specification,
+   sections 4.2 and 4.5, steps 4 and 5).
+   *Cover.* Bench test ``test=recovery`` (run ``test=tracking,recovery``),
+   case ``rail_recovery``: the coefficients must be within 0.05 of the
+   amplifier's after seven snapshots of a normal drive (now 0.042),
+   bit-exact against the model.
+
+DR-22. Scaling P by a diagonal rotates what was learnt (high)
+   *Case.* A first form of DR-20's fix scaled P on both sides by D, with
+   D_ii = lambda^(-1/2) for a clear flag and 1 for a set one. A D that is
+   not a multiple of I turns information about the driven directions into
+   undriven ones. After 100 snapshots of two tones at m = 12 the estimator
+   took P as small in directions that the tones never drove, and a
+   broadband drive then left the a priori error at -38.8 dB after 40
+   snapshots, against -76 dB with the single flag.
+   *Fix.* The forgetting adds the clear-flag block of X instead of scaling
+   X, so the forgetting only adds to P and no direction becomes more
+   certain than its data
+   (Specification, section 4.5, step 8).
+   *Cover.* Review runs of the bit-exact model, two tones followed by a
+   broadband drive at m = 8, 10 and 12 (runs, estimator update mend).
+
+DR-23. A single tone stops the forgetting of every term (medium, open)
+   *Case.* A tone excites one of the 12 directions, so every term's flag is
+   set in the first snapshot and none clears again. With the amplifier's
+   main gain changed from 0.5 to 0.4 at 10 degrees under a tone, the a
+   priori error fell by 0.38 dB per snapshot at m = 6 (0.48 dB with the
+   single flag of DR-11's first fix, 17.4 dB from lambda alone) and by
+   0.29 dB at m = 12.
+   *Fix.* None in this release. The specification states the rate
+   (section 4.5). Forgetting along the regressor alone would keep lambda
+   under a tone, but it needs a second reciprocal per update, which does
+   not fit the 200-cycle update at two lanes (193 cycles now).
+   *Cover.* Review runs of the bit-exact model (runs, estimator update
+   mend).
+
+DR-24. STATUS.hold is set in normal operation (low)
+   *Case.* With one flag per term, the cubic terms of a backed-off drive
+   stay held in every snapshot, so STATUS.hold no longer tells a tone, in
+   which every term is held, from ordinary traffic.
+   *Fix.* The interface states what the bit means (LAMBALLE-DME Interface,
+   section 2). A count of held terms would tell the cases apart, and is
+   not in the register map.
+   *Cover.* Bench run ``test=registers`` on the ``tone`` case checks
+   STATUS.hold bit-exact against the model.
+
+DR-25. Held terms raise the gain in the driven ones (low)
+   *Case.* Under two tones held on their own, terms whose flags change at
+   every few updates leave the clear block forgotten while the held one is
+   not, and the gain in the driven directions rose to about 43,000 LSB at
+   m = 8 (250 to 900 with the single flag). With 98 LSB of receiver noise
+   the a priori error sat 0.88 dB above the noise (0.10 dB with the single
+   flag) and 0.19 dB above it at m = 12.
+   *Fix.* None. It is the price of keeping lambda in the driven terms, and
+   it stays within the noise figures above.
+   *Cover.* Review runs of the bit-exact model (runs, estimator update
+   mend).
+
+DR-26. The diagonal bound depends on the smallest m used (low)
+   *Case.* With m drawn per snapshot from 6 to 12, a held diagonal entry of
+   1.01135 * 2^30 was seen at m = 12, above 2^30 (1 + 2^-12 + 2^-24).
+   *Fix.* The bound is stated for the smallest m since the restart, at
+   most 2^30 (1 + 2^-6 + 2^-12), which the limit 2^31 - 129 covers
+   (Specification, section 4.5).
+   *Cover.* Review runs of the bit-exact model with m changing between
+   snapshots (runs, estimator update mend).
+

@@ -372,11 +372,15 @@ such as a cubic term of a backed-off drive or a peaking term of a Doherty
 below its transition point, would grow by 1/lambda at every update. Once
 its diagonal entry passes half scale, its row and column are not forgotten
 in the next update and the data can only lower the entry, so no diagonal
-entry passes 2^30 (1 + 2^-m + 2^-2m) and every entry stays below full
-scale. A single unmodulated tone excites one of the 12 directions, and
-every flag is set in turn. The forgetting then acts only in the terms whose
-flags the data clears again, so a change of the amplifier under a tone is
-followed slowly.
+entry passes 2^30 (1 + 2^-m + 2^-2m) for the smallest m used since the
+restart, at most 2^30 (1 + 2^-6 + 2^-12), and every entry stays below full
+scale.
+
+A single unmodulated tone excites one of the 12 directions, so every flag
+is set within the first snapshot and stays set, and no entry is forgotten.
+P stays bounded and positive definite, but a change of the amplifier under
+a tone is then followed at about 0.3 to 0.4 dB of a priori error per
+snapshot at any m, far below the rate that lambda gives at m = 6.
 
 The 8 fraction bits below the lane operand keep the forgetting factor in
 effect at m = 12. An entry of p LSB of P24 grows by p / 4096 per update,
@@ -669,8 +673,10 @@ stand flush with the north edge further east and face each other across the
 lanes. The gain, delay and output units sit south-east of them, near their
 pins. Routes across the capture banks use M5 to M7.
 
-The RTL is frozen at commit d9ce873, the last to change ``rtl/`` or
-``design.json``. At the freeze the synthesized standard cells take
+The RTL was frozen at commit d9ce873. The update arithmetic changed after
+the freeze (commit e8ac21c, design review DR-20 and DR-21) within the same
+outline, which the changed design fills to 54.5% at the floorplan. At the
+freeze the synthesized standard cells take
 12,190.3 um2 (ABC's buffers removed) and the five macros 4,775.2 um2, so a
 starting utilization of 54% needs a core of 31,417.7 um2. The outline
 below rounds that to whole rows and sites at an aspect ratio of 2:1, inside

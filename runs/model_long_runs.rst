@@ -27,7 +27,10 @@ offset to the seed, as printed in its report) and took 41 s. The second
 repeats the convergence study over 60 snapshots and took 9 s. Both exit
 with 1. The first fails the delay and coefficient checks at m = 12, and the
 second fails the delay checks at both m. Every other check passes. The
-figures below are copied from the two reports.
+figures below are copied from the two reports. Both commands were run
+again on the arithmetic of commit e8ac21c (one hold flag per term, the
+normalizer's operand unlimited; runs, estimator update mend). They exit
+with 1 on the same checks, and only the figures marked below changed.
 
 2. Convergence with the protections
 ===================================
@@ -69,7 +72,7 @@ Snapshot tau m6  w err m6 (dB) tau m12 w err m12 (dB)
 30       1057    -38.1         1029    -29.4
 40       1064    -43.5         1032    -29.8
 50       1067    -39.5         1031    -30.1
-59       1070    -36.7         1030    -30.4
+59       1070    -36.8         1030    -30.4
 ======== ======= ============= ======= ==============
 
 P stays Hermitian, bounded and positive definite, and w converges while the
@@ -127,7 +130,7 @@ compares the energy gate at its reset value with the gate switched off
 ENERGY_MIN Idle flags   max P_ii (6..11)  Newton step          w err after (dB)
 ========== ============ ================= ==================== ================
 0x400      8 (skipped)  31.35, unchanged  not taken, skipped   -41.5
-0x0        5 (hold)     64.70 to 64.41    not taken, flat      -43.0
+0x0        5 (hold)     64.92 to 65.01    not taken, flat      -43.0
 ========== ============ ================= ==================== ================
 
 Without the gate, the peaking block grows until the hold flag stops it at
@@ -135,8 +138,8 @@ half scale, and C is 0, so the curvature floor keeps tau. Both protections
 behind the gate hold in this run, and the estimator recovers within two
 snapshots in either setting.
 
-4. Single tone and the hold flag
-================================
+4. Single tone and the hold flags
+=================================
 
 Both drives carried one unmodulated tone (0.0625 cycles per sample) at
 m = 6 for 8 snapshots. The table below gives the largest diagonal entry.
@@ -152,8 +155,9 @@ Snapshot hold flag off         hold flag on          hold updates, flag on
 Without the hold flag the unexcited directions grow by 1/lambda at every
 update. A part of P reaches its limit in snapshot 1, at the update of
 n = 48, and every diagonal entry then sits at the negative limit, so P is
-no longer positive definite. With the flag, P stays at 64.76 and stays
-Hermitian, and the flag stays set from snapshot 1 on.
+no longer positive definite. With the flags, P stays at 64.76 and stays
+Hermitian, and a flag is set from snapshot 1 on (hold updates count the
+updates with any flag set).
 
 5. Guard bits after a drive drop
 ================================
