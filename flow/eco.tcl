@@ -72,8 +72,13 @@ lappend lines [report_port_offsets $block $port_registers fast $port_window]
 # Cells as they stand before repair, to find those that the repair adds,
 # resizes or moves.
 set before {}
+set pins_before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set pins_before [$inst getName]/[[$iterm getMTerm] getName] [$net getName] }
+    }
 }
 
 set_dont_use $dont_use
@@ -119,6 +124,25 @@ foreach inst [$block getInsts] {
 }
 set removed [expr {[dict size $before] + $changes - [llength [$block getInsts]]}]
 
+# A pin swap or a new buffer moves pins of cells that stay in place to other
+# nets, so every net that gained or lost a pin is laid again as well.
+set moved_pins 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set key $name/[[$iterm getMTerm] getName]
+        if {![dict exists $pins_before $key]} continue
+        set old [dict get $pins_before $key]
+        if {$old eq [$net getName]} continue
+        incr moved_pins
+        dict set touched [$net getName] $net
+        set old_net [$block findNet $old]
+        if {$old_net ne "NULL"} { dict set touched $old $old_net }
+    }
+}
+
 # The nets of flow/reroute_nets.txt, read before the repair, are laid again
 # with the rest. The stage stops if the repair removed one.
 foreach name $reroute_names {
@@ -135,7 +159,7 @@ dict for {name net} $touched {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental
-lappend lines "" "ECO: $changes cells added, resized or moved, $removed removed, [dict size $touched] nets rerouted ($listed of them listed in flow/reroute_nets.txt)"
+lappend lines "" "ECO: $changes cells added, resized or moved, $removed removed, $moved_pins pins of other cells moved to another net, [dict size $touched] nets rerouted ($listed of them listed in flow/reroute_nets.txt)"
 
 # ------------------------------------------------------------------------------
 # Routing
