@@ -278,7 +278,8 @@ DR-22. Scaling P by a diagonal rotates what was learnt (high)
    certain than its data
    (Specification, section 4.5, step 8).
    *Cover.* Review runs of the bit-exact model, two tones followed by a
-   broadband drive at m = 8, 10 and 12 (runs, estimator update mend).
+   broadband drive at m = 8, 10 and 12 (runs, estimator update mend and
+   layout, section 3).
 
 DR-23. A single tone stops the forgetting of every term (medium, open)
    *Case.* A tone excites one of the 12 directions, so every term's flag is
@@ -292,7 +293,7 @@ DR-23. A single tone stops the forgetting of every term (medium, open)
    under a tone, but it needs a second reciprocal per update, which does
    not fit the 200-cycle update at two lanes (193 cycles now).
    *Cover.* Review runs of the bit-exact model (runs, estimator update
-   mend).
+   mend and layout).
 
 DR-24. STATUS.hold is set in normal operation (low)
    *Case.* With one flag per term, the cubic terms of a backed-off drive
@@ -314,7 +315,7 @@ DR-25. Held terms raise the gain in the driven ones (low)
    *Fix.* None. It is the price of keeping lambda in the driven terms, and
    it stays within the noise figures above.
    *Cover.* Review runs of the bit-exact model (runs, estimator update
-   mend).
+   mend and layout).
 
 DR-26. The diagonal bound depends on the smallest m used (low)
    *Case.* With m drawn per snapshot from 6 to 12, a held diagonal entry of
@@ -323,5 +324,5 @@ DR-26. The diagonal bound depends on the smallest m used (low)
    most 2^30 (1 + 2^-6 + 2^-12), which the limit 2^31 - 129 covers
    (Specification, section 4.5).
    *Cover.* Review runs of the bit-exact model with m changing between
-   snapshots (runs, estimator update mend).
+   snapshots (runs, estimator update mend and layout).
 

@@ -29,8 +29,11 @@ with 1. The first fails the delay and coefficient checks at m = 12, and the
 second fails the delay checks at both m. Every other check passes. The
 figures below are copied from the two reports. Both commands were run
 again on the arithmetic of commit e8ac21c (one hold flag per term, the
-normalizer's operand unlimited; runs, estimator update mend). They exit
-with 1 on the same checks, and only the figures marked below changed.
+normalizer's operand unlimited; runs, estimator update mend and layout).
+They exit with 1 on the same checks, and two figures below changed: the
+m = 6 w error at snapshot 59 (-36.7 to -36.8 dB) and the largest peaking
+diagonal of the ENERGY_MIN = 0 row of section 3 (64.70 to 64.41 before,
+64.92 to 65.01 now).
 
 2. Convergence with the protections
 ===================================

@@ -20,6 +20,35 @@ stand at the north-west and the two matrix banks further east, under the
 M6 and M7 straps of the power grid. The streams and DFE outputs enter on
 the south edge.
 
+## The update mend
+
+The RTL of commit e8ac21c mends two faults of the update arithmetic
+(specification, section 4.5; design review, DR-20 to DR-26). One hold flag
+per term replaces the single flag that stopped the forgetting of every term
+once one weakly excited term passed half scale, and the normalizer takes pi
+without a limit, so a saturated operand can no longer leave P indefinite
+with every coefficient at its rail. Two bench tests, added before the mend,
+failed on the RTL of release 1.3 (run bench-1) and pass on the mended one
+(run bench-3): after an amplifier change the residual falls to 2.7% of its
+first value in three snapshots under a backed-off drive and to 0.5% in four
+under a Doherty drive, and after the saturating sequence the coefficients
+come back within 0.042 of the amplifier's. The model, the generated cases
+and the documents follow the mend, and `signoff run --only
+lock,design,bench,coverage,mutants` passes on it (run func-1). Under a
+single tone every term is held and no entry is forgotten, so a change is
+followed at only 0.3 to 0.4 dB per snapshot; this is open (DR-23).
+
+The mended RTL is not laid out yet. Its layout (run rel14-a, a
+clean-checkout `make -j2 signoff` of commit 12e53ae) synthesized 100,407
+cells and routed without a violation, but the ECO stage's incremental
+detailed route stops with DRT-1231 on the scan-enable pin of a flop that the
+repair does not touch, and so did every variant tried (runs, estimator
+update mend and layout, section 4). `make signoff` on the present commit
+therefore stops in the ECO stage. The databases, the sign-off, the views
+and every layout figure below are still those of release 1.3, built from
+the RTL of d9ce873, and release 1.3 stays the release in force; no release
+follows the mend yet.
+
 ## Release 1.3
 
 Release 1.3 is commit 2d2fd09. One uninterrupted `make -j2 signoff
@@ -131,8 +160,10 @@ commit 217b8d0.
 
 ## Targets and results
 
-The table gives release 1.3; release 1.2's figures stand beside them in
-`runs/spares.rst`, section 5, and in the README of commit a174780.
+The table gives release 1.3, whose RTL is that of d9ce873; release 1.2's
+figures stand beside them in `runs/spares.rst`, section 5, and in the
+README of commit a174780. The rows marked "mended RTL" give the present
+RTL of commit e8ac21c, which has no layout yet.
 
 The RTL is that of commit d9ce873, the RTL freeze. Run spare-8 built the
 flow of commit ac76354 (signoff-26 on the closed database, signoff-27 on
@@ -160,6 +191,10 @@ give the design's own cells and the 1,890 spare cells apart.
 | Update latency at two lanes | 200 cycles | 193 cycles | signoff-27, bench test=workload | ac76354 |
 | Snapshot time | about 26,000 cycles | 25,319 cycles | signoff-27, bench test=workload | ac76354 |
 | Cells | about 48,000 (sign-off bar 72,000 after synthesis) | 99,374 after synthesis, 2.07 times the limit, not met; 102,113 placed, of which 100,223 design cells and 1,890 spares | signoff-28, `flow/vt_mix.tcl` | f6057b4 |
+| Cells, mended RTL | about 48,000 (sign-off bar 72,000 after synthesis) | 100,407 after synthesis (Yosys count, not yet judged by the sign-off), 2.09 times the limit, not met | rel14-a, synthesis stage | 12e53ae |
+| Tracking after an amplifier change, mended RTL | residual at most 5% of the first in the third snapshot (backed-off drive), 15% in the fourth (Doherty drive) | 2.7% and 0.5% (80.9% and 65.3% with the arithmetic of release 1.3) | bench-3, bench-1, `test=tracking` | e8ac21c, 8660957 |
+| Recovery after a saturating sequence, mended RTL | coefficients within 0.05 after seven normal snapshots | 0.042 (11.67, every coefficient at its rail, with the arithmetic of release 1.3) | bench-3, bench-1, `test=recovery` | e8ac21c, 8660957 |
+| Bench, coverage and mutants, mended RTL | all runs; 90% of lines and branches; 26 of 30, 14 of 20 | 12 of 12 runs pass; 99.0% of lines, 98.8% of branches; 28 of 30, 17 of 20 | func-1 | e8ac21c |
 | Spare cells | one full set within 25 um of every row site; about 1% to 2% of the standard-cell area | 54 clusters, each a full set of 18 spares (108 scan flops in all) with the 17 ties that hold their inputs, 1,890 cells; 23.38 um at worst on the sampled points, 24.56 um with the sampling error; 192.9 um2, 1.45% of the design's 13,297.8 um2; all FIRM and RVT, inputs tied, outputs open, none in a chain, on both databases | clean-g, `flow/check_floorplan.tcl` | 2d2fd09 |
 | Outline | die 254.88 x 129.60 um | 254.88 x 129.60 um, core 250.56 x 125.28 um | signoff-28 | f6057b4 |
 | Starting utilization | 54% | 54.0% | clean-f, floorplan stage | f6057b4 |
@@ -186,7 +221,9 @@ recovery, which no threshold swap reaches.
 
 The design is not signed off while the sign-off's size check fails. The
 synthesized netlist has 99,374 cells against the bar of 72,000 for the
-specification's about 48,000, and `signoff run` ends SIGNOFF OPEN on it.
+specification's about 48,000 (100,407 for the mended RTL), and `signoff
+run` ends SIGNOFF OPEN on it. The mended RTL is not laid out, so it has no
+sign-off of its layout at all.
 
 The closure pass, the leakage recovery, the views and the spare cells are
 done, and release 1.3 is the release in force. The floorplan takes the outline of the freeze as
@@ -205,9 +242,21 @@ the flat timing in `make signoff`. The records are `runs/closure.rst`,
 `runs/leakage.rst`, `runs/release.rst`, `runs/router_guards.rst` and
 `runs/models.rst`. The integration notes are `doc/integration.rst`.
 
-The RTL is frozen at commit d9ce873 (specification, section 9.1).
+The RTL was frozen at commit d9ce873 and changed after the freeze only for
+the update mend (commit e8ac21c; specification, section 9.1).
 
 Open:
+- The mended RTL is not laid out: run rel14-a routed it without a
+  violation, but the ECO stage's incremental detailed route stops with
+  DRT-1231 (no access point on `u_basis.phi_im[107]`'s scan-enable pin),
+  as did every variant of the stage that was tried, so `make signoff`
+  stops there. The layout, sign-off and views in force are release 1.3's,
+  of the RTL of d9ce873 (signoff/pending, row mended_rtl_layout; runs,
+  estimator update mend and layout, section 4).
+- Under a single tone every hold flag is set and no entry of P is
+  forgotten, so a change of the amplifier is followed at 0.3 to 0.4 dB of
+  a priori error per snapshot (design review, DR-23). STATUS.hold is set in
+  normal operation and does not tell this case apart (DR-24).
 - The block has 99,374 cells after synthesis, 2.07 times the
   specification's about 48,000, and its standard cells take 12,190 um2
   against the plan's 5,500 um2. The gain unit with its reciprocal and the
@@ -263,7 +312,8 @@ Open:
   (specification, section 9.4) is not written.
 
 `signoff/pending` lists these misses with their figures: `lamballe_dme*:size`,
-delay_convergence, drc_grid_horizontal_vias and mutant_survivors.
+mended_rtl_layout, delay_convergence, drc_grid_horizontal_vias and
+mutant_survivors.
 
 ## Tools
 
