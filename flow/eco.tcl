@@ -165,10 +165,21 @@ lappend lines "" "ECO: $changes cells added, resized or moved, $removed removed,
 # Routing
 # ------------------------------------------------------------------------------
 
+# The incremental detailed route stopped with DRT-1231 on pins that the
+# repair did not touch (runs rel14-a and rel14-b, trials eco-v1 to eco-v10),
+# so after a repair the whole design is laid again from fresh global routes,
+# as the route stage lays it.
 if {$changes || $listed} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+    foreach {layer adjustment} $route_adjustment { set_global_routing_layer_adjustment $layer $adjustment }
+    global_route -allow_congestion
     tighten_router_rules
-    detailed_route -output_drc $build_dir/reports/eco_drc.rpt {*}$router_pin_flags -verbose 1
+    detailed_route -output_drc $build_dir/reports/eco_drc.rpt {*}$router_pin_flags -drc_report_iter_step 5 -verbose 1
 }
 if {![design_is_routed]} { fail "the design has unrouted nets after the ECO" }
 set violations 0
