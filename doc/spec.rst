@@ -623,8 +623,7 @@ frame whose command it knows, drops the rest of that frame. While dropping it
 forwards nothing, holds ``ring_out_strobe`` at 0 and applies nothing. It
 stops dropping once it has sampled ``ring_in_strobe`` at 0 on a ``ring_clk``
 edge after its synchronizer releases, the fifth edge after ``ring_rst_n``
-rises or a later one (the sixth if the pin rises within an edge's setup
-time). A frame that is in progress when a reset ends is therefore never
+rises (the sixth if the pin rises within an edge's setup time). A frame that is in progress when a reset ends is therefore never
 taken as a new one. A frame cut by a ring reset is forwarded as far
 as it came, plus at most two bytes during the synchronizer's latency, so
 downstream nodes see a short frame and apply nothing.
