@@ -38,16 +38,23 @@ lock,design,bench,coverage,mutants` passes on it (run func-1). Under a
 single tone every term is held and no entry is forgotten, so a change is
 followed at only 0.3 to 0.4 dB per snapshot; this is open (DR-23).
 
-The mended RTL is not laid out yet. Its layout (run rel14-a, a
+The mended RTL has no signed-off layout yet. Its layout (run rel14-a, a
 clean-checkout `make -j2 signoff` of commit 12e53ae) synthesized 100,407
 cells and routed without a violation, but the ECO stage's incremental
-detailed route stops with DRT-1231 on the scan-enable pin of a flop that the
-repair does not touch, and so did every variant tried (runs, estimator
-update mend and layout, section 4). `make signoff` on the present commit
-therefore stops in the ECO stage. The databases, the sign-off, the views
-and every layout figure below are still those of release 1.3, built from
-the RTL of d9ce873, and release 1.3 stays the release in force; no release
-follows the mend yet.
+detailed route stopped with DRT-1231 on the scan-enable pin of a flop that
+the repair does not touch, and so did every variant tried. The ECO stage
+now routes the whole design again after its repair (commit 8b515a1). In
+run rel14-c that gave a closed database without router markers whose
+sign-off (signoff-32) fails by small margins: setup -0.5 ps at SS, hold
+-3.7 ps at FF, slew over 320 ps on up to 30 pins (349 ps at worst, FF), and
+the clock skew at FF is 49.7 ps against 45 ps, because the full route lays
+the clock nets again after a repair made on the first routing's
+parasitics. The leakage recovery refuses that database, so `make signoff`
+on the present commit fails, and there is no handed-over database or view
+of the mended RTL (runs, estimator update mend and layout, section 4). The
+databases, the sign-off, the views and every layout figure below are still
+those of release 1.3, built from the RTL of d9ce873, and release 1.3 stays
+the release in force; no release follows the mend yet.
 
 ## Release 1.3
 
@@ -191,7 +198,7 @@ give the design's own cells and the 1,890 spare cells apart.
 | Update latency at two lanes | 200 cycles | 193 cycles | signoff-27, bench test=workload | ac76354 |
 | Snapshot time | about 26,000 cycles | 25,319 cycles | signoff-27, bench test=workload | ac76354 |
 | Cells | about 48,000 (sign-off bar 72,000 after synthesis) | 99,374 after synthesis, 2.07 times the limit, not met; 102,113 placed, of which 100,223 design cells and 1,890 spares | signoff-28, `flow/vt_mix.tcl` | f6057b4 |
-| Cells, mended RTL | about 48,000 (sign-off bar 72,000 after synthesis) | 100,407 after synthesis (Yosys count, not yet judged by the sign-off), 2.09 times the limit, not met | rel14-a, synthesis stage | 12e53ae |
+| Cells, mended RTL | about 48,000 (sign-off bar 72,000 after synthesis) | the size check counts 91,043 cells with buffers and ties aside, against 72,000, not met (synth_cells 100,402, 2.09 times the requirement) | signoff-32 (rel14-c) | 8b515a1 |
 | Tracking after an amplifier change, mended RTL | residual at most 5% of the first in the third snapshot (backed-off drive), 15% in the fourth (Doherty drive) | 2.7% and 0.5% (80.9% and 65.3% with the arithmetic of release 1.3) | bench-3, bench-1, `test=tracking` | e8ac21c, 8660957 |
 | Recovery after a saturating sequence, mended RTL | coefficients within 0.05 after seven normal snapshots | 0.042 (11.67, every coefficient at its rail, with the arithmetic of release 1.3) | bench-3, bench-1, `test=recovery` | e8ac21c, 8660957 |
 | Bench, coverage and mutants, mended RTL | all runs; 90% of lines and branches; 26 of 30, 14 of 20 | 12 of 12 runs pass; 99.0% of lines, 98.8% of branches; 28 of 30, 17 of 20 | func-1 | e8ac21c |
@@ -221,9 +228,10 @@ recovery, which no threshold swap reaches.
 
 The design is not signed off while the sign-off's size check fails. The
 synthesized netlist has 99,374 cells against the bar of 72,000 for the
-specification's about 48,000 (100,407 for the mended RTL), and `signoff
-run` ends SIGNOFF OPEN on it. The mended RTL is not laid out, so it has no
-sign-off of its layout at all.
+specification's about 48,000 (the size check counts the mended RTL's
+netlist at 91,043 cells with buffers and ties aside), and `signoff run`
+ends SIGNOFF OPEN on it. The mended RTL's closed database also fails the
+sign-off's slack and electrical checks (signoff-32).
 
 The closure pass, the leakage recovery, the views and the spare cells are
 done, and release 1.3 is the release in force. The floorplan takes the outline of the freeze as
@@ -246,13 +254,14 @@ The RTL was frozen at commit d9ce873 and changed after the freeze only for
 the update mend (commit e8ac21c; specification, section 9.1).
 
 Open:
-- The mended RTL is not laid out: run rel14-a routed it without a
-  violation, but the ECO stage's incremental detailed route stops with
-  DRT-1231 (no access point on `u_basis.phi_im[107]`'s scan-enable pin),
-  as did every variant of the stage that was tried, so `make signoff`
-  stops there. The layout, sign-off and views in force are release 1.3's,
-  of the RTL of d9ce873 (signoff/pending, row mended_rtl_layout; runs,
-  estimator update mend and layout, section 4).
+- The mended RTL has no layout that passes. The incremental router stopped
+  with DRT-1231 in the ECO stage (run rel14-a), and with the whole design
+  routed again after the repair (run rel14-c) the closed database misses
+  setup by 0.5 ps, hold by 3.7 ps and slew on up to 30 pins, its FF clock
+  skew is 49.7 ps against 45 ps, and the leakage recovery refuses it, so
+  `make signoff` fails. The layout, sign-off and views in force are
+  release 1.3's, of the RTL of d9ce873 (signoff/pending, row
+  mended_rtl_layout; runs, estimator update mend and layout, section 4).
 - Under a single tone every hold flag is set and no entry of P is
   forgotten, so a change of the amplifier is followed at 0.3 to 0.4 dB of
   a priori error per snapshot (design review, DR-23). STATUS.hold is set in
