@@ -292,8 +292,12 @@ DR-23. A single tone stops the forgetting of every term (medium, open)
    (section 4.5). Forgetting along the regressor alone would keep lambda
    under a tone, but it needs a second reciprocal per update, which does
    not fit the 200-cycle update at two lanes (193 cycles now).
-   *Cover.* Review runs of the bit-exact model (runs, estimator update
-   mend and layout).
+   *Cover.* Bench test ``test=tracking``, case ``track_tone``: after the
+   fourth snapshot of the changed amplifier the residual must be at most
+   twice that of a floating-point RLS at m = 6 on the same samples, plus
+   1 LSB (3.331 LSB). The present arithmetic leaves 572.6 LSB, so the test
+   fails while this stays open. Review runs of the bit-exact model (runs,
+   estimator update mend and layout).
 
 DR-24. STATUS.hold is set in normal operation (low)
    *Case.* With one flag per term, the cubic terms of a backed-off drive

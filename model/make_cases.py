@@ -13,9 +13,10 @@ from dataclasses import dataclass, replace
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from dme_model import Config, Estimator, pack_sample, to_unsigned  # noqa: E402
+from reference import coefficient_grid, floating_rls, residual  # noqa: E402
 from workload import (MARK_PERIOD, TRUE_COEFFICIENTS, AmplifierScene, BackedOffDrive,  # noqa: E402
-                      DohertyDrive, Multitone, Scene, Silent, Tone, UnrelatedScene, WhiteDrive,
-                      amplifier, equal_uniform, opposite_rails)
+                      DohertyDrive, Multitone, Scene, Silent, Tone, ToneScene, UnrelatedScene,
+                      WhiteDrive, amplifier, equal_uniform, opposite_rails)
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(REPOSITORY, "tests", "cases")
@@ -33,6 +34,7 @@ class Case:
     name: str
     config: Config
     snapshots: list
+    residual_check: bool = False
 
 
 def modulated(seed, delay, rms=RMS, band=BAND, noise=1e-4):
@@ -102,6 +104,12 @@ def amplifier_change(drive, seed, before=6, after=4):
     return frames(old, before) + frames(new, after, first=before)
 
 
+def tone_change(before=6, after=4):
+    old = ToneScene(0.5)
+    new = ToneScene(0.4 * cmath.exp(1j * math.radians(10)))
+    return frames(old, before) + frames(new, after, first=before)
+
+
 def saturation_recovery(seed, equal=6, rails=3, normal=7):
     # Seven normal snapshots, since an exact exponentially weighted least
     # squares fit at m = 6 is still 0.035 to 0.07 off in the cubic terms after
@@ -142,6 +150,7 @@ def case_table():
              frames(modulated(611, 1.03), 2)),
         Case("track_backed_off", TRACKING, amplifier_change(BackedOffDrive(0.05), 1201)),
         Case("track_doherty", TRACKING, amplifier_change(DohertyDrive(0.15), 1304)),
+        Case("track_tone", TRACKING, tone_change(), residual_check=True),
         # Seed 1404 is one of the sequences, about one in three, after which
         # the arithmetic of release 1.3 leaves P indefinite and every
         # coefficient at its rail.
@@ -166,21 +175,33 @@ def expect_block(result):
     return block
 
 
+# The residual after the last snapshot may be at most twice that of a
+# floating-point RLS on the same samples, plus 1 LSB, in thousandths of an LSB.
+def residual_limit(case, streams):
+    config = case.config
+    w = floating_rls(streams, config.m, config.s, config.tau)
+    floating = residual(streams[-1], coefficient_grid(w), config.tau)
+    return math.floor((2.0 * floating + 1.0) * 1000.0 + 0.5)
+
+
 def generate(case):
     estimator = Estimator(case.config)
     samples = []
     expect = []
     results = []
+    snapshots = []
     for scene, index in case.snapshots:
         streams = scene.snapshot(index)
+        snapshots.append(streams)
         for stream in streams:
             samples += [pack_sample(v) for v in stream]
         result = estimator.run(*streams)
         results.append(result)
         expect += expect_block(result)
     writes = case.config.writes()
+    limit = residual_limit(case, snapshots) if case.residual_check else 0
     files = {
-        "header.hex": hex_lines([len(case.snapshots), len(writes), MARK_PERIOD, 0]),
+        "header.hex": hex_lines([len(case.snapshots), len(writes), MARK_PERIOD, 0, limit]),
         "config.hex": hex_lines([address << 24 | (data & 0xFFFFFF) for address, data in writes]),
         "samples.hex": hex_lines(samples),
         "expect.hex": hex_lines(expect),

@@ -7,7 +7,7 @@ import math
 import random
 from dataclasses import dataclass
 
-from dme_model import SNAPSHOT_SAMPLES, sat
+from dme_model import SNAPSHOT_SAMPLES, cube, sat
 
 MARK_PERIOD = 36000
 FULL_SCALE = 1 << 15
@@ -267,4 +267,46 @@ class UnrelatedScene:
         main, peak = self.drive(generator)
         obs = [(generator.randint(-self.bound, self.bound), generator.randint(-self.bound, self.bound))
                for _ in range(SNAPSHOT_SAMPLES)]
+        return main, peak, obs
+
+
+# =============================================================================
+# Tones in LSB
+# =============================================================================
+
+def rounded(value):
+    return (sat(math.floor(value.real + 0.5), 16), sat(math.floor(value.imag + 0.5), 16))
+
+
+def tone(amplitude, step, n, phase=0.0):
+    return complex(amplitude * math.cos(step * n + phase), amplitude * math.sin(step * n + phase))
+
+
+@dataclass
+class ToneScene:
+    """Tones on both drives into an amplifier with a cubic main branch."""
+    main_gain: complex
+    main_cube: float = -0.1
+    peak_gain: complex = 0.3 + 0.1j
+    cycles: int = 37
+    main_amplitude: float = 8000.0
+    peak_amplitude: float = 5000.0
+    peak_phase: float = 0.3
+
+    def snapshot(self, index):
+        step = 2.0 * math.pi * self.cycles / SNAPSHOT_SAMPLES
+        main = [rounded(tone(self.main_amplitude, step, n)) for n in range(SNAPSHOT_SAMPLES)]
+        peak = [rounded(tone(self.peak_amplitude, step, n, self.peak_phase))
+                for n in range(SNAPSHOT_SAMPLES)]
+
+        # The peaking branch lags by exactly one sample. Sample 0 of z is
+        # never read by an update.
+        obs = []
+        for n in range(SNAPSHOT_SAMPLES):
+            drive = complex(*main[n])
+            cubed = complex(*cube(main[n]))
+            delayed = complex(*peak[n - 1]) if n > 0 else 0j
+            noise = complex(math.floor(math.sin(1.7 * n) + 0.5), math.floor(math.cos(2.3 * n) + 0.5))
+            y = self.main_gain * drive + self.main_cube * cubed + self.peak_gain * delayed + noise
+            obs.append(rounded(y))
         return main, peak, obs

@@ -253,7 +253,7 @@ module lamballe_dme_tb;
   // Case files
   // ==========================================================================
 
-  logic [31:0] case_header  [0:3];
+  logic [31:0] case_header  [0:4];
   logic [31:0] case_config  [0:MAX_CONFIG-1];
   logic [31:0] case_samples [0:MAX_SNAPSHOTS*3*SAMPLES-1];
   logic [31:0] case_expect  [0:MAX_SNAPSHOTS*EXPECT_WORDS-1];
@@ -263,6 +263,7 @@ module lamballe_dme_tb;
   int    case_config_count = 0;
   int    case_period = 36000;
   int    case_skew = 0;
+  int    case_residual_limit = 0;
 
   task automatic load_case_body(input string name);
     string folder;
@@ -277,10 +278,15 @@ module lamballe_dme_tb;
       fail($sformatf("case %s: header.hex missing or short", name));
       finish_run();
     end
-    case_snapshots    = int'(case_header[0]);
-    case_config_count = int'(case_header[1]);
-    case_period       = int'(case_header[2]);
-    case_skew         = int'(case_header[3]);
+    if (case_header[4] === EMPTY) begin
+      fail($sformatf("case %s: header.hex has no residual limit (fifth word)", name));
+      finish_run();
+    end
+    case_snapshots      = int'(case_header[0]);
+    case_config_count   = int'(case_header[1]);
+    case_period         = int'(case_header[2]);
+    case_skew           = int'(case_header[3]);
+    case_residual_limit = int'(case_header[4]);
     if (case_snapshots < 1 || case_snapshots > MAX_SNAPSHOTS || case_config_count > MAX_CONFIG
         || case_period < 4 * SAMPLES) begin
       fail($sformatf("case %s: header out of range (%0d snapshots, %0d writes, period %0d)",

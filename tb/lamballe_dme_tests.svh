@@ -1184,14 +1184,47 @@
                      case_name, later, after, share * first));
   endtask
 
+  // The residual after the last snapshot is held to the limit in the case
+  // header, which is twice that of a floating-point RLS at the same lambda
+  // on the same samples, plus 1 LSB.
+  task automatic track_limit(input string name);
+    real    residual;
+    real    limit;
+    longint mark;
+    start_case(name);
+    if (case_residual_limit == 0) begin
+      fail($sformatf("case %s: no residual limit in header.hex", case_name));
+      return;
+    end
+
+    mark = cycle + 300;
+    for (int s = 0; s < case_snapshots; s++) begin
+      residual = dfe_residual(s);
+      note($sformatf("case %s snapshot %0d: residual %0.1f LSB", case_name, s, residual));
+      run_snapshot(s, mark, mark + ADAPT_LIMIT);
+      mark = cycle + 200 + $urandom_range(300);
+    end
+
+    residual = dfe_residual(case_snapshots - 1);
+    limit    = real'(case_residual_limit) / 1000.0;
+    note($sformatf("case %s: residual %0.3f LSB after the last snapshot, limit %0.3f LSB",
+                   case_name, residual, limit));
+    if (!(residual <= limit))
+      fail($sformatf("case %s: residual %0.3f LSB after the last snapshot, at most %0.3f LSB expected",
+                     case_name, residual, limit));
+  endtask
+
   // At m = 6 the data from before the change weighs lambda^127 = e^-2 less
   // after every snapshot. The Doherty drive excites the peaking terms only
-  // above its knee, so it gets one snapshot more and a wider share.
+  // above its knee, so it gets one snapshot more and a wider share. A single
+  // tone drives one of the 12 directions, so its limit comes from a
+  // floating-point RLS rather than from the first residual.
   task automatic test_tracking();
-    watchdog_ns = 800_000.0;
+    watchdog_ns = 1_300_000.0;
     valid_pct = 90;
     track_change("track_backed_off", 3, 0.05);
     track_change("track_doherty", 4, 0.15);
+    track_limit("track_tone");
   endtask
 
   // ==========================================================================
