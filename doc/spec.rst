@@ -310,8 +310,9 @@ d from 0 to 3, so no read wraps to the other end of the snapshot.
 
 An update takes the terms phi, g and y, the coefficients w, the matrix P,
 the forgetting exponent m and one hold flag h_i for each term. Lambda is
-1 - 2^-m. Products below are exact, sums are exact, and only the marked
-narrowings round.
+1 - 2^-m. The update at sample n takes its leak from row r = (n/8 - 1)
+mod 12, so the row steps through the 12 terms in turn. Products below are
+exact, sums are exact, and only the marked narrowings round.
 
 1. A priori error. s = sum over k of conj(w_k) phi_k, with LSB 2^-35.
    e = sat16(rnd(2^20 y - s, 20)).
@@ -319,7 +320,8 @@ narrowings round.
    2^-35. D24 = sat24(rnd(D, 15)) and D16 = sat16(rnd(D, 20)). Then
    G = G + e.re D24.re + e.im D24.im and C = C + D24.re D16.re + D24.im D16.im.
 3. Correlation. pi_i = sum over j of P24_ij phi_j for i = 0..11, exact in 45
-   bits, where P24 = rnd(P32, 8) for each part.
+   bits, where P24 = rnd(P32, 8) for each part. The same pass keeps row r
+   as u_j = sat16(rnd(P24_rj, 8)) for j = 0..11, in Q8.8.
 4. Normalizer. pi29_i = rnd(pi_i, 15) for each part. A = L0 + sum over i of
    (phi_i.re pi29_i.re + phi_i.im pi29_i.im), with L0 = 2^31 - 2^(31-m).
    If A < 2^30 then A = 2^30.
@@ -334,18 +336,25 @@ narrowings round.
    itself when E = 0.
 7. Gain. k_i = sat24(rnd(R pi16_i, L + 6 - E)) for each part. L + 6 - E is
    at least 8.
-8. Update pass, for i = 0..11 and j = i..11. q = k_i conj(pi16_j), with LSB
-   2^(E-47). Q = rnd(q, 23 - E), or q * 2^(E-23) when E >= 23. X = P32_ij - Q.
+8. Leak shift. Bp is the bit length of P24_rr.re, or 0 when it is not
+   positive. Bc is the largest bit length over the two parts v of pi_r,
+   taken of v for v >= 0 and of -v - 1 for v < 0. The floor F is 8 when
+   P24_rr.re >= 7 * 2^19 (56 in Q8.16), and m + 4 otherwise. Then
+   sigma = max(F, Bp - 14, 2 Bc - 58), which lies in 8 to 30.
+9. Update pass, for i = 0..11 and j = i..11. q = k_i conj(pi16_j), with LSB
+   2^(E-47). Q = rnd(q, 23 - E), or q * 2^(E-23) when E >= 23.
+   l = conj(u_i) u_j, with LSB 2^-16, and V = rnd(l, sigma - 8), or l when
+   sigma = 8. X = P32_ij - Q - V.
    Y = X + rnd(X, m) + rnd(X, 2m) when neither h_i nor h_j is set, and
    Y = X when either is set. P32_ij becomes Y limited to
    [-(2^31 - 129), 2^31 - 129] in each part, with a zero imaginary part when
    i = j, and P32_ji becomes its conjugate.
-9. Hold flags. h_i for the next update is set when the new diagonal entry
-   has P32_ii.re > 2^30 (half scale), and cleared otherwise. STATUS.hold is
-   1 while any h_i is set.
-10. Coefficients. w_i = sat24(w_i + rnd(k_i conj(e), 11)).
+10. Hold flags. h_i for the next update is set when the new diagonal entry
+    has P32_ii.re > 2^30 (half scale), and cleared otherwise. STATUS.hold is
+    1 while any h_i is set.
+11. Coefficients. w_i = sat24(w_i + rnd(k_i conj(e), 11)).
 
-Step 8 computes only the 78 entries with j >= i and writes the 66
+Step 9 computes only the 78 entries with j >= i and writes the 66
 off-diagonal results twice, so P stays exactly Hermitian in its 32-bit
 parts. Rounding both halves on their own would let their difference grow by
 1/lambda at every update. The symmetric limit keeps the conjugate in range.
@@ -361,26 +370,34 @@ P24 is rounded from P32, A can fall below 2^31 lambda by up to 7.1 * 10^6
 (2^31 * 0.0033) with P positive definite, so the floor at 2^30 is not
 reached then.
 
-With no flag set, step 8 divides P - k pi^H by lambda. With flags set, it
-adds (1/lambda - 1) times the block of P - k pi^H whose rows and columns
-have clear flags. That block is positive semidefinite, so the forgetting
-only adds uncertainty, in the terms with clear flags, and P stays positive
-definite. These terms keep lambda = 1 - 2^-m whatever the others do.
+The leak bounds P along every direction, whatever the drives excite. With
+rho = P e_r, the column of P whose conjugate u holds, and c = 2^-sigma,
+step 9 forms P - k pi^H - c rho rho^H. In information form this adds at
+least c along e_r + phi conj(pi_r) / lambda to the inverse of P, so once
+every 12 updates each term's own direction gains information that the
+forgetting then discounts like the data. P - k pi^H - c rho rho^H stays
+positive definite while c (P_rr + |pi_r|^2 / lambda) < 1, and the second and
+third terms of sigma keep that product below 1/2, which leaves the other
+half for the rounding of u and V. The floor m + 4 scales the leak with
+1 - lambda, so it weighs the same against the data at every m and is far
+below what a driven term gathers. A direction that the drives hardly
+excite, such as a cubic term of a backed-off drive, a peaking term of a
+Doherty below its transition point, or any direction but the driven one
+under a single tone, grows by 1/lambda at every update until its diagonal
+entry reaches 56. The floor of 8 then removes an eighth or more of the
+entry at every visit of its row, so it settles below half scale and its
+flag stays clear. Under a tone no flag is set, every entry is forgotten,
+and a change of the amplifier is followed at the rate that lambda gives.
 
-The hold flags bound P term by term. A term that the drives hardly excite,
-such as a cubic term of a backed-off drive or a peaking term of a Doherty
-below its transition point, would grow by 1/lambda at every update. Once
-its diagonal entry passes half scale, its row and column are not forgotten
-in the next update and the data can only lower the entry, so no diagonal
-entry passes 2^30 (1 + 2^-m + 2^-2m) for the smallest m used since the
-restart, at most 2^30 (1 + 2^-6 + 2^-12), and every entry stays below full
-scale.
-
-A single unmodulated tone excites one of the 12 directions, so every flag
-is set within the first snapshot and stays set, and no entry is forgotten.
-P stays bounded and positive definite, but a change of the amplifier under
-a tone is then followed at about 0.3 to 0.4 dB of a priori error per
-snapshot at any m, far below the rate that lambda gives at m = 6.
+The hold flags remain as the limit of each term near half scale. Once a
+diagonal entry passes 2^30, its row and column are not forgotten in the
+next update, and the data and the leak can only lower the entry, so no
+diagonal entry passes 2^30 (1 + 2^-m + 2^-2m) for the smallest m used since
+the restart, at most 2^30 (1 + 2^-6 + 2^-12), and every entry stays below
+full scale. With no flag set, step 9 divides P - k pi^H - c rho rho^H by
+lambda. With flags set, it adds (1/lambda - 1) times the block of that
+matrix whose rows and columns have clear flags, which is positive
+semidefinite, so P stays positive definite.
 
 The 8 fraction bits below the lane operand keep the forgetting factor in
 effect at m = 12. An entry of p LSB of P24 grows by p / 4096 per update,

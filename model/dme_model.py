@@ -12,6 +12,7 @@ SNAPSHOT_SAMPLES = 1024
 UPDATE_POINTS = tuple(range(8, 1017, 8))
 TAU_MAX = 4095
 STEP_LIMIT = 64
+CEILING = 7 << 19
 
 # Register reset values
 LAMBDA_EXP_RESET = 0x000008
@@ -166,6 +167,7 @@ class Options:
     hold_flag: bool = True
     guard_bits: bool = True
     hermitian: bool = True
+    leak: bool = True
 
     @property
     def fraction(self):
@@ -311,31 +313,55 @@ def gain(R, L, pi16, E):
     return tuple((rnd_sat(R * re, shift, 24), rnd_sat(R * im, shift, 24)) for re, im in pi16)
 
 
+def leak_operands(P, row, pi, m, options=PROTECTED):
+    # row r of P in Q8.8 and the shift sigma of the leak
+    if not options.leak:
+        return None, 0
+    operands = tuple(lane_operand(entry, options.fraction) for entry in P[row])
+    u = tuple((rnd_sat(re, 8, 16), rnd_sat(im, 8, 16)) for re, im in operands)
+    diagonal = max(operands[row][0], 0).bit_length() - 16
+    correlation_width = max((part if part >= 0 else ~part).bit_length() for part in pi[row])
+    floor = 8 if operands[row][0] >= CEILING else m + 4
+    sigma = max(floor, diagonal + 2, 2 * correlation_width - 58)
+    return u, sigma
+
+
+def leak_entry(u_i, u_j, sigma, fraction=24):
+    # rnd(conj(u_i) u_j, sigma - 8) on the P32 grid
+    shift = sigma + 16 - fraction
+    product_re = u_i[0] * u_j[0] + u_i[1] * u_j[1]
+    product_im = u_i[0] * u_j[1] - u_i[1] * u_j[0]
+    if shift == 0:
+        return (product_re, product_im)
+    return (rnd(product_re, shift), rnd(product_im, shift))
+
+
 def forget(value, m, hold):
     if hold:
         return value
     return value + rnd(value, m) + rnd(value, 2 * m)
 
 
-def matrix_entry(entry, k_i, pi_j, E, m, hold, options):
+def matrix_entry(entry, k_i, pi_j, E, m, hold, options, leak=(0, 0)):
     k_re, k_im = k_i
     p_re, p_im = pi_j
     shift = 47 - E - options.fraction
     q_re = scale(k_re * p_re + k_im * p_im, shift)
     q_im = scale(k_im * p_re - k_re * p_im, shift)
     limit = options.limit
-    y_re = forget(entry[0] - q_re, m, hold)
-    y_im = forget(entry[1] - q_im, m, hold)
+    y_re = forget(entry[0] - q_re - leak[0], m, hold)
+    y_im = forget(entry[1] - q_im - leak[1], m, hold)
     return (max(-limit, min(limit, y_re)), max(-limit, min(limit, y_im)))
 
 
-def matrix_update(P, k, pi16, E, m, hold, options=PROTECTED):
+def matrix_update(P, k, pi16, E, m, hold, options=PROTECTED, u=None, sigma=0):
     # one hold flag per term; an entry in a held row or column is not forgotten
     rows = [list(row) for row in P]
     for i in range(TERMS):
         start = i if options.hermitian else 0
         for j in range(start, TERMS):
-            entry = matrix_entry(P[i][j], k[i], pi16[j], E, m, hold[i] or hold[j], options)
+            leak = leak_entry(u[i], u[j], sigma, options.fraction) if u is not None else (0, 0)
+            entry = matrix_entry(P[i][j], k[i], pi16[j], E, m, hold[i] or hold[j], options, leak)
             if options.hermitian:
                 if i == j:
                     entry = (entry[0], 0)
@@ -373,9 +399,10 @@ class Trace:
     E: int = None
     pi16: tuple = None
     k: tuple = None
+    sigma: int = None
 
 
-def update(state, terms, m, options=PROTECTED, trace=None, residual=0):
+def update(state, terms, m, options=PROTECTED, trace=None, residual=0, row=0):
     phi = terms.phi
     e = a_priori_error(state.w, phi, terms.y)
 
@@ -394,7 +421,8 @@ def update(state, terms, m, options=PROTECTED, trace=None, residual=0):
     pi16 = narrow_correlation(pi, E)
     k = gain(R, L, pi16, E)
 
-    P = matrix_update(state.P, k, pi16, E, m, state.hold, options)
+    u, sigma = leak_operands(state.P, row, pi, m, options)
+    P = matrix_update(state.P, k, pi16, E, m, state.hold, options, u, sigma)
     hold = hold_after(P, options)
     w = coefficient_update(state.w, k, e)
     v = state.v
@@ -404,6 +432,7 @@ def update(state, terms, m, options=PROTECTED, trace=None, residual=0):
     if trace is not None:
         trace.e, trace.d24, trace.d16, trace.pi = e, d24, d16, pi
         trace.A, trace.R, trace.L, trace.E, trace.pi16, trace.k = A, R, L, E, pi16, k
+        trace.sigma = sigma
     return replace(state, P=P, w=w, v=v, hold=hold, G=G, C=C)
 
 
@@ -512,7 +541,7 @@ def snapshot(state, main, peak, obs, config, options=PROTECTED, observer=None):
     for n in UPDATE_POINTS:
         terms = basis_terms(frames, n, state.tau)
         trace = Trace() if observer is not None else None
-        state = update(state, terms, m, options, trace, config.delay_residual)
+        state = update(state, terms, m, options, trace, config.delay_residual, (n // 8 - 1) % TERMS)
         if observer is not None:
             observer(n, terms, state, trace)
 
