@@ -47,7 +47,9 @@ EXTRACT_IN := $(BUILD_DIR)/7_route.odb flow/extract.tcl
 ECO_IN    := $(BUILD_DIR)/7_route.odb $(BUILD_DIR)/7_route.spef flow/eco.tcl flow/reroute_nets.txt flow/router_rules.tcl flow/clock_ports.tcl $(COMMON)
 ECO_SPEF_IN := $(BUILD_DIR)/8_eco.odb flow/extract.tcl
 FIX_IN    := $(BUILD_DIR)/8_eco.odb $(BUILD_DIR)/8_eco.spef flow/eco_fix.tcl flow/router_rules.tcl flow/clock_ports.tcl $(COMMON)
-FINAL_IN  := $(BUILD_DIR)/8_fix.odb flow/final.tcl flow/settings.tcl flow/load.tcl
+FIX_SPEF_IN := $(BUILD_DIR)/8_fix.odb flow/extract.tcl
+FIX2_IN   := $(BUILD_DIR)/8_fix.odb $(BUILD_DIR)/8_fix.spef flow/eco_fix.tcl flow/router_rules.tcl flow/clock_ports.tcl $(COMMON)
+FINAL_IN  := $(BUILD_DIR)/8_fix2.odb flow/final.tcl flow/settings.tcl flow/load.tcl
 GDS_IN    := $(BUILD_DIR)/9_final.def flow/stream_gds.py flow/route_image.py
 FINAL_SPEF_IN := $(BUILD_DIR)/9_final.odb flow/extract.tcl
 ECO_VT_IN := $(BUILD_DIR)/9_final.odb $(BUILD_DIR)/9_final.spef flow/eco_vt.tcl $(COMMON)
@@ -77,7 +79,7 @@ OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 # Flow
 # ------------------------------------------------------------------------------
 
-.PHONY: synth floorplan pdn place cts grt route extract eco extract-eco eco-fix final gds extract-final eco-vt gds-vt views signoff signoff-final signoff-vt early check-floorplan ci clean test-model test-flow reset-x signoff-function cases long-model-runs
+.PHONY: synth floorplan pdn place cts grt route extract eco extract-eco eco-fix extract-fix eco-fix-2 final gds extract-final eco-vt gds-vt views signoff signoff-final signoff-vt early check-floorplan ci clean test-model test-flow reset-x signoff-function cases long-model-runs
 
 synth:
 	@test -n "$(VERILOG_FILES)" || { echo "synth: $(DESIGN_JSON) lists no files"; exit 1; }
@@ -117,8 +119,16 @@ extract-eco: eco
 eco-fix: extract-eco
 	$(call stage,eco-fix,$(BUILD_DIR)/8_fix.odb,$(FIX_IN),$(OPENROAD_RUN) flow/eco_fix.tcl)
 
-final: eco-fix
-	$(call stage,final,$(BUILD_DIR)/9_final.odb,$(FINAL_IN),FINAL_IN=$(BUILD_DIR)/8_fix.odb $(OPENROAD_RUN) flow/final.tcl)
+# The repair times the nets that it changes without their wires, so it
+# runs once more on its own routing's extraction.
+extract-fix: eco-fix
+	$(call stage,extract-fix,$(BUILD_DIR)/8_fix.spef,$(FIX_SPEF_IN),EXTRACT_IN=$(BUILD_DIR)/8_fix.odb EXTRACT_OUT=$(BUILD_DIR)/8_fix.spef $(OPENROAD_RUN) flow/extract.tcl)
+
+eco-fix-2: extract-fix
+	$(call stage,eco-fix-2,$(BUILD_DIR)/8_fix2.odb,$(FIX2_IN),FIX_IN=$(BUILD_DIR)/8_fix.odb FIX_SPEF=$(BUILD_DIR)/8_fix.spef FIX_OUT=$(BUILD_DIR)/8_fix2.odb FIX_NAME=eco_fix2 $(OPENROAD_RUN) flow/eco_fix.tcl)
+
+final: eco-fix-2
+	$(call stage,final,$(BUILD_DIR)/9_final.odb,$(FINAL_IN),FINAL_IN=$(BUILD_DIR)/8_fix2.odb $(OPENROAD_RUN) flow/final.tcl)
 
 gds: final
 	$(call stage,gds,$(BUILD_DIR)/9_final.gds,$(GDS_IN),$(PYTHON_EXE) flow/stream_gds.py $(BUILD_DIR)/9_final.def $(BUILD_DIR)/9_final.gds && $(PYTHON_EXE) flow/route_image.py $(BUILD_DIR)/9_final.gds $(BUILD_DIR)/route.png)

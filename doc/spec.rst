@@ -747,7 +747,11 @@ The builder balances each gate's subtree to its own leaves only, which left
 the basis generator's branch one stage short of the others. After the tree
 is built, a gate whose registers are clocked more than 10 ps before the
 latest branch gets a delay buffer ahead of its clock pin, sized by
-measurement. The scan chains are stitched within clock branches, so that a
+measurement. A tree buffer whose net reaches a sink with more than 130 ps
+of estimated slew at SS gets a second buffer of its size. The sinks are
+halved along the longer side of their bounding box, and each half is
+driven from its centre, so that no branch clocks its far registers late.
+The scan chains are stitched within clock branches, so that a
 shift hop crosses between branches only where a chain must change branch.
 
 The skew budget applies to pairs of ``core_clk`` registers joined by a

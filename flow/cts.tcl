@@ -80,6 +80,89 @@ set_wire_rc -clock -layer $cts_wire_layer
 clock_tree_synthesis -buf_list $cts_buffer -root_buf $cts_buffer \
     -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
+# ------------------------------------------------------------------------------
+# Wide tree nets
+# ------------------------------------------------------------------------------
+
+# The builder can leave one buffer driving leaves spread over most of a
+# branch's area: in run rel14-a one buffer of the capture branch drove 17
+# leaves over about 30 by 60 um, their inputs saw 146 to 181 ps of
+# estimated slew at SS against at most 109 ps elsewhere, and its registers
+# were clocked up to 50 ps after others of the same branch at FF. Each
+# tree net with a sink over cts_split_slew gets a second driver: the sinks
+# are halved along the longer side of their bounding box, and each half is
+# driven by a buffer of the tree's size at its centre, both fed from the
+# first driver's input net.
+set cts_split_slew 130
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set wide {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $cts_buffer || ![string match clkbuf_* [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > $cts_split_slew} { lappend wide [list $inst $net $worst] }
+}
+set dbu [$block getDbUnitsPerMicron]
+set split_count 0
+foreach entry $wide {
+    lassign $entry inst net worst
+    set sinks {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [lrange [$iterm getAvgXY] 1 2] x y
+        lappend sinks [list $iterm $x $y]
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $sinks] < 2} continue
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $index $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    set first [lrange $sorted 0 [expr {$half - 1}]]
+    set second [lrange $sorted $half end]
+
+    set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split"]
+    set clone_net [odb::dbNet_create $block "[$net getName]_split"]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect [[$inst findITerm A] getNet]
+    [$clone findITerm Y] connect $clone_net
+    foreach sink $second { [lindex $sink 0] disconnect; [lindex $sink 0] connect $clone_net }
+    foreach {buffer group} [list $inst $first $clone $second] {
+        set x 0
+        set y 0
+        foreach sink $group { incr x [lindex $sink 1]; incr y [lindex $sink 2] }
+        $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+    }
+    incr split_count
+    puts [format "cts: %s drove %d sinks, %.1f ps of slew at worst; now %d and %d, behind %s and %s" \
+        [$inst getName] [llength $sinks] $worst [llength $first] [llength $second] [$inst getName] [$clone getName]]
+}
+estimate_parasitics -placement
+foreach entry $wide {
+    set inst [lindex $entry 0]
+    foreach buffer [list $inst [$block findInst "[$inst getName]_split"]] {
+        set worst 0.0
+        foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        puts [format "cts: %s now %.1f ps of slew at worst" [$buffer getName] $worst]
+    }
+}
+puts "cts: $split_count wide tree nets split"
+
 # Nets below a clock net through buffers only, so the gated branches are
 # left out, each with its depth.
 proc tree_nets {root} {

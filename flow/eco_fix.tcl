@@ -1,12 +1,13 @@
 # ==============================================================================
-# eco_fix.tcl -- second repair, on the ECO's own routing and extraction
+# eco_fix.tcl -- repair on a routing's own extraction
 # ==============================================================================
 #
 # The ECO stage routes the whole design again after its repair, so the
 # wires, and with them slack and slew, differ from those that it repaired.
-# This stage times that routing with its own extraction, repairs what is
+# This stage times a routing with its own extraction, repairs what is
 # left, and lays again only the nets that the repair changes; every other
-# wire stays as it is.
+# wire stays as it is. It runs twice, the second time on the first one's
+# routing, because the repair times its changed nets without wires.
 
 source flow/settings.tcl
 source flow/load.tcl
@@ -26,6 +27,7 @@ set eco_fix_route_attempts 6
 set fix_in   [expr {[info exists ::env(FIX_IN)]   ? $::env(FIX_IN)   : "$build_dir/8_eco.odb"}]
 set fix_spef [expr {[info exists ::env(FIX_SPEF)] ? $::env(FIX_SPEF) : "$build_dir/8_eco.spef"}]
 set fix_out  [expr {[info exists ::env(FIX_OUT)]  ? $::env(FIX_OUT)  : "$build_dir/8_fix.odb"}]
+set fix_name [expr {[info exists ::env(FIX_NAME)] ? $::env(FIX_NAME) : "eco_fix"}]
 
 define_corners slow fast
 foreach corner {slow fast} kit_corner {SS FF} {
@@ -54,7 +56,7 @@ proc slack_lines {label} {
     return $lines
 }
 
-set report $build_dir/reports/eco_fix_timing.txt
+set report $build_dir/reports/${fix_name}_timing.txt
 file mkdir [file dirname $report]
 set lines [slack_lines "ECO routing, extracted"]
 
@@ -122,7 +124,7 @@ dict for {name loads} $far_loads {
     set x [expr {$x / $count / $dbu}]
     set y [expr {$y / $count / $dbu}]
     insert_buffer -buffer_cell [$master getName] -load_pins $pins -location [list $x $y] \
-        -buffer_name eco_fix_split_$split -net_name eco_fix_split_net_$split
+        -buffer_name ${fix_name}_split_$split -net_name ${fix_name}_split_net_$split
     lappend lines [format "split: %s, %d of %d loads over %.0f ps behind a %s at (%.1f, %.1f) um" \
         $name $count $total $slew_limit [$master getName] $x $y]
     incr split
@@ -137,7 +139,7 @@ lappend lines "slew: $split nets split; driver pins over [format %.0f $slew_limi
 # resizes or moves; the split buffers count as added.
 set before {}
 foreach inst [$block getInsts] {
-    if {[string match eco_fix_split_* [$inst getName]]} continue
+    if {[string match ${fix_name}_split_* [$inst getName]]} continue
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
@@ -228,18 +230,19 @@ proc lay_again {nets} {
         }
     }
 }
+# With nothing changed, every wire stays and the router does not run.
 set reroute [dict values $touched]
-set no_access {}
-set routed 0
+set routed [expr {[llength $reroute] == 0}]
+file delete -force $build_dir/reports/${fix_name}_drc.rpt
 tighten_router_rules
-for {set attempt 1} {$attempt <= $eco_fix_route_attempts} {incr attempt} {
+for {set attempt 1} {!$routed && $attempt <= $eco_fix_route_attempts} {incr attempt} {
     if {$attempt > 1} { global_route -start_incremental -allow_congestion }
     lay_again $reroute
     global_route -end_incremental
     set unguided {}
     foreach net $reroute { if {![llength [$net getGuides]]} { lappend unguided [$net getName] } }
     puts "eco fix: attempt $attempt lays [llength $reroute] nets again, [llength $unguided] of them without a global route: [lrange $unguided 0 19]"
-    set command [list detailed_route -output_drc $build_dir/reports/eco_fix_drc.rpt {*}$router_pin_flags -drc_report_iter_step 5 -verbose 1]
+    set command [list detailed_route -output_drc $build_dir/reports/${fix_name}_drc.rpt {*}$router_pin_flags -drc_report_iter_step 5 -verbose 1]
     set failed [catch {tee -variable text $command} message]
     if {$failed} {
         set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text]
@@ -269,8 +272,8 @@ for {set attempt 1} {$attempt <= $eco_fix_route_attempts} {incr attempt} {
 }
 if {!$routed} { fail "the ECO fix's route did not finish in $eco_fix_route_attempts attempts: [join [lrange $lines end-2 end] {; }]" }
 set violations 0
-if {[file exists $build_dir/reports/eco_fix_drc.rpt]} {
-    set channel [open $build_dir/reports/eco_fix_drc.rpt]
+if {$routed && [file exists $build_dir/reports/${fix_name}_drc.rpt]} {
+    set channel [open $build_dir/reports/${fix_name}_drc.rpt]
     set violations [regexp -all -line {^\s*violation type:} [read $channel]]
     close $channel
 }
@@ -282,4 +285,4 @@ set channel [open $report w]
 puts $channel [join $lines \n]
 close $channel
 puts [join $lines \n]
-if {$violations} { fail "the ECO fix's routing left $violations markers, listed in eco_fix_drc.rpt" }
+if {$violations} { fail "the ECO fix's routing left $violations markers, listed in ${fix_name}_drc.rpt" }
