@@ -6,6 +6,8 @@ import filecmp
 import os
 import random
 
+import numpy
+
 import dme_model as dme
 import make_cases
 
@@ -194,13 +196,16 @@ def test_update_keeps_p_hermitian():
             assert state.P[j][i] == (state.P[i][j][0], -state.P[i][j][1])
 
 
+NO_LEAK = dme.Options(leak=False)
+
+
 def test_hold_flag_follows_diagonal():
     state = dme.restart(6, 1024)
     terms = dme.Terms(tuple([(0, 0)] * 12), tuple([(0, 0)] * 6), (0, 0))
-    state = dme.update(state, terms, 6)
+    state = dme.update(state, terms, 6, NO_LEAK)
     assert state.P[0][0][0] == (1 << 30) + (1 << 24) + (1 << 18)
     assert all(state.hold)
-    held = dme.update(state, terms, 6)
+    held = dme.update(state, terms, 6, NO_LEAK)
     assert held.P == state.P
 
 
@@ -214,9 +219,9 @@ def test_hold_is_per_term():
     rows[2][1] = (5 << 20, 7 << 18)
     state = dme.replace(state, P=tuple(tuple(row) for row in rows))
     terms = dme.Terms(tuple([(0, 0)] * 12), tuple([(0, 0)] * 6), (0, 0))
-    state = dme.update(state, terms, 6)
+    state = dme.update(state, terms, 6, NO_LEAK)
     assert state.hold == (True,) + (False,) * 11
-    after = dme.update(state, terms, 6)
+    after = dme.update(state, terms, 6, NO_LEAK)
 
     def forget(x):
         return x + dme.rnd(x, 6) + dme.rnd(x, 12)
@@ -227,6 +232,48 @@ def test_hold_is_per_term():
     assert after.P[1][1] == (forget(state.P[1][1][0]), 0)
     assert after.P[1][2] == (forget(state.P[1][2][0]), forget(state.P[1][2][1]))
     assert after.P[2][1] == (after.P[1][2][0], -after.P[1][2][1])
+
+
+def test_leak_takes_row_r():
+    # P = 64 I, so u_0 = 2^14, sigma = Bp - 14 = 9 and V_00 = rnd(2^28, 1)
+    state = dme.restart(6, 1024)
+    terms = dme.Terms(tuple([(0, 0)] * 12), tuple([(0, 0)] * 6), (0, 0))
+    after = dme.update(state, terms, 6, row=0)
+
+    def forget(x):
+        return x + dme.rnd(x, 6) + dme.rnd(x, 12)
+
+    assert after.P[0][0] == (forget((1 << 30) - (1 << 27)), 0)
+    for i in range(1, dme.TERMS):
+        assert after.P[i][i] == (forget(1 << 30), 0)
+        assert after.P[0][i] == (0, 0)
+    assert after.hold == (False,) + (True,) * 11
+
+
+def test_leak_shift():
+    P = [[(0, 0)] * 12 for _ in range(12)]
+    pi = [(0, 0)] * 12
+    P[3][3] = ((7 << 19) << 8, 0)
+    assert dme.leak_operands(P, 3, pi, 6)[1] == 8
+    P[3][3] = (((7 << 19) - 1) << 8, 0)
+    assert dme.leak_operands(P, 3, pi, 6)[1] == 10
+    assert dme.leak_operands(P, 3, pi, 12)[1] == 16
+    pi[3] = (5, -(1 << 40))
+    assert dme.leak_operands(P, 3, pi, 6)[1] == 2 * 40 - 58
+    assert dme.leak_operands(P, 3, pi, 6, NO_LEAK) == (None, 0)
+
+
+def test_leak_keeps_p_positive_definite():
+    generator = random.Random(11)
+    state = dme.restart(4, 1024)
+    terms = random_terms(generator, 12000)
+    for index in range(600):
+        if index % 50 == 0:
+            terms = random_terms(generator, 12000)
+        state = dme.update(state, terms, 6, row=index % 12)
+    P = numpy.array([[complex(*entry) for entry in row] for row in state.P])
+    assert numpy.linalg.eigvalsh(P).min() > 0
+    assert max(state.P[i][i][0] for i in range(12)) < 1 << 30
 
 
 # =============================================================================
