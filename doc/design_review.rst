@@ -23,7 +23,7 @@ DR-1. Matrix loses Hermitian symmetry (high)
    snapshots at m = 6.
    *Fix.* Only the 78 entries with j >= i are computed. The conjugate is
    written to (j, i) and the diagonal gets a zero imaginary part
-   (LAMBALLE-DME Specification, section 4.5, step 8).
+   (LAMBALLE-DME Specification, section 4.5, step 9).
    *Cover.* Long model runs of 20 snapshots at m = 6 and m = 12 that assert
    exact symmetry, bounds and convergence, with the independent variant for
    contrast (runs, model long runs). Bench runs ``test=workload`` (m = 6,
@@ -124,7 +124,7 @@ DR-11. Energy gate does not stop windup from a tone (high)
    snapshot, and P loses positive definiteness.
    *Fix.* When a new diagonal entry exceeds half scale, the next update does
    not forget that term's row and column, and the restart value 2^s is
-   limited to half scale (Specification, section 4.5, steps 8 and 9, and
+   limited to half scale (Specification, section 4.5, steps 9 and 10, and
    section 4.7). DR-20 replaced the single flag of the first fix.
    *Cover.* Model run with the hold flags off and on (runs, model long runs),
    and bench run ``test=registers`` on the ``tone`` case, bit-exact, with
@@ -243,7 +243,7 @@ DR-20. One hold flag stops the forgetting of every term (high)
    *Fix.* One flag per term. An entry in a held row or column is not
    forgotten, so the forgetting adds (1/lambda - 1) times the block of the
    terms with clear flags, and those terms keep lambda (Specification,
-   section 4.5, steps 8 and 9).
+   section 4.5, steps 9 and 10).
    *Cover.* Bench test ``test=tracking`` (run ``test=tracking,recovery``),
    cases ``track_backed_off`` and ``track_doherty``: the residual of the
    third snapshot after the change must be at most 5% of the first under
@@ -276,28 +276,34 @@ DR-22. Scaling P by a diagonal rotates what was learnt (high)
    *Fix.* The forgetting adds the clear-flag block of X instead of scaling
    X, so the forgetting only adds to P and no direction becomes more
    certain than its data
-   (Specification, section 4.5, step 8).
+   (Specification, section 4.5, step 9).
    *Cover.* Review runs of the bit-exact model, two tones followed by a
    broadband drive at m = 8, 10 and 12 (runs, estimator update mend and
    layout, section 3).
 
-DR-23. A single tone stops the forgetting of every term (medium, open)
-   *Case.* A tone excites one of the 12 directions, so every term's flag is
-   set in the first snapshot and none clears again. With the amplifier's
-   main gain changed from 0.5 to 0.4 at 10 degrees under a tone, the a
-   priori error fell by 0.38 dB per snapshot at m = 6 (0.48 dB with the
-   single flag of DR-11's first fix, 17.4 dB from lambda alone) and by
-   0.29 dB at m = 12.
-   *Fix.* None in this release. The specification states the rate
-   (section 4.5). Forgetting along the regressor alone would keep lambda
-   under a tone, but it needs a second reciprocal per update, which does
-   not fit the 200-cycle update at two lanes (193 cycles now).
+DR-23. A single tone stops the forgetting of every term (high)
+   *Case.* A tone excites one of the 12 directions, which has a part in
+   every term. The 11 directions that it leaves unexcited took every
+   diagonal entry past half scale, so every flag was set in every update
+   and no entry was forgotten. After the amplifier's main gain changed from
+   0.5 to 0.4 at 10 degrees under a tone, the residual fell from 1,014 to
+   573 LSB in 508 updates at m = 6, where a floating-point RLS reaches
+   1.17 LSB.
+   *Fix.* Every update removes 2^-sigma rho rho^H from P, where rho is the
+   column of P of term r = (n/8 - 1) mod 12, and sigma keeps the removal
+   within half of what leaves P positive definite. In information form
+   this is a leak of information into every direction in turn, which the
+   forgetting discounts like the data, so the bound acts on the directions
+   that the drives leave unexcited and not on whole terms. The leak grows
+   from 2^-(m+4) to 2^-8 once a diagonal entry reaches 56, which keeps the
+   entries below half scale (Specification, section 4.5, steps 3, 8 and 9).
+   Under the tone no flag is set, all 78 entries are forgotten in every
+   update, and the residual is 1.27 LSB after the 508 updates.
    *Cover.* Bench test ``test=tracking``, case ``track_tone``: after the
    fourth snapshot of the changed amplifier the residual must be at most
    twice that of a floating-point RLS at m = 6 on the same samples, plus
-   1 LSB (3.331 LSB). The present arithmetic leaves 572.6 LSB, so the test
-   fails while this stays open. Review runs of the bit-exact model (runs,
-   estimator update mend and layout).
+   1 LSB (3.331 LSB), bit-exact against the model. Review runs of the
+   bit-exact model (runs, estimator update mend and layout, section 6).
 
 DR-24. STATUS.hold is set in normal operation (low)
    *Case.* With one flag per term, the cubic terms of a backed-off drive

@@ -89,8 +89,8 @@ the same write. STATUS.skipped is 1 if the last
 captured snapshot was not adapted because an energy sum was below the
 threshold. STATUS.flat is 1 if the last adapted snapshot kept its delay
 because the curvature was below the floor. STATUS.hold is 1 while the
-forgetting is held for at least one term, which is normal for the cubic
-terms of a backed-off drive. STATUS.snapshot count counts the snapshots
+forgetting is held for at least one term, which happens for a few updates
+at a time when a term that the drives hardly excite reaches half scale. STATUS.snapshot count counts the snapshots
 handed to the DFE output unit since the core reset, modulo 2^16. UPDATE_CYCLES counts from the first
 correlation read of an update to its last matrix write, both cycles
 included, and is cleared only by a core reset. RESTART_EXP values 8 to 15

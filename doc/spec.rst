@@ -220,6 +220,7 @@ P entry in the lanes (P24)  24       Q8.16         rnd(P32, 8)
 correlation pi              45       Q14.31        exact sum of 12 products
 pi for the normalizer       29       Q13.16        rnd(pi, 15)
 pi for the update (pi16)    16       block         sat16(rnd(pi, E)), one E per update
+leak row u                  16       Q8.8          sat16(rnd(P24, 8)), row r of P
 normalizer A                49       Q18.31        at least 2^30
 reciprocal R                24       Q1.23         unsigned, [2^22, 2^23]
 gain k                      24       Q8.16
@@ -533,11 +534,11 @@ Planned total                                       255      183      183
 Limit                                               370      200      190
 =================================================== ======== ======== ========
 
-The RTL adds the update entry's own latency of 8 cycles and one write
+The RTL adds the update entry's own latency of 9 cycles and one write
 register, and the pipelining for 1.0 GHz added four cycles to the
-reciprocal. The testbench's workload run measures 193 cycles at two lanes
-(``FIGURE update_cycles``, recorded in ``runs/``). A unit bench measured
-260 cycles at one lane before the reciprocal was pipelined.
+reciprocal. The testbench's workload run measures 194 cycles at two lanes
+(``FIGURE update_cycles``, recorded in ``runs/``) and 265 at one lane, with
+snapshots of 25,320 and 34,334 cycles.
 
 The a priori error, the delay derivative and the normalizer products share
 the gain unit's complex multiplier during the correlation pass, so they add
@@ -545,11 +546,13 @@ no cycles. The gain entries and the coefficient update follow the reciprocal
 on the same multiplier and overlap the update pass. The basis generator forms
 the next update's terms while the current one runs. The next correlation
 pass starts at row 0 while the last writes drain. It reaches rows 10 and 11,
-which hold the last writes, about 50 cycles later at two lanes and 65 at
+which hold the last writes, 49 cycles later at two lanes and 63 at
 one, so no read meets an outstanding write to its address. The RTL asserts
 this. The update pass runs on lane 0 alone, one entry per cycle in a fixed
 order that lets each bank's write buffer hold a single entry, so lane 1
-carries only the correlation datapath.
+carries only the correlation datapath. The leak row's operands u are kept
+by the matrix unit as the correlation pass reads row r, and lane 0 forms
+conj(u_i) u_j on a second, 16-bit complex multiplier beside the first.
 
 A third lane would need a third read port, since the two banks already bound
 both passes, so ``LANES`` is built for 1 and 2, and 3 is rejected when the

@@ -37,6 +37,11 @@ module dme_gain #(
   output logic [15:0]                 entry_pi16_im,
   output logic [4:0]                  exponent,
 
+  // leak shift
+  input  logic [3:0]                  leak_row,
+  input  logic [23:0]                 leak_diagonal,
+  output logic [4:0]                  sigma,
+
   // delay unit products
   output logic                        grad_valid,
   output logic                        curv_valid,
@@ -216,6 +221,70 @@ module dme_gain #(
       magnitude_or <= magnitude_next;
       exponent     <= block_exponent(magnitude_next);
     end
+  end
+
+  // ==========================================================================
+  // Leak shift
+  // ==========================================================================
+
+  // magnitude bits of pi_r
+  // With two lanes, pi_r comes from lane r mod 2, so it sits in chain slot
+  // 10 + r mod 2 in the cycle after it is loaded.
+  logic        leak_here;
+  logic        leak_loaded;
+  logic [44:0] leak_pi_re;
+  logic [44:0] leak_pi_im;
+  logic [43:0] leak_bits;
+
+  assign leak_here  = LANES == 2 ? rows_loaded[3:1] == leak_row[3:1] : rows_loaded == leak_row;
+  assign leak_pi_re = LANES == 2 && !leak_row[0] ? chain_re[10] : chain_re[11];
+  assign leak_pi_im = LANES == 2 && !leak_row[0] ? chain_im[10] : chain_im[11];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      leak_loaded <= 1'b0;
+    else
+      leak_loaded <= pi_valid && leak_here;
+  end
+
+  always_ff @(posedge clk) begin
+    if (leak_loaded)
+      leak_bits <= magnitude_bits(leak_pi_re) | magnitude_bits(leak_pi_im);
+  end
+
+  // 2 Bc - 58 from the bit length Bc of pi_r. Lengths below 34 give at most
+  // 8, which the floor covers.
+  function automatic logic [4:0] width_shift(input logic [43:0] bits);
+    logic [4:0] value;
+    value = 5'd0;
+    for (int b = 33; b < 44; b++)
+      if (bits[b])
+        value = 5'(2 * b - 56);
+    return value;
+  endfunction
+
+  // The floor F with Bp - 14 folded in. P24 has at most 23 magnitude bits,
+  // so Bp - 14 passes 8 only as 9, for a diagonal of 2^22 or more, which is
+  // past the ceiling of 7 * 2^19 as well.
+  function automatic logic [4:0] floor_shift(input logic [23:0] diagonal, input logic [3:0] m);
+    if ($signed(diagonal) >= 24'sh400000)
+      return 5'd9;
+    if ($signed(diagonal) >= 24'sh380000)
+      return 5'd8;
+    return {1'b0, m} + 5'd4;
+  endfunction
+
+  logic [4:0] leak_floor;
+  logic [4:0] leak_width;
+
+  assign leak_floor = floor_shift(leak_diagonal, lambda_exp);
+  assign leak_width = width_shift(leak_bits);
+
+  // Sigma is set as the conversion to pi16 ends, long after row r and pi_r
+  // are in, and holds until the next update's conversion.
+  always_ff @(posedge clk) begin
+    if (converting && convert_count == 4'd11)
+      sigma <= leak_width > leak_floor ? leak_width : leak_floor;
   end
 
   // ==========================================================================

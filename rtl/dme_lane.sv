@@ -27,6 +27,13 @@ module dme_lane #(
   input  logic        hold_row,
   input  logic        hold_col,
 
+  // leak operands, one cycle after the update operands
+  input  logic [15:0] u_i_re,
+  input  logic [15:0] u_i_im,
+  input  logic [15:0] u_j_re,
+  input  logic [15:0] u_j_im,
+  input  logic [4:0]  sigma,
+
   // row sums
   output logic        pi_valid,
   output logic [44:0] pi_re,
@@ -327,11 +334,154 @@ module dme_lane #(
   assign pi_im = acc_im;
 
   // ==========================================================================
+  // Leak multiplier
+  // ==========================================================================
+
+  // Radix-4 Booth rows of a 16x16 product, extended to 33 bits, which hold
+  // every part of conj(u_i) u_j. A negative row is inverted here and its +1
+  // goes into the correction word.
+  function automatic logic [32:0] leak_booth_row(input logic signed [15:0] a, input logic [2:0] digit, input logic flip, input int position);
+    logic               zero;
+    logic               negative;
+    logic               double;
+    logic signed [32:0] magnitude;
+    zero      = digit == 3'b000 || digit == 3'b111;
+    negative  = (digit[2] ^ flip) & ~zero;
+    double    = digit == 3'b011 || digit == 3'b100;
+    magnitude = zero ? 33'sd0 : (double ? 33'(a) <<< 1 : 33'(a));
+    return (negative ? ~magnitude : magnitude) << (2 * position);
+  endfunction
+
+  function automatic logic [2:0] leak_digit(input logic [15:0] b, input int position);
+    return position == 0 ? {b[1:0], 1'b0} : b[2 * position + 1 -: 3];
+  endfunction
+
+  // The +1 of two inverted rows at one weight is written as its two-bit sum.
+  function automatic logic [32:0] leak_correction(input logic [15:0] b, input logic flip_b, input logic [15:0] c, input logic flip_c);
+    logic [32:0] correction;
+    logic [2:0]  digit_b;
+    logic [2:0]  digit_c;
+    logic        one_b;
+    logic        one_c;
+    correction = 33'd0;
+    for (int k = 0; k < 8; k++) begin
+      digit_b = leak_digit(b, k);
+      digit_c = leak_digit(c, k);
+      one_b   = (digit_b[2] ^ flip_b) & ~(digit_b == 3'b000 || digit_b == 3'b111);
+      one_c   = (digit_c[2] ^ flip_c) & ~(digit_c == 3'b000 || digit_c == 3'b111);
+      correction[2 * k]     = one_b ^ one_c;
+      correction[2 * k + 1] = one_b & one_c;
+    end
+    return correction;
+  endfunction
+
+  function automatic logic [65:0] leak_csa(input logic [32:0] x, input logic [32:0] y, input logic [32:0] z);
+    logic [31:0] carry;
+    carry = (x[31:0] & y[31:0]) | (x[31:0] & z[31:0]) | (y[31:0] & z[31:0]);
+    return {x ^ y ^ z, carry, 1'b0};
+  endfunction
+
+  // Seventeen rows in four carry-save levels down to four words.
+  function automatic logic [131:0] leak_reduce(input logic [16:0][32:0] rows);
+    logic [11:0][32:0] level1;
+    logic [7:0][32:0]  level2;
+    logic [5:0][32:0]  level3;
+    logic [3:0][32:0]  level4;
+    for (int g = 0; g < 5; g++)
+      {level1[2 * g], level1[2 * g + 1]} = leak_csa(rows[3 * g], rows[3 * g + 1], rows[3 * g + 2]);
+    level1[10] = rows[15];
+    level1[11] = rows[16];
+    for (int g = 0; g < 4; g++)
+      {level2[2 * g], level2[2 * g + 1]} = leak_csa(level1[3 * g], level1[3 * g + 1], level1[3 * g + 2]);
+    for (int g = 0; g < 2; g++)
+      {level3[2 * g], level3[2 * g + 1]} = leak_csa(level2[3 * g], level2[3 * g + 1], level2[3 * g + 2]);
+    level3[4] = level2[6];
+    level3[5] = level2[7];
+    for (int g = 0; g < 2; g++)
+      {level4[2 * g], level4[2 * g + 1]} = leak_csa(level3[3 * g], level3[3 * g + 1], level3[3 * g + 2]);
+    return level4;
+  endfunction
+
+  // ==========================================================================
   // Update pass
   // ==========================================================================
 
   generate
     if (UPDATE != 0) begin : g_update
+
+      // leak operands
+      logic signed [15:0] leak_a_re;
+      logic signed [15:0] leak_a_im;
+      logic [15:0]        leak_b_re;
+      logic [15:0]        leak_b_im;
+
+      always_ff @(posedge clk) begin
+        leak_a_re <= $signed(u_i_re);
+        leak_a_im <= $signed(u_i_im);
+        leak_b_re <= u_j_re;
+        leak_b_im <= u_j_im;
+      end
+
+      // leak rows
+      // conj(u_i) u_j has re = rr + ii and im = ri - ir, so only the rows
+      // of the last product take flipped digit signs.
+      logic [16:0][32:0] leak_rows_re;
+      logic [16:0][32:0] leak_rows_im;
+
+      always_comb begin
+        for (int k = 0; k < 8; k++) begin
+          leak_rows_re[k]     = leak_booth_row(leak_a_re, leak_digit(leak_b_re, k), 1'b0, k);
+          leak_rows_re[8 + k] = leak_booth_row(leak_a_im, leak_digit(leak_b_im, k), 1'b0, k);
+          leak_rows_im[k]     = leak_booth_row(leak_a_re, leak_digit(leak_b_im, k), 1'b0, k);
+          leak_rows_im[8 + k] = leak_booth_row(leak_a_im, leak_digit(leak_b_re, k), 1'b1, k);
+        end
+        leak_rows_re[16] = leak_correction(leak_b_re, 1'b0, leak_b_im, 1'b0);
+        leak_rows_im[16] = leak_correction(leak_b_im, 1'b0, leak_b_re, 1'b1);
+      end
+
+      // first leak reduction
+      logic [3:0][32:0] leak_words_re;
+      logic [3:0][32:0] leak_words_im;
+
+      always_ff @(posedge clk) begin
+        leak_words_re <= leak_reduce(leak_rows_re);
+        leak_words_im <= leak_reduce(leak_rows_im);
+      end
+
+      // leak product
+      logic [32:0]        leak_partial_sum_re;
+      logic [32:0]        leak_partial_carry_re;
+      logic [32:0]        leak_partial_sum_im;
+      logic [32:0]        leak_partial_carry_im;
+      logic [32:0]        leak_sum_re;
+      logic [32:0]        leak_carry_re;
+      logic [32:0]        leak_sum_im;
+      logic [32:0]        leak_carry_im;
+      logic signed [32:0] l_re;
+      logic signed [32:0] l_im;
+
+      assign {leak_partial_sum_re, leak_partial_carry_re} = leak_csa(leak_words_re[0], leak_words_re[1], leak_words_re[2]);
+      assign {leak_partial_sum_im, leak_partial_carry_im} = leak_csa(leak_words_im[0], leak_words_im[1], leak_words_im[2]);
+      assign {leak_sum_re, leak_carry_re} = leak_csa(leak_partial_sum_re, leak_partial_carry_re, leak_words_re[3]);
+      assign {leak_sum_im, leak_carry_im} = leak_csa(leak_partial_sum_im, leak_partial_carry_im, leak_words_im[3]);
+
+      always_ff @(posedge clk) begin
+        l_re <= leak_sum_re + leak_carry_re;
+        l_im <= leak_sum_im + leak_carry_im;
+      end
+
+      // leak shift
+      // twice_v is floor(2 l / 2^(sigma - 8)), so rnd(twice_v, 1) is V and
+      // the subtract rounds it the same way as twice_q.
+      logic [4:0]         leak_shift;
+      logic signed [33:0] twice_v_re;
+      logic signed [33:0] twice_v_im;
+
+      always_ff @(posedge clk) begin
+        leak_shift <= sigma - 5'd8;
+        twice_v_re <= (34'(l_re) <<< 1) >>> leak_shift;
+        twice_v_im <= (34'(l_im) <<< 1) >>> leak_shift;
+      end
 
       // scale to the P32 grid
       // The product is taken at twice the P32 LSB, so rounding it to the P32
@@ -360,6 +510,33 @@ module dme_lane #(
         u1_held    <= m3_held;
       end
 
+      // subtract
+      // X = P32 - rnd(twice_q, 1) - rnd(twice_v, 1) is taken as
+      // (2 P32 - twice_q - twice_v - twice_v[0]) >>> 1. Both subtrahends enter
+      // one carry-save level inverted. The two +1 of the inversions and
+      // -twice_v[0] go into bit 0 of the P32 word and of the carry word.
+      logic [41:0]        subtract_sum_re;
+      logic [41:0]        subtract_carry_re;
+      logic [41:0]        subtract_sum_im;
+      logic [41:0]        subtract_carry_im;
+      logic signed [36:0] difference_re;
+      logic signed [36:0] difference_im;
+
+      assign {subtract_sum_re, subtract_carry_re} = csa(42'($signed({p32_re, 1'b1})), ~42'(twice_q_re), ~42'(twice_v_re));
+      assign {subtract_sum_im, subtract_carry_im} = csa(42'($signed({p32_im, 1'b1})), ~42'(twice_q_im), ~42'(twice_v_im));
+      assign difference_re = 37'((subtract_sum_re + {subtract_carry_re[41:1], ~twice_v_re[0]}) >> 1);
+      assign difference_im = 37'((subtract_sum_im + {subtract_carry_im[41:1], ~twice_v_im[0]}) >> 1);
+
+      logic signed [36:0] x_re;
+      logic signed [36:0] x_im;
+      logic               u2_held;
+
+      always_ff @(posedge clk) begin
+        x_re    <= difference_re;
+        x_im    <= difference_im;
+        u2_held <= u1_held;
+      end
+
       // pass settings
       // The forgetting exponent changes only between passes, so local
       // copies take their wide selects off the input paths.
@@ -382,17 +559,11 @@ module dme_lane #(
         end
       end
 
-      // subtract and forgetting shifts
-      // rnd(X, n) is taken as (X >>> n) plus bit n-1 of X. Both shifts of X
-      // are taken in the subtract stage, so the next stage is a plain sum.
-      logic signed [36:0] difference_re;
-      logic signed [36:0] difference_im;
-
-      assign difference_re = 37'(((38'(p32_re) <<< 1) - 38'(twice_q_re)) >>> 1);
-      assign difference_im = 37'(((38'(p32_im) <<< 1) - 38'(twice_q_im)) >>> 1);
-
-      logic signed [36:0] x_re;
-      logic signed [36:0] x_im;
+      // forgetting shifts
+      // rnd(X, n) is taken as (X >>> n) plus bit n-1 of X, so the next stage
+      // is a plain sum.
+      logic signed [36:0] x_delayed_re;
+      logic signed [36:0] x_delayed_im;
       logic signed [36:0] fine_re;
       logic signed [36:0] fine_im;
       logic signed [36:0] coarse_re;
@@ -401,14 +572,14 @@ module dme_lane #(
       logic [1:0]         round_im;
 
       always_ff @(posedge clk) begin
-        x_re      <= difference_re;
-        x_im      <= difference_im;
-        fine_re   <= u1_held ? 37'sd0 : (difference_re >>> fine_shift);
-        fine_im   <= u1_held ? 37'sd0 : (difference_im >>> fine_shift);
-        coarse_re <= u1_held ? 37'sd0 : (difference_re >>> coarse_shift);
-        coarse_im <= u1_held ? 37'sd0 : (difference_im >>> coarse_shift);
-        round_re  <= u1_held ? 2'd0 : 2'(difference_re[fine_bit]) + 2'(difference_re[coarse_bit]);
-        round_im  <= u1_held ? 2'd0 : 2'(difference_im[fine_bit]) + 2'(difference_im[coarse_bit]);
+        x_delayed_re <= x_re;
+        x_delayed_im <= x_im;
+        fine_re      <= u2_held ? 37'sd0 : (x_re >>> fine_shift);
+        fine_im      <= u2_held ? 37'sd0 : (x_im >>> fine_shift);
+        coarse_re    <= u2_held ? 37'sd0 : (x_re >>> coarse_shift);
+        coarse_im    <= u2_held ? 37'sd0 : (x_im >>> coarse_shift);
+        round_re     <= u2_held ? 2'd0 : 2'(x_re[fine_bit]) + 2'(x_re[coarse_bit]);
+        round_im     <= u2_held ? 2'd0 : 2'(x_im[fine_bit]) + 2'(x_im[coarse_bit]);
       end
 
       // forgetting factor
@@ -421,8 +592,8 @@ module dme_lane #(
       logic [41:0] y_partial_sum_im;
       logic [41:0] y_partial_carry_im;
 
-      assign {y_partial_sum_re, y_partial_carry_re} = csa(42'(x_re), 42'(fine_re), 42'(coarse_re));
-      assign {y_partial_sum_im, y_partial_carry_im} = csa(42'(x_im), 42'(fine_im), 42'(coarse_im));
+      assign {y_partial_sum_re, y_partial_carry_re} = csa(42'(x_delayed_re), 42'(fine_re), 42'(coarse_re));
+      assign {y_partial_sum_im, y_partial_carry_im} = csa(42'(x_delayed_im), 42'(fine_im), 42'(coarse_im));
       assign {y_sum_re, y_carry_re} = csa(y_partial_sum_re, y_partial_carry_re, 42'(round_re));
       assign {y_sum_im, y_carry_im} = csa(y_partial_sum_im, y_partial_carry_im, 42'(round_im));
 
@@ -443,18 +614,21 @@ module dme_lane #(
       logic u1_valid;
       logic u2_valid;
       logic u3_valid;
+      logic u4_valid;
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           u1_valid    <= 1'b0;
           u2_valid    <= 1'b0;
           u3_valid    <= 1'b0;
+          u4_valid    <= 1'b0;
           entry_valid <= 1'b0;
         end else begin
           u1_valid    <= m3_valid & m3_update;
           u2_valid    <= u1_valid;
           u3_valid    <= u2_valid;
-          entry_valid <= u3_valid;
+          u4_valid    <= u3_valid;
+          entry_valid <= u4_valid;
         end
       end
 

@@ -28,6 +28,14 @@ module dme_matrix #(
   output logic [3:0]             entry_row,
   output logic [3:0]             entry_col,
 
+  // leak row r, its operands one cycle after each entry
+  input  logic [3:0]             leak_row,
+  output logic [15:0]            u_i_re,
+  output logic [15:0]            u_i_im,
+  output logic [15:0]            u_j_re,
+  output logic [15:0]            u_j_im,
+  output logic [23:0]            leak_diagonal,
+
   // update pass results
   input  logic                   result_valid,
   input  logic [31:0]            result_re,
@@ -301,6 +309,8 @@ module dme_matrix #(
   logic            rd_first;
   logic            rd_last;
   logic [3:0]      rd_col;
+  logic [3:0]      rd_row;
+  logic [3:0]      data_row;
   logic            data_bank;
   logic [1:0]      data_corr;
   logic [1:0]      corr_bank;
@@ -350,7 +360,9 @@ module dme_matrix #(
       rd_addr[1] <= update_word;
     end
     rd_col    <= corr_next_col;
+    rd_row    <= corr_row;
     corr_col  <= rd_col;
+    data_row  <= rd_row;
     data_bank <= LANES == 2 ? rd_en[1] & ~rd_corr[1] : rd_en[1];
   end
 
@@ -366,6 +378,65 @@ module dme_matrix #(
       assign corr_valid = |data_corr;
     end
   endgenerate
+
+  // ==========================================================================
+  // Leak row
+  // ==========================================================================
+
+  // Row r lies in bank r mod 2 at either lane count. Its words pass through
+  // a register before they are rounded to u, so the rounding stays off the
+  // bank's output path.
+  logic        leak_hit;
+  logic        leak_valid;
+  logic [3:0]  leak_col;
+  logic [63:0] leak_word;
+
+  generate
+    if (LANES == 2) begin : g_leak_two
+      assign leak_hit = data_corr[leak_row[0]] && data_row == {1'b0, leak_row[3:1]};
+    end else begin : g_leak_one
+      assign leak_hit = |data_corr && data_row == leak_row;
+    end
+  endgenerate
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      leak_valid <= 1'b0;
+    else
+      leak_valid <= leak_hit;
+  end
+
+  always_ff @(posedge clk) begin
+    leak_word <= rd_data[leak_row[0]];
+    leak_col  <= corr_col;
+  end
+
+  // u = sat16(rnd(P24, 8)) with P24 = rnd(P32, 8). The two roundings add
+  // 2^15 + 2^7 before one shift by 16, so the low 16 bits give the carry.
+  function automatic logic [15:0] leak_operand(input logic [31:0] part);
+    logic [16:0] rounded;
+    rounded = 17'($signed(part[31:16])) + 17'(part[15:0] >= 16'h7F80);
+    return rounded == 17'h08000 ? 16'h7FFF : rounded[15:0];
+  endfunction
+
+  logic [11:0][15:0] u_re;
+  logic [11:0][15:0] u_im;
+
+  always_ff @(posedge clk) begin
+    if (leak_valid) begin
+      u_re[leak_col] <= leak_operand(leak_word[63:32]);
+      u_im[leak_col] <= leak_operand(leak_word[31:0]);
+      if (leak_col == leak_row)
+        leak_diagonal <= 24'($signed(leak_word[63:40]) + $signed({23'd0, leak_word[39]}));
+    end
+  end
+
+  // The update pass has issued its last entry before the next correlation
+  // pass reads, so u holds for every entry of the pass.
+  assign u_i_re = u_re[delay1_row];
+  assign u_i_im = u_im[delay1_row];
+  assign u_j_re = u_re[delay1_col];
+  assign u_j_im = u_im[delay1_col];
 
   // ==========================================================================
   // Result targets

@@ -105,6 +105,13 @@ module dme_sequencer #(
   logic                   pass_last_write;
   logic [11:0]            hold_next;
   logic [11:0]            hold_terms;
+  logic [3:0]             leak_row;
+  logic [15:0]            u_i_re;
+  logic [15:0]            u_i_im;
+  logic [15:0]            u_j_re;
+  logic [15:0]            u_j_im;
+  logic [23:0]            leak_diagonal;
+  logic [4:0]             sigma;
 
   logic [3:0]             lambda_used;
   logic [LANES-1:0]       pi_valid;
@@ -146,6 +153,12 @@ module dme_sequencer #(
     .entry_valid     (entry_valid),
     .entry_row       (entry_row),
     .entry_col       (entry_col),
+    .leak_row        (leak_row),
+    .u_i_re          (u_i_re),
+    .u_i_im          (u_i_im),
+    .u_j_re          (u_j_re),
+    .u_j_im          (u_j_im),
+    .leak_diagonal   (leak_diagonal),
     .result_valid    (result_valid[0]),
     .result_re       (result_re[0]),
     .result_im       (result_im[0]),
@@ -196,6 +209,11 @@ module dme_sequencer #(
         .lambda_exp  (lambda_used),
         .hold_row    (hold_row),
         .hold_col    (hold_col),
+        .u_i_re      (u_i_re),
+        .u_i_im      (u_i_im),
+        .u_j_re      (u_j_re),
+        .u_j_im      (u_j_im),
+        .sigma       (sigma),
         .pi_valid    (pi_valid[lane]),
         .pi_re       (pi_re[lane]),
         .pi_im       (pi_im[lane]),
@@ -232,6 +250,9 @@ module dme_sequencer #(
     .entry_pi16_re (entry_pi16_re),
     .entry_pi16_im (entry_pi16_im),
     .exponent      (exponent),
+    .leak_row      (leak_row),
+    .leak_diagonal (leak_diagonal),
+    .sigma         (sigma),
     .grad_valid    (grad_valid),
     .curv_valid    (curv_valid),
     .grad_curv     (grad_curv),
@@ -307,6 +328,7 @@ module dme_sequencer #(
       hold_terms      <= 12'd0;
       snapshot_count  <= 16'd0;
       lambda_used     <= 4'd8;
+      leak_row        <= 4'd11;
       started         <= 7'd0;
       completed       <= 7'd0;
       taken           <= 7'd0;
@@ -360,6 +382,11 @@ module dme_sequencer #(
         hold       <= |hold_next;
         hold_terms <= hold_next;
       end
+
+      // The leak row steps as each correlation pass begins, so it starts a
+      // snapshot at 11 and the first update takes row 0.
+      if (corr_begin)
+        leak_row <= leak_row == 4'd11 ? 4'd0 : leak_row + 4'd1;
 
       case (state)
 
@@ -450,6 +477,7 @@ module dme_sequencer #(
             delay_clear <= 1'b1;
             started     <= 7'd0;
             completed   <= 7'd0;
+            leak_row    <= 4'd11;
             taken       <= 7'd0;
             stopping    <= 1'b0;
           end else begin
