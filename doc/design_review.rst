@@ -306,12 +306,14 @@ DR-23. A single tone stops the forgetting of every term (high)
    bit-exact model (runs, estimator update mend and layout, section 6).
 
 DR-24. STATUS.hold is set in normal operation (low)
-   *Case.* With one flag per term, the cubic terms of a backed-off drive
-   stay held in every snapshot, so STATUS.hold no longer tells a tone, in
-   which every term is held, from ordinary traffic.
+   *Case.* With one flag per term, a term that the drives hardly excite
+   can reach half scale for a few updates at a time (0.7 flags set on
+   average under a backed-off drive with the leak of DR-23, 6.0 without),
+   so STATUS.hold is set in ordinary traffic and tells little about the
+   drive.
    *Fix.* The interface states what the bit means (LAMBALLE-DME Interface,
-   section 2). A count of held terms would tell the cases apart, and is
-   not in the register map.
+   section 2). A count of held terms would tell more, and is not in the
+   register map.
    *Cover.* Bench run ``test=registers`` on the ``tone`` case checks
    STATUS.hold bit-exact against the model.
 
@@ -323,16 +325,39 @@ DR-25. Held terms raise the gain in the driven ones (low)
    the a priori error sat 0.88 dB above the noise (0.10 dB with the single
    flag) and 0.19 dB above it at m = 12.
    *Fix.* None. It is the price of keeping lambda in the driven terms, and
-   it stays within the noise figures above.
+   it stays within the noise figures above. With the leak of DR-23 no flag
+   was set under the two tones of the review runs, and the a priori error
+   matched that without the leak (-33.7 and -33.8 dB at m = 8).
    *Cover.* Review runs of the bit-exact model (runs, estimator update
-   mend and layout).
+   mend and layout, sections 3 and 6).
 
 DR-26. The diagonal bound depends on the smallest m used (low)
    *Case.* With m drawn per snapshot from 6 to 12, a held diagonal entry of
    1.01135 * 2^30 was seen at m = 12, above 2^30 (1 + 2^-12 + 2^-24).
    *Fix.* The bound is stated for the smallest m since the restart, at
    most 2^30 (1 + 2^-6 + 2^-12), which the limit 2^31 - 129 covers
-   (Specification, section 4.5).
+   (Specification, section 4.5). With the leak the largest entry seen under
+   a tone with m changing was 1.01581 * 2^30, within that bound.
    *Cover.* Review runs of the bit-exact model with m changing between
-   snapshots (runs, estimator update mend and layout).
+   snapshots (runs, estimator update mend and layout, sections 3 and 6).
+
+DR-27. The leak slows the learning of weakly excited terms (low)
+   *Case.* The leak adds information in every direction, so a term that
+   the drives excite only a little, such as a cubic term at 15% rms or a
+   peaking term of a Doherty drive below its knee, learns more slowly than
+   without it. After the saturating sequences of DR-21 and seven snapshots
+   of a normal drive, 10 of 40 sequences ended with a coefficient error
+   above 0.05 (6 of 40 without the leak; median 0.029 against 0.037). After
+   an amplifier change the residual under a Doherty drive was 4.02 LSB
+   after 508 updates (3.24 without the leak, 1.54 for a floating-point
+   RLS), and under a narrowband drive 6.54 LSB (6.66 without, 1.42 for the
+   floating-point RLS).
+   *Fix.* None. The model was tried with floors of 2^-(m+2) to 2^-(m+4),
+   alone and with a stronger leak from 40, 48 or 56. Of the forms that kept
+   every flag clear under the tone, this one gave the smallest recovery
+   error and tracking residuals. Part of the narrowband gap comes from the range of P,
+   which cannot hold what the weakest direction would need at that level.
+   *Cover.* Review runs of the bit-exact model (runs, estimator update
+   mend and layout, section 6), and bench test ``test=recovery`` on the
+   ``rail_recovery`` case (0.0389 against the limit of 0.05).
 
