@@ -692,9 +692,12 @@ stand flush with the north edge further east and face each other across the
 lanes. The gain, delay and output units sit south-east of them, near their
 pins. Routes across the capture banks use M5 to M7.
 
-The RTL was frozen at commit d9ce873. The update arithmetic changed after
-the freeze (commit e8ac21c, design review DR-20 and DR-21) within the same
-outline, which the changed design fills to 54.5% at the floorplan. At the
+The RTL was frozen at commit d9ce873. The update arithmetic changed twice
+after the freeze (design review DR-20, DR-21 and DR-23) within the same
+outline, which the present design fills to 58.7% at the floorplan
+(13,640.4 um2 of standard cells). The floorplan stage and its check take a
+starting utilization from 53% to 60%, which keeps ten points for the tree
+and the timing repair under the placed bound of 70%. At the
 freeze the synthesized standard cells take
 12,190.3 um2 (ABC's buffers removed) and the five macros 4,775.2 um2, so a
 starting utilization of 54% needs a core of 31,417.7 um2. The outline

@@ -31,8 +31,8 @@ proc um {value} {
 # ------------------------------------------------------------------------------
 
 set starting [odb::dbDoubleProperty_find $block starting_utilization]
-judge [expr {$starting ne "NULL" && abs([$starting getValue] - 0.54) <= 0.01 && $utilization == 0.54}] "starting utilization" \
-    [format "%.1f%% when the core was sized, target 54%%" [expr {$starting eq "NULL" ? 0 : 100 * [$starting getValue]}]]
+judge [expr {$starting ne "NULL" && [$starting getValue] >= 0.53 && [$starting getValue] <= 0.60 && $utilization == 0.54 && $utilization_max == 0.60}] "starting utilization" \
+    [format "%.1f%% in the frozen outline, 53%% to 60%% allowed" [expr {$starting eq "NULL" ? 0 : 100 * [$starting getValue]}]]
 
 set area 0.0
 foreach inst [$block getInsts] {

@@ -42,8 +42,8 @@ puts [format "floorplan: core %.2f x %.2f um (%.1f um2), die %.2f x %.2f um, sta
 if {abs($die_width - $core_width - 2 * $margin) > 1e-6 || abs($die_height - $core_height - 2 * $margin) > 1e-6} {
     fail "die and core differ from the margin of $margin um"
 }
-if {abs($starting - $utilization) > 0.01} {
-    fail [format "starting utilization %.1f%% lies more than one point from %.0f%%" [expr {100 * $starting}] [expr {100 * $utilization}]]
+if {$starting < $utilization - 0.01 || $starting > $utilization_max} {
+    fail [format "starting utilization %.1f%% lies outside %.0f%% to %.0f%%" [expr {100 * $starting}] [expr {100 * $utilization - 1}] [expr {100 * $utilization_max}]]
 }
 
 # Each tie cell drives one pin. This comes before the buffers are removed,

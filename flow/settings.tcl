@@ -60,8 +60,11 @@ set place_vts      {R L SL}
 set site           asap7sc7p5t
 
 # Outline of the RTL freeze, in um. The floorplan fails if the starting
-# utilization lies more than one point from the target.
-set utilization    0.54
+# utilization lies more than one point below the freeze's target or above
+# utilization_max, which keeps ten points for the tree and repair under
+# the placed bound of 70%.
+set utilization     0.54
+set utilization_max 0.60
 set core_width     250.56
 set core_height    125.28
 set core_margin    2.16
