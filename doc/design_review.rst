@@ -303,7 +303,7 @@ DR-23. A single tone stops the forgetting of every term (high)
    fourth snapshot of the changed amplifier the residual must be at most
    twice that of a floating-point RLS at m = 6 on the same samples, plus
    1 LSB (3.331 LSB), bit-exact against the model. Review runs of the
-   bit-exact model (runs, estimator update mend and layout, section 6).
+   bit-exact model (runs, estimator update mend and layout, section 5).
 
 DR-24. STATUS.hold is set in normal operation (low)
    *Case.* With one flag per term, a term that the drives hardly excite
@@ -329,7 +329,7 @@ DR-25. Held terms raise the gain in the driven ones (low)
    was set under the two tones of the review runs, and the a priori error
    matched that without the leak (-33.7 and -33.8 dB at m = 8).
    *Cover.* Review runs of the bit-exact model (runs, estimator update
-   mend and layout, sections 3 and 6).
+   mend and layout, sections 3 and 5).
 
 DR-26. The diagonal bound depends on the smallest m used (low)
    *Case.* With m drawn per snapshot from 6 to 12, a held diagonal entry of
@@ -339,7 +339,7 @@ DR-26. The diagonal bound depends on the smallest m used (low)
    (Specification, section 4.5). With the leak the largest entry seen under
    a tone with m changing was 1.01581 * 2^30, within that bound.
    *Cover.* Review runs of the bit-exact model with m changing between
-   snapshots (runs, estimator update mend and layout, sections 3 and 6).
+   snapshots (runs, estimator update mend and layout, sections 3 and 5).
 
 DR-27. The leak slows the learning of weakly excited terms (low)
    *Case.* The leak adds information in every direction, so a term that
@@ -358,6 +358,6 @@ DR-27. The leak slows the learning of weakly excited terms (low)
    error and tracking residuals. Part of the narrowband gap comes from the range of P,
    which cannot hold what the weakest direction would need at that level.
    *Cover.* Review runs of the bit-exact model (runs, estimator update
-   mend and layout, section 6), and bench test ``test=recovery`` on the
+   mend and layout, section 5), and bench test ``test=recovery`` on the
    ``rail_recovery`` case (0.0389 against the limit of 0.05).
 

@@ -25,15 +25,18 @@ below, from the top of the checkout. Section 7 gives its own commands.
 The first command runs every study with seed 101 (each study adds its own
 offset to the seed, as printed in its report) and took 41 s. The second
 repeats the convergence study over 60 snapshots and took 9 s. Both exit
-with 1. The first fails the delay and coefficient checks at m = 12, and the
-second fails the delay checks at both m. Every other check passes. The
-figures below are copied from the two reports. Both commands were run
-again on the arithmetic of commit e8ac21c (one hold flag per term, the
-normalizer's operand unlimited; runs, estimator update mend and layout).
-They exit with 1 on the same checks, and two figures below changed: the
-m = 6 w error at snapshot 59 (-36.7 to -36.8 dB) and the largest peaking
-diagonal of the ENERGY_MIN = 0 row of section 3 (64.70 to 64.41 before,
-64.92 to 65.01 now).
+with 1. The figures below are those of the arithmetic of commit 37688c7,
+with the leak of one row of P per update (runs long-2 and long-3; runs,
+estimator update mend and layout, section 5). The first command fails the
+delay check at both m and the coefficient check at m = 12, and the second
+fails the delay checks at both m. Every other check passes. On the
+arithmetic before the leak the first command passed the delay check at
+m = 6 (tau 1051 at snapshot 23, against 1050 now). Sections 3 to 7 give
+the figures of the arithmetic of e8ac21c, before the leak. In long-2 their
+checks pass as before (the tone keeps P below its limit, largest part
+65.014 of 128; the guard bits let P climb and track the ideal gain, ratio
+0.999; mirrored P stays Hermitian at m = 6 and 10), and their tables were
+not compared figure by figure.
 
 2. Convergence with the protections
 ===================================
@@ -50,15 +53,15 @@ The checks of the 24-snapshot run are listed below.
 Check                               m = 6        m = 12       Figure
 =================================== ============ ============ ==========================================
 P32 exactly Hermitian               pass         pass         largest skew 0 in both
-No part of P at its limit           pass         pass         largest part 64.8 and 16.0, limit 128
-Diagonal positive                   pass         pass         smallest P_ii 0.563 and 0.024
+No part of P at its limit           pass         pass         largest part 53.4 and 16.0, limit 128
+Diagonal positive                   pass         pass         smallest P_ii 0.550 and 0.024
 Skipped snapshots keep P            pass         pass         flags 8 in snapshots 10 to 12
-w error below -30 dB                pass         fail         -34.9 dB and -29.0 dB at snapshot 23
-tau within 4 LSB of 1054.7          pass         fail         1051 and 1029 at snapshot 23
+w error below -30 dB                pass         fail         -34.8 dB and -29.0 dB at snapshot 23
+tau within 4 LSB of 1054.7          fail         fail         1050 and 1029 at snapshot 23
 =================================== ============ ============ ==========================================
 
-Over 60 snapshots the delay check fails at both m (tau 1070 and 1030), and
-the w error ends at -36.7 dB and -30.4 dB. The trajectories of the
+Over 60 snapshots the delay check fails at both m (tau 1069 and 1029), and
+the w error ends at -37.3 dB and -30.3 dB. The trajectories of the
 60-snapshot run are given below, with the w error against the known
 coefficients and tau after the snapshot. The first 24 snapshots are
 those of the 24-snapshot run.
@@ -66,25 +69,25 @@ those of the 24-snapshot run.
 ======== ======= ============= ======= ==============
 Snapshot tau m6  w err m6 (dB) tau m12 w err m12 (dB)
 ======== ======= ============= ======= ==============
-0        1004    -22.2         1000    -16.5
-1        1021    -25.2         1023    -20.0
-2        1025    -26.9         1023    -22.0
-5        1029    -29.0         1025    -25.4
-10       1035    -30.9         1022    -27.8
-20       1046    -35.6         1024    -29.0
-30       1057    -38.1         1029    -29.4
-40       1064    -43.5         1032    -29.8
-50       1067    -39.5         1031    -30.1
-59       1070    -36.8         1030    -30.4
+0        1004    -21.7         1000    -16.5
+1        1021    -25.1         1023    -20.0
+2        1025    -27.0         1023    -22.0
+5        1028    -28.9         1025    -25.4
+10       1034    -31.1         1022    -27.8
+20       1045    -35.4         1024    -28.9
+30       1056    -38.3         1028    -29.3
+40       1063    -44.3         1031    -29.7
+50       1066    -40.1         1030    -30.0
+59       1069    -37.3         1029    -30.3
 ======== ======= ============= ======= ==============
 
 P stays Hermitian, bounded and positive definite, and w converges while the
 delay is right. The delay does not converge reliably. At m = 6 tau reaches
-the target in snapshot 28 and then keeps rising by about 0.4 LSB per
-snapshot, to 1070 (15 LSB past) at snapshot 59, while the w error worsens
-from -43.5 dB to -36.7 dB. At m = 12 tau stays near 1030, 25 LSB short, and
-the w error settles at -30 dB. The hold flag engaged in 17 updates at m = 6
-(cube directions near half scale) and never at m = 12.
+the target near snapshot 29 and then keeps rising by about 0.4 LSB per
+snapshot, to 1069 (14 LSB past) at snapshot 59, while the w error worsens
+from -44.3 dB to -37.3 dB. At m = 12 tau stays near 1029, 26 LSB short, and
+the w error settles at -30 dB. No hold flag was set in any update at
+either m (17 updates at m = 6 before the leak).
 
 The Newton step itself is accurate when w is held at the true coefficients
 (``--study gradient``), as the table below shows. Its zero lies 3.4 LSB

@@ -20,161 +20,25 @@ at the north-west and the two matrix banks further east, under the M6 and
 M7 straps of the power grid. The streams and DFE outputs enter on the
 south edge.
 
-## The update mend
+## Releases
 
-The RTL of commit e8ac21c mends two faults of the update arithmetic
-(specification, section 4.5; design review, DR-20 to DR-26). One hold flag
-per term replaces the single flag that stopped the forgetting of every term
-once one weakly excited term passed half scale, and the normalizer takes pi
-without a limit, so a saturated operand can no longer leave P indefinite
-with every coefficient at its rail. Two bench tests, added before the mend,
-failed on the RTL of release 1.3 (run bench-1) and pass on the mended one
-(run bench-3): after an amplifier change the residual falls to 2.7% of its
-first value in three snapshots under a backed-off drive and to 0.5% in four
-under a Doherty drive, and after the saturating sequence the coefficients
-come back within 0.042 of the amplifier's. The model, the generated cases
-and the documents follow the mend, and `signoff run --only
-lock,design,bench,coverage,mutants` passes on it (run func-1). Under a
-single tone every term is held and no entry is forgotten, so a change is
-followed at only 0.3 to 0.4 dB per snapshot; this is open (DR-23).
+Each release is the commit of one uninterrupted clean-checkout `make
+signoff` whose sign-offs passed, and the run records in `runs/` hold the
+account of each.
 
-The mended RTL's layout (runs, estimator update mend and layout, section
-4) was built from a clean clone of commit 12e53ae to routing (run
-rel14-a: 100,407 cells, routed with no marker), then through the ECO
-stage, which routes the whole design again after its repair (rel14-c,
-commit 8b515a1), and the ECO fix stage, which repairs what that routing
-leaves on its own extraction and lays again only the nets it changes
-(rel14-d, commit 00f1ae7). The closed database's sign-off, signoff-33,
-ends SIGNOFF OPEN with 27 checks passed: slack (+5.5 ps setup at SS,
-+10.4 ps hold at FF), electrical, DRC, LVS, IR and every other check that
-applies pass, and only the size check fails, which is open, so it is not signed
-off. The leakage recovery then swapped 11,562 cells to higher thresholds,
-and the handed-over database's sign-off, signoff-34, ends SIGNOFF OPEN in
-the same way with 29 checks passed (the lock, the frozen start and the five
-rebuilt views among them; setup +5.7 ps, hold +10.4 ps).
-The views in `views/` are rebuilt from that database. The specification's
-pair skew budget at FF is not met: 49.7 ps against 45 ps on both
-databases. The tree builder leaves one buffer of the capture branch
-driving 17 leaves over about 30 by 60 um, whose registers are clocked up
-to 50 ps after others of the branch (51.0 ps on the placement estimate
-right after the tree). A tree stage that gives such a net a second driver
-(trial tree-1, from the tree stage on, on rel14-a's placement) brought the
-skew at FF to 33.7 ps on its closed database, but that database misses
-setup at SS by 4.4 ps on a capture cross product, so the change is kept
-outside the flow as `runs/patches/tree-1.patch`.
+| Release | Commit | What it added | Record |
+|---|---|---|---|
+| 1.0 | 217b8d0 | first closed and leakage-recovered layout with views | runs, router rules, clean rebuilds and release 1.0 |
+| 1.1 | c39fe20 | the router's last DRC markers removed | runs, last router markers and release 1.1 |
+| 1.2 | a174780 | hand-off timing models, late and early, checked against the flat timing | runs, hand-off timing models and release 1.2 |
+| 1.3 | 2d2fd09 | 54 clusters of spare cells for fixes in metal only | runs, spare cells and release 1.3 |
 
-No release follows yet: these runs were made in a clone from stage to
-stage, not in one clean-checkout `make signoff`, and release 1.3 (RTL of
-d9ce873) stays the release in force, with its views at commit 2d2fd09.
-
-## Release 1.3
-
-Release 1.3 is commit 2d2fd09. One uninterrupted `make -j2 signoff
-THREADS=8 RELEASE_ARGS=--release` from a clean checkout of that commit,
-next to the locked limits (run clean-g), rebuilt the design from its RTL
-and gave SIGNOFF PASS in func and shift for the closed database (run
-signoff-30, 29 checks passed, the lock and the record among them, 5 not
-applicable) and, with the release bars, for the handed-over,
-leakage-recovered database (signoff-31, 31 checks passed, the lock, the
-record and the five rebuilt views among them, 3 not applicable), and every
-check of the project's own that `make signoff` runs passed: the skew at SS
-and FF, the scan flush, the reset simulation, the Vt mix and the floorplan
-check with the spare cells on both databases, and the model check at SS
-and FF (runs, spare cells and release 1.3, section 8). Its databases, DEF,
-GDS and views equal those of runs spare-8 and clean-f byte for byte, so
-the figures of spare-8's sign-offs (signoff-26, signoff-27) and of
-clean-f's (signoff-28) are this release's too. The commits after 2d2fd09
-change records and documents only, none of which is an input of a flow
-stage.
-
-Release 1.3 adds spare cells to the base layout for fixes in metal only,
-and closes it again at the same targets; the RTL (commit d9ce873), the
-outline, the pin order, the macro placement and the power grid are those
-of release 1.2. The specification's section 9.4 plans them: 54 clusters,
-each one full set of 18 RVT spares (inverter, buffer, delay buffer,
-NAND2/3, NOR2/3, AOI21/22, OAI21/22, XOR2, XNOR2, two scan flops and a
-set/reset flop, and both tie cells) with a tie of its own on every
-spare's inputs, so that one full set lies within 25 um of every row site
-(23.38 um at worst on the sampled points, 24.56 um with the sampling
-error). They take 1,890 cells and 192.9 um2, 1.45% of the design's own
-standard-cell area, and are counted apart from the design's cells in every
-figure. `flow/spares.tcl` places them FIRM after global placement and scan
-stitching; the spare flops' clock pins are taken off for the tree build
-and hung after it on the nearest net of the `core_clk` tree that clocks
-registers. The floorplan check holds every database to the plan (count by
-type, names, masters, places, fixed status, reach, tied inputs, clocks,
-supplies, open outputs, no spare in a chain), in `make ci` on the placed
-design and in `make signoff` on the closed and the handed-over one; `make
-test-spares` in `make ci` shows it failing on a copy with four planted
-faults and simulates the two-bit register that one set builds. The review
-of the section gave five faults, now fixed and listed in the design review
-(DR-14 to DR-19 with one from the runs).
-
-Against release 1.2 (runs, spare cells and release 1.3, section 5): setup
-at SS +8.6 ps closed and +7.8 ps handed over (+7.5 and +8.0 in 1.2), hold
-at FF +10.1 and +9.9 ps (+9.7 and +10.1), pair skew 47.9 ps at SS and 39.0
-ps at FF, utilization 58.5% (57.9%), wire length +0.3%, IR drop VDD 1.84%
-and VSS 2.37% as before, TT leakage 661.9 uW handed over (662.0; the
-spares 0.13 uW), clock power +0.04 mW from the spare flops' clock pins.
-The set-aside DRC markers rose from 15,169 to 16,169 in the same 9 rules,
-in the kit's tie cells and flops that the spares add. The timing models
-give `core_clk` a late clock tree path of 379.8 ps at SS where release
-1.2's gave 393.1 ps (rising edge, at the SDC's point), so the top takes
-the new views (integration notes, section 9).
-
-On the way, the router left one M4 end-of-line keep-out marker that it did
-not report and the sign-off found (signoff-25); the ECO stage now also
-lays again the nets listed in `flow/reroute_nets.txt`, and the sign-off's
-routing check passed on both databases. The record is `runs/spares.rst`.
-
-## Release 1.2
-
-Release 1.2 is commit a174780. One uninterrupted `make -j2 signoff` from a
-clean checkout of that commit (run clean-e) rebuilt the design from its RTL
-and gave SIGNOFF PASS in func and shift for the closed database (run
-signoff-20, 28 checks passed, the record among them, 6 not applicable) and
-for the handed-over, leakage-recovered database (signoff-21, 30 checks
-passed, the record and the five committed views among them, 4 not
-applicable), and every check of the project's own that `make signoff` runs
-passed, the model check at SS and FF among them (runs, hand-off timing
-models and release 1.2). In that checkout the lock check found no locked
-limits to compare and was not applicable. `signoff run
-signoff/lamballe_dme_vt.toml --release` on clean-e's recovered database,
-in a checkout next to the locked limits with its flow inputs those of
-a174780, gave SIGNOFF PASS with 31 checks passed, the lock, the record and the five
-views among them, and 3 not applicable (signoff-22, 24 min). The commits after a174780
-change records and documents only, none of which is an input of a flow
-stage.
-
-Release 1.2 differs from release 1.1 in the hand-off timing models alone.
-The models of release 1.1, from OpenROAD's `write_timing_model`, left out
-the SDC's derates, held only the late clock to output and gave the reset
-pins setup arcs; against the signed-off timing at the SDC's point their
-setup, hold and late clock-to-output arcs were optimistic by up to 52.1 ps
-at SS, read as the early clock to output they were up to 351.6 ps too long,
-and the reset arcs stated a requirement the block does not have (run
-models-1). Each corner now has a late
-model (`views/lamballe_dme_ss.lib`, `views/lamballe_dme_ff.lib`, read with
-`read_liberty -max`) and an early one (`..._ss_early.lib`,
-`..._ff_early.lib`, read with `-min`), written by the project's own writer
-(`flow/models.tcl`, `flow/models.py`) from the flat timing of the
-handed-over database with its derates, on-chip variation and extraction,
-with tables over the data and clock pins' slew and the output load,
-recovery arcs on the resets and both clock tree path arcs. `make signoff`
-now compares both models of each corner with the flat timing on the
-sign-off's own extraction (`flow/check_models.sh`) and fails when any arc
-lies outside its bounds; on the release 1.1 models it failed (run
-models-1). The views' extraction now sets the platform's via resistances,
-as the sign-off's does. The RTL, the constraints, every stage up to `make
-eco-vt`, the layout, the LEF abstract and the pin order are those of
-release 1.1, and clean-e's DEF and GDS equal clean-d's byte for byte.
-The record is `runs/models.rst` (runs, hand-off timing models and release
-1.2); the integration notes' section 8 tells the top how to read the
-models.
-
-Release 1.1 (commit c39fe20, runs clean-d and signoff-17 to signoff-19)
-removed the last DRC markers of the router's own making; release 1.0 is
-commit 217b8d0.
+Release 1.3 (RTL of d9ce873) is the release in force. The RTL has changed
+since then in the update arithmetic alone: one hold flag per term, the
+normalizer's operand without a limit, and a leak of one row of P per
+update, which bounds P along directions rather than terms (specification,
+section 4.5; design review, DR-20, DR-21 and DR-23). No release follows
+that RTL yet, because its layout @@LAYOUT_STATUS@@.
 
 ## Targets and results
 
