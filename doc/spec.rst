@@ -154,37 +154,38 @@ dme_sync            two-flop synchronizer
 dme_reset_sync      four-stage reset synchronizer
 =================== ===============================================================
 
-The block is planned at about 48,000 cells. The frozen RTL synthesizes to
-99,374 cells at two lanes and misses the plan, which stays open. Two lanes
-are built because one would take about 260 cycles per update against the
-200-cycle goal. The breakdown below is that of the frozen RTL, counted by
-the synthesis stage before the floorplan removes ABC's buffers
-(``synth_cells_by_unit.txt`` of run place-5). Each row counts the unit's
-own cells, without those of the units below it.
+The block is planned at about 48,000 cells. The present RTL synthesizes to
+111,140 cells at two lanes and misses the plan, which stays open. Two lanes
+are built because one would take 265 cycles per update against the
+200-cycle goal. The breakdown below is counted by the synthesis stage
+before the floorplan removes ABC's buffers (``synth_cells_by_unit.txt`` of
+run rel15-a). Each row counts the unit's own cells, without those of the
+units below it.
 
 =================================== ============= ======== ======
 Instance                            Module        Cells    Flops
 =================================== ============= ======== ======
-u_sequencer.u_gain                  dme_gain      33,845   3,873
-u_sequencer.g_lane[0].u_lane        dme_lane      15,594   1,201
-u_sequencer.g_lane[1].u_lane        dme_lane      9,729    676
-u_capture                           dme_capture   8,528    741
+u_sequencer.u_gain                  dme_gain      35,247   3,988
+u_sequencer.g_lane[0].u_lane        dme_lane      22,277   1,728
+u_sequencer.g_lane[1].u_lane        dme_lane      9,814    676
+u_capture                           dme_capture   8,288    741
 u_basis                             dme_basis     8,066    1,048
+u_sequencer.u_matrix                dme_matrix    6,040    878
 u_basis.u_farrow                    dme_farrow    5,624    470
-u_sequencer.u_gain.u_recip          dme_recip     4,838    399
+u_sequencer.u_gain.u_recip          dme_recip     4,957    399
 u_sequencer.u_delay                 dme_delay     4,089    301
 u_dfe_out                           dme_dfe_out   3,316    607
-u_sequencer.u_matrix                dme_matrix    2,730    396
-u_sequencer                         dme_sequencer 1,803    119
+u_sequencer                         dme_sequencer 1,952    146
 u_regs                              dme_regs      774      111
 u_ring_node                         dme_ring_node 436      79
 others (wrappers, gates, sync)                    260      14
-Total                                             99,632   10,035
+Total                                             111,140  11,186
 =================================== ============= ======== ======
 
-The flat netlist has 99,379 cells, since flattening merges a few constant
+The flat netlist has 110,800 cells, since flattening merges a few constant
 and equal cells across units. Lane 1 carries only the correlation datapath,
-so it is smaller than lane 0.
+and lane 0 also the update pass with the leak's multiplier, so lane 0 is
+the larger.
 
 4. Arithmetic
 =============
