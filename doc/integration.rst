@@ -23,13 +23,11 @@ on both. It replaces release 1.2 (commit a174780). Release 1.3 holds
 the spare cells of section 9; its outline, pins, supply grid and memories
 are those of release 1.2.
 
-From commit bbc33aa on, ``views/`` holds the models of the mended RTL's
-handed-over database (run rel14-d), which is not a release: its sign-off
-ends SIGNOFF OPEN on the size check, and its ``core_clk`` pair skew at FF
-is 49.7 ps against the 45 ps budget. Its LEF and pin list equal release
-1.3's. Its ``core_clk`` insertion is 362.3 ps at SS (spread 54.8 ps) and
-203.1 ps at FF (spread 54.7 ps), and its skew 47.1 / 49.7 ps
-(``flow/clock_skew.tcl`` on that database). A top takes the views of a
+From commit 1ee0433 on, ``views/`` holds the views of the present RTL's
+handed-over database (run rel15-a, with the leak of the update), which is
+not a release: its closed database's sign-off ends SIGNOFF OPEN on the size
+check, and its ``core_clk`` pair skew at FF is 45.2 ps against the 45 ps
+budget. Its pin list equals release 1.3's. A top takes the views of a
 release, which are release 1.3's at commit 2d2fd09.
 
 2. Outline and pins

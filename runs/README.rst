@@ -156,4 +156,7 @@ The runs of the update mend (bench-1 to bench-3, func-1, the model study of
 the first flag mend, the two reviews, the long model runs, rel14-a to
 rel14-d, the ECO trials eco-v1 to eco-v11 and eco-w1, the tree trial
 tree-1, and the sign-off runs signoff-32 to signoff-35) are listed in the
-record of the estimator update mend and its layout, sections 2 and 4.
+record of the estimator update mend and its layout, sections 2 and 4. The
+runs of the leak of one row per update (bench-4, long-2, long-3, review-3,
+func-2, fix2-t1, fix3-t1, rel15-a and the sign-off runs signoff-36 and
+signoff-37) are listed there too, in sections 2 and 5.
