@@ -296,7 +296,7 @@ DR-23. A single tone stops the forgetting of every term (high)
    forgetting discounts like the data, so the bound acts on the directions
    that the drives leave unexcited and not on whole terms. The leak grows
    from 2^-(m+4) to 2^-8 once a diagonal entry reaches 56, which keeps the
-   entries below half scale (Specification, section 4.5, steps 3, 8 and 9).
+   entries near half scale (Specification, section 4.5, steps 3, 8 and 9).
    Under the tone no flag is set, all 78 entries are forgotten in every
    update, and the residual is 1.27 LSB after the 508 updates.
    *Cover.* Bench test ``test=tracking``, case ``track_tone``: after the

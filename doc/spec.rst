@@ -387,8 +387,9 @@ excite, such as a cubic term of a backed-off drive, a peaking term of a
 Doherty below its transition point, or any direction but the driven one
 under a single tone, grows by 1/lambda at every update until its diagonal
 entry reaches 56. The floor of 8 then removes an eighth or more of the
-entry at every visit of its row, so it settles below half scale and its
-flag stays clear. Under a tone no flag is set, every entry is forgotten,
+entry at every visit of its row, so it settles near half scale and its
+flag is set only now and then (0.7 of the 12 flags on average under a
+backed-off drive). Under a tone no flag is set, every entry is forgotten,
 and a change of the amplifier is followed at the rate that lambda gives.
 
 The hold flags remain as the limit of each term near half scale. Once a

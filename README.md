@@ -53,22 +53,23 @@ apart.
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
 | Sign-off, closed database | SIGNOFF PASS | SIGNOFF OPEN, not signed off: 27 checks passed (the lock among them), size open, 6 not applicable (the record among them: its 15 figures were written, not compared) | signoff-36 (rel15-a) | cf7a54f |
-| Sign-off, handed-over database | SIGNOFF PASS with `--release` | @@VT_SIGNOFF@@ | signoff-37 (rel15-a) | 1ee0433 |
-| Clock, core_clk | 1.0 GHz at SS and FF, func and shift | closed: setup +6.3 ps (SS), hold +8.8 ps (SS) and +10.1 ps (FF), shift setup +4.36 ns; @@VT_CLOCK@@ | signoff-36, signoff-37 | cf7a54f, 1ee0433 |
-| core_clk skew over register pairs | 80 ps at SS, 45 ps at FF | closed: 71.2 ps at SS; 45.2 ps at FF, not met, between registers of the basis generator; @@VT_SKEW@@ | rel15-a, `flow/clock_skew.tcl` | cf7a54f, 1ee0433 |
+| Sign-off, handed-over database | SIGNOFF PASS with `--release` | SIGNOFF OPEN, not signed off: 29 checks passed (the lock, the frozen start and the five rebuilt views among them), size open, 4 not applicable (the record among them: its 16 figures were written, not compared); run without `--release`, whose bars cannot pass while the size check is open | signoff-37 (rel15-a) | 1ee0433 |
+| Clock, core_clk | 1.0 GHz at SS and FF, func and shift | closed: setup +6.3 ps (SS), hold +8.8 ps (SS) and +10.1 ps (FF), shift setup +4.36 ns; handed over: setup +6.7 ps (SS), hold +8.8 ps (SS) and +9.9 ps (FF), shift setup +4.28 ns | signoff-36, signoff-37 | cf7a54f, 1ee0433 |
+| core_clk skew over register pairs | 80 ps at SS, 45 ps at FF | closed: 71.2 ps at SS; 45.2 ps at FF, not met, between registers of the basis generator; handed over: 71.2 ps at SS; 45.4 ps at FF, not met | rel15-a, `flow/clock_skew.tcl` | cf7a54f, 1ee0433 |
 | Port registers against the mean clock arrival | 50 ps | 36.0 ps at most | signoff-36 | cf7a54f |
 | Clock slew at the clock pins | 60 ps at TT | 32.5 ps | signoff-36 | cf7a54f |
 | Cells | about 48,000 (sign-off bar 72,000 after synthesis) | 110,795 after synthesis, 2.31 times the requirement; the size check counts 100,506 with buffers and ties aside, against 72,000, not met; 111,597 placed with the spares | signoff-36 | cf7a54f |
-| Spare cells | one full set within 25 um of every row site; about 1% to 2% of the standard-cell area | 54 clusters, 1,890 cells; 23.38 um at worst on the sampled points, 24.56 um with the sampling error; 192.9 um2, 1.31% of the design's 14,721.9 um2; the floorplan check passes on the closed database@@VT_SPARES@@ | rel15-a, `flow/check_floorplan.tcl` | cf7a54f |
+| Spare cells | one full set within 25 um of every row site; about 1% to 2% of the standard-cell area | 54 clusters, 1,890 cells; 23.38 um at worst on the sampled points, 24.56 um with the sampling error; 192.9 um2, 1.31% of the design's 14,721.9 um2; the floorplan check passes on the closed database and on the handed-over one | rel15-a, `flow/check_floorplan.tcl` | cf7a54f |
 | Outline | die 254.88 x 129.60 um | 254.88 x 129.60 um, core 250.56 x 125.28 um | signoff-36 | cf7a54f |
 | Starting utilization | 54% at the freeze; the flow takes 53% to 60% | 58.7% | rel15-a, floorplan stage | cf7a54f |
 | Final utilization | | 63.1% with taps and spares | signoff-36 | cf7a54f |
 | Static IR drop | 3% per rail | VDD 1.86%, VSS 2.38% | signoff-36 | cf7a54f |
-| Vt mix of placed cells | SLVT at most 28%, RVT at least 35% | before recovery SLVT 0.5%, RVT 85.3%; @@VT_MIX@@ | rel15-a, `flow/vt_mix.tcl` | cf7a54f |
+| Vt mix of placed cells | SLVT at most 28%, RVT at least 35% | before recovery SLVT 0.5%, RVT 85.3%; after SLVT 0.3%, RVT 96.8% | rel15-a, `flow/vt_mix.tcl` | cf7a54f |
 | Power at TT | | 56.82 mW on test=workload (leakage 0.68 mW, clock 8.45 mW), closed database | signoff-36 | cf7a54f |
+| Leakage at TT | below the closed database's | 679.4 uW before recovery, 663.7 uW after | signoff-36, signoff-37 | cf7a54f, 1ee0433 |
 | DRC markers that the sign-off sets aside | | 17,192 in 9 rules that stock blocks break too; 0 in any other rule | signoff-36 | cf7a54f |
-| Scan chains | 8, within one flop | 8 chains of 1,395 to 1,396 flops (11,163 scan flops; the 108 spare scan flops in none), flushed in the final netlist of the closed database@@VT_SCAN@@ | rel15-a | cf7a54f |
-| Timing models against the flat timing | optimism at most 0.5 ps, pessimism at most 3 ps per arc, SS and FF | @@VT_MODELS@@ | rel15-a, `make signoff-vt` | 1ee0433 |
+| Scan chains | 8, within one flop | 8 chains of 1,395 to 1,396 flops (11,163 scan flops; the 108 spare scan flops in none), flushed in the final netlist of the closed database and of the handed-over one | rel15-a | cf7a54f |
+| Timing models against the flat timing | optimism at most 0.5 ps, pessimism at most 3 ps per arc, SS and FF | MODEL CHECK PASS at SS and FF: 22,444 arcs and points within the bounds at each; at the SDC's point within 0.002 ps, least safe at the other points 0.212 ps optimistic (SS) and 0.170 ps (FF), within 0.5 ps | rel15-a, `make signoff-vt` | 1ee0433 |
 | Update latency at two lanes | 200 cycles | 194 cycles (265 at one lane, measured on a scratch build) | func-2, bench test=workload | 7277f05 |
 | Snapshot time | about 26,000 cycles | 25,320 cycles | func-2, bench test=workload | 7277f05 |
 | Tracking after an amplifier change | residual at most 5% of the first in the third snapshot (backed-off drive), 15% in the fourth (Doherty drive) | 3.0% and 0.6% | func-2, `test=tracking` | 7277f05 |
