@@ -90,7 +90,7 @@ database, and the record of the run is `runs/estimator.rst`, section 5.
 The design is not signed off while the sign-off's size check fails: the
 present RTL synthesizes to 110,795 cells against the bar of 72,000
 for the specification's about 48,000, so `signoff run` ends SIGNOFF OPEN
-at best. Every other check of the sign-off passes on the closed database of the present RTL's layout (signoff-36, run rel15-a), but `make signoff` fails on the project's own skew check at FF (45.2 ps against 45 ps), and the layout was not rebuilt from a clean checkout.
+at best. Every other check of the sign-off passes on the closed and on the handed-over database of the present RTL's layout (signoff-36 and signoff-37, run rel15-a), but `make signoff` fails on the project's own skew check at FF (45.2 and 45.4 ps against 45 ps), and the layout was not rebuilt from a clean checkout.
 
 The flow builds the design from its RTL to a routed, closed GDS and signs
 it off (`make signoff`). The floorplan takes the outline of the freeze as
@@ -109,8 +109,9 @@ views of `make views`, whose timing models are compared with the flat
 timing in `make signoff`. The integration notes are `doc/integration.rst`.
 
 Open:
-- The pair skew at FF misses the specification's 45 ps budget by 0.2 ps
-  on the closed database of rel15-a (45.2 ps, between registers of the
+- The pair skew at FF misses the specification's 45 ps budget on rel15-a,
+  by 0.2 ps on the closed database and 0.4 ps on the handed-over one
+  (45.2 and 45.4 ps, between registers of the
   basis generator; 40.8 ps on its first routing, before the ECO routed the
   design again). The tree stage now gives a wide tree net a second
   driver, which took the capture branch of the layout before the leak
