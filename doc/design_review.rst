@@ -248,7 +248,8 @@ DR-20. One hold flag stops the forgetting of every term (high)
    cases ``track_backed_off`` and ``track_doherty``: the residual of the
    third snapshot after the change must be at most 5% of the first under
    the backed-off drive, and of the fourth at most 15% under the Doherty
-   drive (now 2.7% and 0.5%), bit-exact against the model.
+   drive, bit-exact against the model; the README's targets table gives
+   the result of the present RTL.
 
 DR-21. A saturated normalizer operand leaves P indefinite (high)
    *Case.* A was formed from sat24(rnd(pi, 15)). Six snapshots with equal
@@ -262,8 +263,9 @@ DR-21. A saturated normalizer operand leaves P indefinite (high)
    sections 4.2 and 4.5, steps 4 and 5).
    *Cover.* Bench test ``test=recovery`` (run ``test=tracking,recovery``),
    case ``rail_recovery``: the coefficients must be within 0.05 of the
-   amplifier's after seven snapshots of a normal drive (now 0.042),
-   bit-exact against the model.
+   amplifier's after seven snapshots of a normal drive, bit-exact against
+   the model; the README's targets table gives the result of the present
+   RTL.
 
 DR-22. Scaling P by a diagonal rotates what was learnt (high)
    *Case.* A first form of DR-20's fix scaled P on both sides by D, with
