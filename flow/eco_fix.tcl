@@ -132,6 +132,79 @@ dict for {name loads} $far_loads {
 lappend lines "slew: $split nets split; driver pins over [format %.0f $slew_limit] ps, left to the timing repair: [llength $driver_pins] [lrange $driver_pins 0 9]"
 
 # ------------------------------------------------------------------------------
+# Wide clock tree nets
+# ------------------------------------------------------------------------------
+
+# The tree stage gives a second driver to each tree net whose loads' slew
+# passes 130 ps, but it estimates the clock wires at M5's resistance before
+# they are routed. In run rel15-a one buffer of the basis generator's branch
+# drove 20 leaf buffers over about 27 by 19 um, which its estimate let
+# pass; routed, its 1,176 um of wire gave its far leaves 149 ps of slew at
+# SS and 145 ps at FF on the extraction, and their registers were clocked up
+# to 47 ps after others of the same branch at FF, 45.2 ps of pair skew
+# against 45 ps. The tree stage's rule is applied here again on the
+# extracted wires: each clock net driven by a buffer with a load over
+# eco_fix_clock_slew at either corner has its loads halved along the longer
+# side of their bounding box. The half nearer the driver stays on it, and
+# the other half moves to a new buffer of the driver's size at that half's
+# centre, fed from the driver's input net, so that every leaf keeps its
+# depth in the tree. The three nets are laid again below.
+set eco_fix_clock_slew 130
+set wide_clock {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set worst 0.0
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq "NULL"} { fail "clock load [[$iterm getInst] getName] of [$net getName] has no timing pin" }
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew]} { fail "no slew at clock load [[$iterm getInst] getName] of [$net getName]" }
+        set worst [expr {max($worst, $slew)}]
+        lappend loads [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+    }
+    if {$worst > $eco_fix_clock_slew && [llength $loads] >= 2} { lappend wide_clock [list $net $driver $worst $loads] }
+}
+set clock_split 0
+foreach entry $wide_clock {
+    lassign $entry net driver worst loads
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $index $loads]
+    set half [expr {[llength $sorted] / 2}]
+    lassign [lrange [$driver getAvgXY] 1 2] driver_x driver_y
+    set halves {}
+    foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+        set x 0
+        set y 0
+        foreach load $group { incr x [lindex $load 1]; incr y [lindex $load 2] }
+        set x [expr {$x / [llength $group]}]
+        set y [expr {$y / [llength $group]}]
+        lappend halves [list $group $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+    }
+    lassign [lindex [lsort -integer -index 3 $halves] end] moving x y
+
+    set inst [$driver getInst]
+    set buffer [odb::dbInst_create $block [$inst getMaster] ${fix_name}_clock_split_$clock_split]
+    set buffer_net [odb::dbNet_create $block ${fix_name}_clock_split_net_$clock_split]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+    [$buffer findITerm Y] connect $buffer_net
+    foreach load $moving { [lindex $load 0] disconnect; [lindex $load 0] connect $buffer_net }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend lines [format "clock split: %s, %d loads up to %.1f ps of slew; the %d farther from its driver behind %s at (%.1f, %.1f) um" \
+        [$net getName] [llength $loads] $worst [llength $moving] [$buffer getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr clock_split
+}
+lappend lines "clock: $clock_split tree nets over $eco_fix_clock_slew ps split"
+
+# ------------------------------------------------------------------------------
 # Timing
 # ------------------------------------------------------------------------------
 
@@ -139,7 +212,7 @@ lappend lines "slew: $split nets split; driver pins over [format %.0f $slew_limi
 # resizes or moves; the split buffers count as added.
 set before {}
 foreach inst [$block getInsts] {
-    if {[string match ${fix_name}_split_* [$inst getName]]} continue
+    if {[string match ${fix_name}_split_* [$inst getName]] || [string match ${fix_name}_clock_split_* [$inst getName]]} continue
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
