@@ -229,11 +229,32 @@
       fail($sformatf("arm probe %0d: STATUS.state %0d", d, status_state()));
   endtask
 
+  // Sends CONTROL = 3 (restart and enable) with a main mark d edges after
+  // the edge on which the node samples the strobe low after the frame, as
+  // arm_probe does, and reads, once the mark's window has passed, whether its
+  // capture started. The restart's load has ended by then, so the state is
+  // ARMED or CAPTURE.
+  task automatic restart_probe(input int d, output bit captured);
+    longint base;
+    longint mark;
+    @(posedge ring_clk);
+    base = cycle;
+    mark = base + 80 + d;
+    plan_window(-1, mark, 3, 6);
+    ring_write(ADDR_CONTROL, 24'h000003);
+    wait_until_edge(mark + longint'(shadow[ADDR_MARK_WINDOW]) + 40);
+    read_status();
+    captured = status_state() == STATE_CAPTURE;
+    if (!captured && status_state() != STATE_ARMED)
+      fail($sformatf("restart probe %0d: STATUS.state %0d", d, status_state()));
+  endtask
+
   task automatic test_skew();
     int window;
     int low;
     int high;
     int boundary;
+    int restart_boundary;
     bit captured;
     longint mark;
 
@@ -322,6 +343,40 @@
         halt();
       end
     end
+
+    // A restart loads P with 72 write cycles on each matrix bank before it
+    // arms (specification, section 5.1), so CONTROL = 3 written from IDLE
+    // arms at least 72 edges later than CONTROL = 1 alone. Probes as above
+    // find the edge from which a main mark starts a capture.
+    wait_state(STATE_IDLE, 4);
+    low  = boundary;
+    high = boundary + 200;
+    restart_probe(low, captured);
+    halt();
+    wait_windows(1'b1, 1'b1);
+    if (captured)
+      fail("restart probe: capture started with the mark at an enable's arm");
+    restart_probe(high, captured);
+    halt();
+    wait_windows(1'b1, 1'b1);
+    if (!captured)
+      fail("restart probe: no capture with the mark 200 edges after an enable's arm");
+    while (high - low > 1) begin
+      restart_boundary = (low + high) / 2;
+      restart_probe(restart_boundary, captured);
+      halt();
+      wait_windows(1'b1, 1'b1);
+      if (captured)
+        high = restart_boundary;
+      else
+        low = restart_boundary;
+    end
+    restart_boundary = high;
+    note($sformatf("a restart with enable arms %0d edges after the ring strobe falls, %0d after an enable alone",
+                   restart_boundary, restart_boundary - boundary));
+    if (restart_boundary - boundary < 72)
+      fail($sformatf("restart armed %0d edges after an enable alone, before its 72 matrix write cycles",
+                     restart_boundary - boundary));
   endtask
 
   // ==========================================================================
