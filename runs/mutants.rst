@@ -21,7 +21,14 @@ first bench, RTL before the pipelining    26 of 30    17 of 20
 pipelined RTL (d9ce873), first bench      26 of 30    17 of 20
 pipelined RTL, bench with the new tests   28 of 30    17 of 20
 same, with the bank collision check       28 of 30    17 of 20
+func-3, bench with the restart arm probe  28 of 30    17 of 20
 ========================================= =========== ============
+
+Run func-3 is ``make signoff-function`` at 12 threads on dce889d (the RTL
+of 7277f05 with the bench of section 3): lock, design, bench (12 of 12
+runs, 24.3 s of simulation), coverage (99.0% of lines, 98.8% of branches)
+and mutants pass, with the survivors 13, 28, 96, 105 and 109 of the table
+below.
 
 The pipelining moved one mutant of the draw into the lane's update tree, so
 the survivor lists of the first two rows differ in one entry. The last row
@@ -76,3 +83,40 @@ counterexample was found for m of 1 and 2, which the limit excludes
 (entry 0x879E0609 against 0x80000081 at m = 1). The scratch copy and the
 proof script are not kept in the repository, so the proof is not rerun by
 any target.
+
+3. Mutants outside the draw
+===========================
+
+One mutant outside the sign-off's draw passed every bench run of the bench
+of 7277f05 in a clean-checkout run of b42e7b6: ``rtl/dme_sequencer.sv``
+line 418, the RESTART state's ``else if (load_done)`` inverted. The
+sequencer then leaves RESTART as the matrix load of section 4.7 of the
+specification starts, and arms while the load goes on for 72 cycles. No
+run looked at when the arm lands after a restart: those that restart wait
+for STATUS to read ARMED or IDLE, or place their next window some hundreds
+of cycles after the write, when the load has ended.
+
+The specification gives RESTART 72 write cycles on each matrix bank before
+the sequencer arms (section 5.1). Run ``test=skew`` now measures the arm
+after CONTROL = 3 written from IDLE with the probes it uses for an enable:
+a window of other data with its main mark d edges after the ring strobe
+falls, read back as captured or not once the window has passed, searched
+from the enable's arm edge to 200 edges after it. The run fails if the
+restart arms fewer than 72 edges after an enable alone.
+
+================================== ========================================
+Bench build                        Restart arm after an enable's arm
+================================== ========================================
+RTL of 7277f05                     75 edges (91 after the strobe, the enable
+                                   16); BENCH PASS
+same, line 418 inverted            2 edges; BENCH FAIL, "restart armed 2
+                                   edges after an enable alone, before its
+                                   72 matrix write cycles"
+================================== ========================================
+
+Both builds were made with the sign-off's Verilator command on a scratch
+folder outside the checkout, the mutant on a copy of the RTL with that one
+line changed, and run with ``+test=skew`` at seed 1. The RTL was not
+changed. The search also fails the run if a mark 200 edges after the
+enable's arm starts no capture, so the restart's arm is bounded on both
+sides.

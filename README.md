@@ -75,9 +75,9 @@ apart.
 | Tracking after an amplifier change | residual at most 5% of the first in the third snapshot (backed-off drive), 15% in the fourth (Doherty drive) | 3.0% and 0.6% | func-2, `test=tracking` | 7277f05 |
 | Tracking under a single tone | residual at most twice a floating-point RLS's plus 1 LSB (3.331 LSB) after 508 updates | 1.267 LSB (572.570 LSB with the arithmetic before the leak) | func-2, bench-4, `test=tracking` | 7277f05, 460bc1c |
 | Recovery after a saturating sequence | coefficients within 0.05 after seven normal snapshots | 0.0389 | func-2, `test=recovery` | 7277f05 |
-| Bench bit-exact against the model | all runs | 12 of 12 runs pass | func-2 | 7277f05 |
-| Coverage | 90% of lines and branches | 99.0% of lines, 98.8% of branches | func-2 | 7277f05 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | func-2 | 7277f05 |
+| Bench bit-exact against the model | all runs | 12 of 12 runs pass | func-3 | dce889d |
+| Coverage | 90% of lines and branches | 99.0% of lines, 98.8% of branches | func-3 | dce889d |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | func-3 | dce889d |
 
 The IR figure feeds each rail over its 12 M9 pin shapes as ideal sources,
 which is the sign-off's default for a block. The Vt mix excludes fill,
