@@ -30,6 +30,11 @@ runs, 24.3 s of simulation), coverage (99.0% of lines, 98.8% of branches)
 and mutants pass, with the survivors 13, 28, 96, 105 and 109 of the table
 below.
 
+Before the bench changed, ``signoff run --only design,bench`` on b42e7b6
+(bench of 7277f05, run bench-5) passed both checks, 12 of 12 runs, the
+bench check taking 50 s at 12 jobs. It gave the arm of an enable alone, 16
+edges after the ring strobe falls, which func-3 repeats.
+
 The pipelining moved one mutant of the draw into the lane's update tree, so
 the survivor lists of the first two rows differ in one entry. The last row
 was run with ``--only lock,design,bench,mutants`` on the working checkout,
