@@ -759,6 +759,13 @@ measurement. A tree buffer whose net reaches a sink with more than 130 ps
 of estimated slew at SS gets a second buffer of its size. The sinks are
 halved along the longer side of their bounding box, and each half is
 driven from its centre, so that no branch clocks its far registers late.
+The tree stage estimates the clock wires before they are routed, so the
+ECO fix stage applies the same rule again on the extracted routed wires:
+each clock net driven by a tree buffer whose loads see more than 130 ps of
+slew at SS or FF has its loads halved in the same way, and the farther half
+moves to a new buffer of the driver's size, fed from the driver's input,
+so that every leaf keeps its depth in the tree. The split nets are routed
+again, and the second ECO fix round times them on their own extraction.
 The scan chains are stitched within clock branches, so that a
 shift hop crosses between branches only where a chain must change branch.
 
