@@ -38,7 +38,16 @@ since then in the update arithmetic alone: one hold flag per term, the
 normalizer's operand without a limit, and a leak of one row of P per
 update, which bounds P along directions rather than terms (specification,
 section 4.5; design review, DR-20, DR-21 and DR-23). No release follows
-that RTL yet, because its layout was built stage by stage in a development build (run rel15-a), not by one clean-checkout `make signoff`, and misses the FF skew budget by 0.2 ps.
+that RTL yet. Its last finished layout is run rel15-a (RTL of 7277f05,
+flow of cf7a54f, views of commit 1ee0433), built stage by stage in a
+development build, not by one clean-checkout `make signoff`, and it
+misses the FF skew budget by 0.2 ps. The clean-checkout `make -j2
+signoff` of the present RTL and flow at commit 758cfd2 (run clean-h)
+did not finish: it was stopped by hand after 5 h 44 min, after the
+closed database's sign-off and its own checks had passed but for the
+size check, during the handed-over database's sign-off, so the
+handed-over database has no verdict from it. Release 1.3 stays the release in
+force, and the mended estimator is not yet in a release.
 
 ## Targets and results
 
@@ -79,6 +88,27 @@ apart.
 | Coverage | 90% of lines and branches | 99.0% of lines, 98.8% of branches | func-3 | dce889d |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | func-3 | dce889d |
 
+Run clean-h, the clean-checkout `make -j2 signoff` of commit 758cfd2 (the
+same RTL with the flow of b42e7b6, whose ECO fix gives a second driver to
+each routed clock net over 130 ps of extracted load slew), gave the
+following before it was stopped. Its stages up to the ECO repeated
+rel15-a's figures to the last digit; the ECO fix split one clock net of
+the basis generator's branch (20 loads up to 148.9 ps of slew).
+
+| Target | Limit | Result | Run | Commit |
+|---|---|---|---|---|
+| Sign-off, closed database | SIGNOFF PASS | SIGNOFF OPEN, not signed off: 27 checks passed (the lock among them), size open, 6 not applicable | signoff-38 (clean-h) | 758cfd2 |
+| Clock, core_clk | 1.0 GHz at SS and FF | setup +6.3 ps (SS), hold +34.9 ps (SS) and +10.2 ps (FF), shift setup +4.36 ns | signoff-38 | 758cfd2 |
+| core_clk skew over register pairs | 80 ps at SS, 45 ps at FF | 71.2 ps at SS; 39.8 ps at FF, met, between u_sequencer.u_matrix.entry_col[2] and lane 0's op_held, on the closed database; the handed-over one not measured | clean-h, `flow/clock_skew.tcl` | 758cfd2 |
+| Power at TT | | 56.83 mW on test=workload (leakage 0.679 mW, clock 8.45 mW) | signoff-38 | 758cfd2 |
+| Sign-off, handed-over database | SIGNOFF PASS | no verdict: the run was stopped during this sign-off, after the leakage recovery (12,668 swaps) and the views | clean-h | 758cfd2 |
+
+Port registers (35.3 ps), clock slew (32.5 ps), IR drop (VDD 1.86%, VSS
+2.38%), utilization (63.1%) and the DRC markers set aside (17,192) of
+signoff-38 equal or nearly equal rel15-a's. Its routed picture is
+`runs/images/route_clean-h.png`, and the record is `runs/estimator.rst`,
+section 6.
+
 The IR figure feeds each rail over its 12 M9 pin shapes as ideal sources,
 which is the sign-off's default for a block. The Vt mix excludes fill,
 taps and decaps. The five memories hold most of the leakage, which no
@@ -90,7 +120,7 @@ database, and the record of the run is `runs/estimator.rst`, section 5.
 The design is not signed off while the sign-off's size check fails: the
 present RTL synthesizes to 110,795 cells against the bar of 72,000
 for the specification's about 48,000, so `signoff run` ends SIGNOFF OPEN
-at best. Every other check of the sign-off passes on the closed and on the handed-over database of the present RTL's layout (signoff-36 and signoff-37, run rel15-a), but `make signoff` fails on the project's own skew check at FF (45.2 and 45.4 ps against 45 ps), and the layout was not rebuilt from a clean checkout.
+at best. Every other check of the sign-off passes on the closed and on the handed-over database of the present RTL's last finished layout (signoff-36 and signoff-37, run rel15-a, flow of cf7a54f), but `make signoff` fails there on the project's own skew check at FF (45.2 and 45.4 ps against 45 ps), and that layout was not built from a clean checkout. The clean-checkout `make signoff` of the present flow (run clean-h, commit 758cfd2) passed the closed database's sign-off but for the size check (signoff-38) and met the FF skew budget on that database (39.8 ps against 45 ps), and was stopped during the handed-over database's sign-off, so it gives no release.
 
 The flow builds the design from its RTL to a routed, closed GDS and signs
 it off (`make signoff`). The floorplan takes the outline of the freeze as
@@ -110,16 +140,23 @@ timing in `make signoff`. The integration notes are `doc/integration.rst`.
 
 Open:
 - The pair skew at FF misses the specification's 45 ps budget on rel15-a,
-  by 0.2 ps on the closed database and 0.4 ps on the handed-over one
-  (45.2 and 45.4 ps, between registers of the
-  basis generator; 40.8 ps on its first routing, before the ECO routed the
-  design again). The tree stage now gives a wide tree net a second
-  driver, which took the capture branch of the layout before the leak
-  from 49.7 to 33.7 ps in trial tree-1 (signoff/pending, row
-  clock_skew_ff; runs, estimator update mend and layout, section 5).
-- The present RTL's layout was built stage by stage in one development
-  build, not by one clean-checkout `make signoff`, so no release follows
-  it yet; the release in force is 1.3, with its views at commit 2d2fd09.
+  the last finished layout, by 0.2 ps on the closed database and 0.4 ps
+  on the handed-over one (45.2 and 45.4 ps, between registers of the
+  basis generator). The ECO fix of the present flow gives the routed
+  clock net behind it a second driver; in run clean-h the closed
+  database's skew is 39.8 ps at FF, within the budget, but the handed-over database was not
+  measured (signoff/pending, row clock_skew_ff; runs, estimator update
+  mend and layout, sections 5 and 6).
+- No finished clean-checkout `make signoff` holds the present RTL, so no
+  release follows it yet; the release in force is 1.3, with its views at
+  commit 2d2fd09. Run clean-h took 4 h 26 min from the clean checkout to
+  the closed GDS on this machine (detailed route 4,392 s and the ECO's
+  whole second routing 3,990 s, against 2,802 s and 2,688 s in rel15-a
+  on the same inputs); by the stage times of both runs the whole target
+  would take about 6.5 h there, an estimate.
+- `runs/patches/tree-1.patch`, the tree trial, applies to `flow/cts.tcl`
+  of commit 00f1ae7 and is not applied by make or CI; the same change is
+  part of the tree stage from commit 6388001 on.
 - The block has 110,795 cells after synthesis, about 2.3 times the
   specification's about 48,000. The gain unit with its reciprocal and the
   two lanes hold most of them, and two lanes are the fewest that meet the
