@@ -160,7 +160,7 @@ record of the estimator update mend and its layout, sections 2 and 4. The
 runs of the leak of one row per update (bench-4, long-2, long-3, review-3,
 func-2, fix2-t1, fix3-t1, rel15-a and the sign-off runs signoff-36 and
 signoff-37) are listed there too, in sections 2 and 5. The clean-checkout run
-clean-h of commit 758cfd2 (stopped before the handed-over database's
-sign-off) and its sign-off signoff-38 are listed there in section 6. Runs bench-5 and func-3 (the
+clean-h of commit 758cfd2 (stopped during the handed-over database's
+sign-off), its sign-off signoff-38 and the skew probes probe-4 and probe-5 are listed there in sections 2 and 6. Runs bench-5 and func-3 (the
 bench before and with the restart arm probe) are listed in the record of the mutants
 and survivors, section 1.
