@@ -23,12 +23,11 @@ on both. It replaces release 1.2 (commit a174780). Release 1.3 holds
 the spare cells of section 9; its outline, pins, supply grid and memories
 are those of release 1.2.
 
-From commit 1ee0433 on, ``views/`` holds the views of the present RTL's
-handed-over database (run rel15-a, with the leak of the update), which is
-not a release: its closed database's sign-off ends SIGNOFF OPEN on the size
-check, and its ``core_clk`` pair skew at FF is 45.2 ps against the 45 ps
-budget. Its pin list equals release 1.3's. A top takes the views of a
-release, which are release 1.3's at commit 2d2fd09.
+``views/`` holds the views that ``make views`` built from the present
+RTL's handed-over database with the present flow (run rel16-a, RTL with
+the leak of the update, flow of commit b42e7b6), which is not a release
+yet. A top takes the views of a release, which are release 1.3's at
+commit 2d2fd09.
 
 2. Outline and pins
 ===================

@@ -53,7 +53,7 @@ force, and the mended estimator is not yet in a release.
 
 The table gives the present RTL (the leak of commit 7277f05 and the flow of
 commit cf7a54f) and its layout, run rel15-a, built stage after stage in one
-development build of main, not from a clean checkout. Run signoff-36 is the sign-off of its closed database and signoff-37 that of the leakage-recovered one, and both recorded `runs/signoff.csv`; the views in `views/` are rebuilt from the latter (commit 1ee0433). Release 1.3's figures (RTL of d9ce873) stand in the README of commit be22a65 and in `runs/spares.rst`. The block
+development build of main, not from a clean checkout. Run signoff-36 is the sign-off of its closed database and signoff-37 that of the leakage-recovered one, and both recorded `runs/signoff.csv`; rel15-a's views were those of commit 1ee0433. The views in `views/` are now those that `make views` built from the leakage-recovered database of run rel16-a, which repeated clean-h's layout with the present flow (`runs/estimator.rst`, section 7). Release 1.3's figures (RTL of d9ce873) stand in the README of commit be22a65 and in `runs/spares.rst`. The block
 is flat, so the sign-off's timing is the flat timing of the whole design.
 SRAM timing and power rest on typical-only views and are estimates. Cell
 counts and areas give the design's own cells and the 1,890 spare cells
