@@ -13,21 +13,24 @@ LAMBALLE-DME Integration Notes
 (VDD, VSS at 0.63 V at SS). It is placed in the top as a macro from its LEF
 abstract and timed from its Liberty models or, for sign-off of the top,
 from its netlist and SPEF. Four instances serve the SoC, each daisy-chained
-on the configuration ring. The figures below come from the sign-off of the
-handed-over database of release 1.3 (run signoff-27 of run
-spare-8, flow of commit ac76354), whose views commit f6057b4 holds, unless
-another run is named. Release 1.3 is commit 2d2fd09: its clean-checkout
-``make signoff`` (run clean-g, sign-offs signoff-30 and signoff-31)
-rebuilt the same databases and views byte for byte and gave SIGNOFF PASS
-on both. It replaces release 1.2 (commit a174780). Release 1.3 holds
-the spare cells of section 9; its outline, pins, supply grid and memories
-are those of release 1.2.
+on the configuration ring. Release 1.4 is commit 669288a, and ``views/`` holds its views: its
+clean-checkout ``make signoff`` (run clean-i) rebuilt them byte for byte,
+and both of its sign-offs (signoff-41 and signoff-42) end SIGNOFF OPEN on
+the size check alone, so it is not signed off. It replaces release 1.3
+(commit 2d2fd09) and changes only the update arithmetic and the clock
+split of the ECO fix; its outline,
+pins, supply grid, memories and spare cells are release 1.3's.
 
-``views/`` holds the views that ``make views`` built from the present
-RTL's handed-over database with the present flow (run rel16-a, RTL with
-the leak of the update, flow of commit b42e7b6), which is not a release
-yet. A top takes the views of a release, which are release 1.3's at
-commit 2d2fd09.
+The figures of sections 2 to 9 are those of release 1.3 (the sign-off
+signoff-27 of run spare-8, flow of commit ac76354, views of commit
+f6057b4) unless another run is named. Release 1.4's own figures that
+differ, from run clean-i on the sign-off's extraction: ``core_clk``
+insertion 379.0 ps at SS (spread 79.7 ps) and 210.1 ps at FF (spread
+48.0 ps), pair skew 71.2 ps at SS and 39.8 ps at FF; static IR drop
+1.86% on VDD and 2.38% on VSS at 56.83 mW (TT, workload activity), so
+the top keeps the drop at the block's M9 pins within 1.14% on VDD and
+0.62% on VSS; the models' least safe difference away from the SDC's
+point 0.212 ps optimistic at SS and 0.170 ps at FF.
 
 2. Outline and pins
 ===================

@@ -161,6 +161,9 @@ runs of the leak of one row per update (bench-4, long-2, long-3, review-3,
 func-2, fix2-t1, fix3-t1, rel15-a and the sign-off runs signoff-36 and
 signoff-37) are listed there too, in sections 2 and 5. The clean-checkout run
 clean-h of commit 758cfd2 (stopped during the handed-over database's
-sign-off), its sign-off signoff-38 and the skew probes probe-4 and probe-5 are listed there in sections 2 and 6. Runs bench-5 and func-3 (the
+sign-off), its sign-off signoff-38 and the skew probes probe-4 and probe-5 are listed there in sections 2 and 6;
+run rel16-a (the views of commit 669288a) with its sign-offs signoff-39
+and signoff-40, and the clean-checkout run clean-i of commit 669288a,
+in sections 2, 7 and 8. Runs bench-5 and func-3 (the
 bench before and with the restart arm probe) are listed in the record of the mutants
 and survivors, section 1.

@@ -16,17 +16,17 @@ lamballe_dme,timed_endpoints,45944
 lamballe_dme,wire_length_um,530734
 lamballe_dme_vt,bench_snapshot_cycles,25320
 lamballe_dme_vt,bench_update_cycles,194
-lamballe_dme_vt,cell_area_um2,14914.8
+lamballe_dme_vt,cell_area_um2,14917.5
 lamballe_dme_vt,core_area_um2,31390.2
 lamballe_dme_vt,die_area_um2,33032.4
 lamballe_dme_vt,excepted_endpoints,399
 lamballe_dme_vt,exceptions,10
-lamballe_dme_vt,hold_slack_ns,0.008801
-lamballe_dme_vt,leakage_saved_mw,0.0150191
+lamballe_dme_vt,hold_slack_ns,0.00993
+lamballe_dme_vt,leakage_saved_mw,0.0150198
 lamballe_dme_vt,max_delays_ns,1
 lamballe_dme_vt,period_ns,1
-lamballe_dme_vt,power_mw,56.717
+lamballe_dme_vt,power_mw,56.7208
 lamballe_dme_vt,setup_slack_ns,0.006746
 lamballe_dme_vt,synth_cells,110795
 lamballe_dme_vt,timed_endpoints,45944
-lamballe_dme_vt,wire_length_um,530692
+lamballe_dme_vt,wire_length_um,530734

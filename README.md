@@ -13,8 +13,8 @@ of spare cells for fixes in metal only.
 ![Routed layout](doc/images/route.png)
 
 The picture, drawn by `flow/route_image.py` from the GDS of the present
-RTL's closed database (run rel15-a, not a release; release 1.3's picture
-is in the README of commit 2d2fd09), shows the wiring on M2 to M7 and the
+RTL's closed database (release 1.4, run clean-i; runs rel16-a and clean-h drew the same
+picture), shows the wiring on M2 to M7 and the
 macro outlines. The capture banks MAIN, PEAK and OBS stand at the
 north-west and the two matrix banks further east, under the M6 and M7
 straps of the power grid. The streams and DFE outputs enter on the south
@@ -23,8 +23,9 @@ edge.
 ## Releases
 
 Each release is the commit of one uninterrupted clean-checkout `make
-signoff` whose sign-offs passed, and the run records in `runs/` hold the
-account of each.
+signoff`, and the run records in `runs/` hold the account of each.
+Releases 1.0 to 1.3 passed both sign-offs. Release 1.4 is not signed off:
+both of its sign-offs end SIGNOFF OPEN on the size check alone.
 
 | Release | Commit | What it added | Record |
 |---|---|---|---|
@@ -32,53 +33,56 @@ account of each.
 | 1.1 | c39fe20 | the router's last DRC markers removed | runs, last router markers and release 1.1 |
 | 1.2 | a174780 | hand-off timing models, late and early, checked against the flat timing | runs, hand-off timing models and release 1.2 |
 | 1.3 | 2d2fd09 | 54 clusters of spare cells for fixes in metal only | runs, spare cells and release 1.3 |
+| 1.4 | 669288a | the mended update arithmetic (one hold flag per term, the normalizer's operand without a limit, the leak of one row of P per update) and a second driver for routed clock nets over 130 ps of extracted load slew; not signed off, the size check open | runs, estimator update mend and layout, sections 7 and 8 |
 
-Release 1.3 (RTL of d9ce873) is the release in force. The RTL has changed
-since then in the update arithmetic alone: one hold flag per term, the
-normalizer's operand without a limit, and a leak of one row of P per
-update, which bounds P along directions rather than terms (specification,
-section 4.5; design review, DR-20, DR-21 and DR-23). No release follows
-that RTL yet. Its last finished layout is run rel15-a (RTL of 7277f05,
-flow of cf7a54f, views of commit 1ee0433), built stage by stage in a
-development build, not by one clean-checkout `make signoff`, and it
-misses the FF skew budget by 0.2 ps. The clean-checkout `make -j2
-signoff` of the present RTL and flow at commit 758cfd2 (run clean-h)
-did not finish: it was stopped by hand after 5 h 44 min, after the
-closed database's sign-off and its own checks had passed but for the
-size check, during the handed-over database's sign-off, so the
-handed-over database has no verdict from it. Release 1.3 stays the release in
-force, and the mended estimator is not yet in a release.
+Release 1.4 (commit 669288a, RTL of 7277f05, flow of b42e7b6) is the
+release in force, and it is not signed off. It holds the update arithmetic
+mended since release 1.3: one hold flag per term, the normalizer's operand
+without a limit, and a leak of one row of P per update, which bounds P
+along directions rather than terms (specification, section 4.5; design
+review, DR-20, DR-21 and DR-23). Its clean-checkout `make -j2 signoff
+THREADS=8 SIGNOFF_ARGS=--record` (run clean-i, 3 h 16 min) ended with exit
+code 0: the closed database's sign-off (signoff-41) and the handed-over
+database's (signoff-42) each end SIGNOFF OPEN with only the size check
+open, the five rebuilt views agree with the committed ones, and every own
+check of the project passes on both databases, the `core_clk` pair skew
+at FF included (39.8 ps against 45 ps). `signoff run ... --release` was
+not run: its bars allow nothing open, so it fails while the size check is
+open. Release 1.3 (commit 2d2fd09, RTL of d9ce873) is replaced.
 
 ## Targets and results
 
-The table gives the present RTL (the leak of commit 7277f05 and the flow of
-commit cf7a54f) and its layout, run rel15-a, built stage after stage in one
-development build of main, not from a clean checkout. Run signoff-36 is the sign-off of its closed database and signoff-37 that of the leakage-recovered one, and both recorded `runs/signoff.csv`; rel15-a's views were those of commit 1ee0433. The views in `views/` are now those that `make views` built from the leakage-recovered database of run rel16-a, which repeated clean-h's layout with the present flow (`runs/estimator.rst`, section 7). Release 1.3's figures (RTL of d9ce873) stand in the README of commit be22a65 and in `runs/spares.rst`. The block
-is flat, so the sign-off's timing is the flat timing of the whole design.
-SRAM timing and power rest on typical-only views and are estimates. Cell
-counts and areas give the design's own cells and the 1,890 spare cells
-apart.
+The table gives release 1.4 (commit 669288a) and its clean-checkout run
+clean-i. Run signoff-41 is the sign-off of its closed database and
+signoff-42 that of the leakage-recovered one, and both recorded
+`runs/signoff.csv`. Run rel16-a, which built the committed views in a
+development build, and its sign-offs signoff-39 and signoff-40 gave the
+same figures. Release 1.3's figures (RTL of d9ce873) stand in the README
+of commit be22a65 and in `runs/spares.rst`. The block is flat, so the
+sign-off's timing is the flat timing of the whole design. SRAM timing and
+power rest on typical-only views and are estimates. Cell counts and areas
+give the design's own cells and the 1,890 spare cells apart.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| Sign-off, closed database | SIGNOFF PASS | SIGNOFF OPEN, not signed off: 27 checks passed (the lock among them), size open, 6 not applicable (the record among them: its 15 figures were written, not compared) | signoff-36 (rel15-a) | cf7a54f |
-| Sign-off, handed-over database | SIGNOFF PASS with `--release` | SIGNOFF OPEN, not signed off: 29 checks passed (the lock, the frozen start and the five rebuilt views among them), size open, 4 not applicable (the record among them: its 16 figures were written, not compared); run without `--release`, whose bars cannot pass while the size check is open | signoff-37 (rel15-a) | 1ee0433 |
-| Clock, core_clk | 1.0 GHz at SS and FF, func and shift | closed: setup +6.3 ps (SS), hold +8.8 ps (SS) and +10.1 ps (FF), shift setup +4.36 ns; handed over: setup +6.7 ps (SS), hold +8.8 ps (SS) and +9.9 ps (FF), shift setup +4.28 ns | signoff-36, signoff-37 | cf7a54f, 1ee0433 |
-| core_clk skew over register pairs | 80 ps at SS, 45 ps at FF | closed: 71.2 ps at SS; 45.2 ps at FF, not met, between registers of the basis generator; handed over: 71.2 ps at SS; 45.4 ps at FF, not met | rel15-a, `flow/clock_skew.tcl` | cf7a54f, 1ee0433 |
-| Port registers against the mean clock arrival | 50 ps | 36.0 ps at most | signoff-36 | cf7a54f |
-| Clock slew at the clock pins | 60 ps at TT | 32.5 ps | signoff-36 | cf7a54f |
-| Cells | about 48,000 (sign-off bar 72,000 after synthesis) | 110,795 after synthesis, 2.31 times the requirement; the size check counts 100,506 with buffers and ties aside, against 72,000, not met; 111,597 placed with the spares | signoff-36 | cf7a54f |
-| Spare cells | one full set within 25 um of every row site; about 1% to 2% of the standard-cell area | 54 clusters, 1,890 cells; 23.38 um at worst on the sampled points, 24.56 um with the sampling error; 192.9 um2, 1.31% of the design's 14,721.9 um2; the floorplan check passes on the closed database and on the handed-over one | rel15-a, `flow/check_floorplan.tcl` | cf7a54f |
-| Outline | die 254.88 x 129.60 um | 254.88 x 129.60 um, core 250.56 x 125.28 um | signoff-36 | cf7a54f |
-| Starting utilization | 54% at the freeze; the flow takes 53% to 60% | 58.7% | rel15-a, floorplan stage | cf7a54f |
-| Final utilization | | 63.1% with taps and spares | signoff-36 | cf7a54f |
-| Static IR drop | 3% per rail | VDD 1.86%, VSS 2.38% | signoff-36 | cf7a54f |
-| Vt mix of placed cells | SLVT at most 28%, RVT at least 35% | before recovery SLVT 0.5%, RVT 85.3%; after SLVT 0.3%, RVT 96.8% | rel15-a, `flow/vt_mix.tcl` | cf7a54f |
-| Power at TT | | 56.82 mW on test=workload (leakage 0.68 mW, clock 8.45 mW), closed database | signoff-36 | cf7a54f |
-| Leakage at TT | below the closed database's | 679.4 uW before recovery, 663.7 uW after | signoff-36, signoff-37 | cf7a54f, 1ee0433 |
-| DRC markers that the sign-off sets aside | | 17,192 in 9 rules that stock blocks break too; 0 in any other rule | signoff-36 | cf7a54f |
-| Scan chains | 8, within one flop | 8 chains of 1,395 to 1,396 flops (11,163 scan flops; the 108 spare scan flops in none), flushed in the final netlist of the closed database and of the handed-over one | rel15-a | cf7a54f |
-| Timing models against the flat timing | optimism at most 0.5 ps, pessimism at most 3 ps per arc, SS and FF | MODEL CHECK PASS at SS and FF: 22,444 arcs and points within the bounds at each; at the SDC's point within 0.002 ps, least safe at the other points 0.212 ps optimistic (SS) and 0.170 ps (FF), within 0.5 ps | rel15-a, `make signoff-vt` | 1ee0433 |
+| Sign-off, closed database | SIGNOFF PASS | SIGNOFF OPEN, not signed off: 27 checks passed (the lock among them), size open, 6 not applicable (the record among them: its 15 figures were written, not compared) | signoff-41 (clean-i) | 669288a |
+| Sign-off, handed-over database | SIGNOFF PASS with `--release` | SIGNOFF OPEN, not signed off: 29 checks passed (the lock, the frozen start and the five rebuilt views among them), size open, 4 not applicable (the record among them: its 16 figures were written, not compared); run without `--release`, whose bars cannot pass while the size check is open | signoff-42 (clean-i) | 669288a |
+| Clock, core_clk | 1.0 GHz at SS and FF, func and shift | closed: setup +6.3 ps (SS), hold +34.9 ps (SS) and +10.2 ps (FF), shift setup +4.36 ns; handed over: setup +6.7 ps (SS), hold +34.9 ps (SS) and +9.9 ps (FF), shift setup +4.28 ns | signoff-41, signoff-42 | 669288a |
+| core_clk skew over register pairs | 80 ps at SS, 45 ps at FF | closed: 71.2 ps at SS, 39.8 ps at FF; handed over: 71.2 ps at SS, 39.8 ps at FF, between u_sequencer.u_matrix.entry_col[2] and lane 0's op_held | clean-i, `flow/clock_skew.tcl` | 669288a |
+| Port registers against the mean clock arrival | 50 ps | 35.3 ps at most | signoff-41 | 669288a |
+| Clock slew at the clock pins | 60 ps at TT | 32.5 ps | signoff-41 | 669288a |
+| Cells | about 48,000 (sign-off bar 72,000 after synthesis) | 110,795 after synthesis, 2.31 times the requirement; the size check counts 100,506 with buffers and ties aside, against 72,000, not met; 111,631 placed with the spares, taps and hold buffers | signoff-41 | 669288a |
+| Spare cells | one full set within 25 um of every row site; about 1% to 2% of the standard-cell area | 54 clusters, 1,890 cells; 23.38 um at worst on the sampled points, 24.56 um with the sampling error; 192.9 um2, 1.31% of the design's 14,724.6 um2 on the handed-over database; the floorplan check passes on both databases | clean-i, `flow/check_floorplan.tcl` | 669288a |
+| Outline | die 254.88 x 129.60 um | 254.88 x 129.60 um, core 250.56 x 125.28 um | signoff-41 | 669288a |
+| Starting utilization | 54% at the freeze; the flow takes 53% to 60% | 58.7% | clean-i, floorplan stage | 669288a |
+| Final utilization | | 63.1% with taps and spares | signoff-41 | 669288a |
+| Static IR drop | 3% per rail | VDD 1.86%, VSS 2.38% | signoff-41 | 669288a |
+| Vt mix of placed cells | SLVT at most 28%, RVT at least 35% | before recovery SLVT 0.5%, RVT 85.3%; after SLVT 0.3%, RVT 96.8% | clean-i, `flow/vt_mix.tcl` | 669288a |
+| Power at TT | | 56.83 mW on test=workload (leakage 0.68 mW, clock 8.45 mW), closed database | signoff-41 | 669288a |
+| Leakage at TT | below the closed database's | 679.4 uW before recovery, 663.7 uW after | signoff-41, signoff-42 | 669288a |
+| DRC markers that the sign-off sets aside | | 17,192 in 9 rules that stock blocks break too; 0 in any other rule | signoff-41 | 669288a |
+| Scan chains | 8, within one flop | 8 chains of 1,395 to 1,396 flops (11,163 scan flops; the 108 spare scan flops in none), flushed in the final netlist of the closed database and of the handed-over one | clean-i | 669288a |
+| Timing models against the flat timing | optimism at most 0.5 ps, pessimism at most 3 ps per arc, SS and FF | MODEL CHECK PASS at SS and FF: 22,444 arcs and points within the bounds at each; least safe away from the SDC's point 0.212 ps optimistic (SS) and 0.170 ps (FF), within 0.5 ps | clean-i, `make signoff-vt` | 669288a |
 | Update latency at two lanes | 200 cycles | 194 cycles (265 at one lane, measured on a scratch build) | func-2, bench test=workload | 7277f05 |
 | Snapshot time | about 26,000 cycles | 25,320 cycles | func-2, bench test=workload | 7277f05 |
 | Tracking after an amplifier change | residual at most 5% of the first in the third snapshot (backed-off drive), 15% in the fourth (Doherty drive) | 3.0% and 0.6% | func-2, `test=tracking` | 7277f05 |
@@ -88,39 +92,21 @@ apart.
 | Coverage | 90% of lines and branches | 99.0% of lines, 98.8% of branches | func-3 | dce889d |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | func-3 | dce889d |
 
-Run clean-h, the clean-checkout `make -j2 signoff` of commit 758cfd2 (the
-same RTL with the flow of b42e7b6, whose ECO fix gives a second driver to
-each routed clock net over 130 ps of extracted load slew), gave the
-following before it was stopped. Its stages up to the ECO repeated
-rel15-a's figures to the last digit; the ECO fix split one clock net of
-the basis generator's branch (20 loads up to 148.9 ps of slew).
-
-| Target | Limit | Result | Run | Commit |
-|---|---|---|---|---|
-| Sign-off, closed database | SIGNOFF PASS | SIGNOFF OPEN, not signed off: 27 checks passed (the lock among them), size open, 6 not applicable | signoff-38 (clean-h) | 758cfd2 |
-| Clock, core_clk | 1.0 GHz at SS and FF | setup +6.3 ps (SS), hold +34.9 ps (SS) and +10.2 ps (FF), shift setup +4.36 ns | signoff-38 | 758cfd2 |
-| core_clk skew over register pairs | 80 ps at SS, 45 ps at FF | 71.2 ps at SS; 39.8 ps at FF, met, between u_sequencer.u_matrix.entry_col[2] and lane 0's op_held, on the closed database; the handed-over one not measured | clean-h, `flow/clock_skew.tcl` | 758cfd2 |
-| Power at TT | | 56.83 mW on test=workload (leakage 0.679 mW, clock 8.45 mW) | signoff-38 | 758cfd2 |
-| Sign-off, handed-over database | SIGNOFF PASS | no verdict: the run was stopped during this sign-off, after the leakage recovery (12,668 swaps) and the views | clean-h | 758cfd2 |
-
-Port registers (35.3 ps), clock slew (32.5 ps), IR drop (VDD 1.86%, VSS
-2.38%), utilization (63.1%) and the DRC markers set aside (17,192) of
-signoff-38 equal or nearly equal rel15-a's. Its routed picture is
-`runs/images/route_clean-h.png`, and the record is `runs/estimator.rst`,
-section 6.
-
 The IR figure feeds each rail over its 12 M9 pin shapes as ideal sources,
 which is the sign-off's default for a block. The Vt mix excludes fill,
 taps and decaps. The five memories hold most of the leakage, which no
-threshold swap reaches. The picture above is drawn from rel15-a's closed
-database, and the record of the run is `runs/estimator.rst`, section 5.
+threshold swap reaches. The record of the runs is `runs/estimator.rst`,
+sections 7 and 8, with excerpts in `runs/excerpts/make_signoff_clean-i.txt` and
+`runs/excerpts/leakage_skew_clean-i.txt`.
 
 ## Status
 
-The design is not signed off while the sign-off's size check fails: the
+Release 1.4 is not signed off while the sign-off's size check fails: the
 present RTL synthesizes to 110,795 cells against the bar of 72,000
 for the specification's about 48,000, so `signoff run` ends SIGNOFF OPEN
-at best. Every other check of the sign-off passes on the closed and on the handed-over database of the present RTL's last finished layout (signoff-36 and signoff-37, run rel15-a, flow of cf7a54f), but `make signoff` fails there on the project's own skew check at FF (45.2 and 45.4 ps against 45 ps), and that layout was not built from a clean checkout. The clean-checkout `make signoff` of the present flow (run clean-h, commit 758cfd2) passed the closed database's sign-off but for the size check (signoff-38) and met the FF skew budget on that database (39.8 ps against 45 ps), and was stopped during the handed-over database's sign-off, so it gives no release.
+at best. Every other check of the sign-off, and every own check of the
+project, passes on the closed and on the handed-over database of its
+clean-checkout `make signoff` (run clean-i, signoff-41 and signoff-42).
 
 The flow builds the design from its RTL to a routed, closed GDS and signs
 it off (`make signoff`). The floorplan takes the outline of the freeze as
@@ -131,29 +117,15 @@ estimated slew a second driver; the scan chains are stitched within clock
 branches; the route stage gives the router the deck's rules that the
 kit's technology LEF states too loosely (`flow/router_rules.tcl`). The ECO
 stage repairs the routed database and routes it again, and the ECO fix
-stage, run twice, repairs what a routing leaves on its own extraction and
-lays again only the nets that it changes. The leakage-recovery ECO swaps
-cells to higher thresholds without moving a wire (`make eco-vt`), and its
-result is signed off against a frozen start and handed over with the
-views of `make views`, whose timing models are compared with the flat
+stage, run twice, repairs what a routing leaves on its own extraction,
+gives a routed clock net over 130 ps of extracted load slew a second
+driver, and lays again only the nets that it changes. The leakage-recovery
+ECO swaps cells to higher thresholds without moving a wire (`make eco-vt`),
+and its result is signed off against a frozen start and handed over with
+the views of `make views`, whose timing models are compared with the flat
 timing in `make signoff`. The integration notes are `doc/integration.rst`.
 
 Open:
-- The pair skew at FF misses the specification's 45 ps budget on rel15-a,
-  the last finished layout, by 0.2 ps on the closed database and 0.4 ps
-  on the handed-over one (45.2 and 45.4 ps, between registers of the
-  basis generator). The ECO fix of the present flow gives the routed
-  clock net behind it a second driver; in run clean-h the closed
-  database's skew is 39.8 ps at FF, within the budget, but the handed-over database was not
-  measured (signoff/pending, row clock_skew_ff; runs, estimator update
-  mend and layout, sections 5 and 6).
-- No finished clean-checkout `make signoff` holds the present RTL, so no
-  release follows it yet; the release in force is 1.3, with its views at
-  commit 2d2fd09. Run clean-h took 4 h 26 min from the clean checkout to
-  the closed GDS on this machine (detailed route 4,392 s and the ECO's
-  whole second routing 3,990 s, against 2,802 s and 2,688 s in rel15-a
-  on the same inputs); by the stage times of both runs the whole target
-  would take about 6.5 h there, an estimate.
 - `runs/patches/tree-1.patch`, the tree trial, applies to `flow/cts.tcl`
   of commit 00f1ae7 and is not applied by make or CI; the same change is
   part of the tree stage from commit 6388001 on.
@@ -226,7 +198,7 @@ The full sign-off, outside CI (at 8 threads from a clean checkout, 2 h 32
 min as `make signoff` in run clean-a, and 2 h 0 min, 2 h 8 min and
 2 h 20 min as `make -j2 signoff`, which runs the closed sign-off
 beside the leakage recovery, in runs clean-c, clean-d and clean-e, and
-3 h 56 min with the spare cells in run clean-g; most of
+3 h 56 min with the spare cells in run clean-g, and 3 h 16 min for release 1.4 in run clean-i (clean-h took 4 h 26 min to the closed GDS alone of the same stages, so times vary by more than a factor of two between runs); most of
 it in detailed routing, the threshold swaps, the two sign-offs and, since
 release 1.2, the flat timing of the models' tables):
 
